@@ -1,0 +1,357 @@
+.. ============================================================================
+.. interface.rst    ports, packets, registers and reports
+.. ============================================================================
+
+==========================================
+Occupancy processor: interface description
+==========================================
+
+The occupancy processor receives disparity lines and configuration packets
+on a 12-bit link, learns a background disparity for each pixel, projects each
+foreground pixel onto a 64 x 64 floor grid and sends one report per frame on
+an 8-bit output port. This document specifies everything that is seen at the
+pins, fully enough to build a model and a testbench from it.
+
+1 Pins
+======
+
+1.1 Signal pins
+---------------
+
+The chip has 40 signal pins. Every input is sampled through an
+``sg13g2_IOPadIn`` and every output drives an ``sg13g2_IOPadOut16mA``.
+
+============== ===== ==== ===== ==================================================
+Pin            Dir   Bits Edge  Function
+============== ===== ==== ===== ==================================================
+``link_clk``   in    1    W     forwarded link clock, 100 MHz
+``link_rst_n`` in    1    W     link reset, active low
+``link_valid`` in    1    W     high for every word of a packet
+``link_data``  in    12   W     packet words, sampled on the rising ``link_clk``
+``out_clk``    out   1    E     forwarded output clock, ``core_clk`` / 4
+``out_valid``  out   1    E     high for every byte of a report
+``out_data``   out   8    E     report bytes
+``core_clk``   in    1    S     core clock, 103 MHz; 25 MHz scan clock in shift
+``core_rst_n`` in    1    S     chip reset, active low
+``scan_mode``  in    1    S     test mode
+``scan_en``    in    1    S     scan shift enable
+``scan_in``    in    4    S     scan chain inputs
+``scan_out``   out   4    S     scan chain outputs
+``bist_en``    in    1    S     run the memory BIST while high
+``bist_done``  out   1    S     BIST finished
+``bist_fail``  out   1    S     BIST found a fault, sticky
+============== ===== ==== ===== ==================================================
+
+The remaining 24 pads are six core VDD, six core VSS, six IOVDD and six IOVSS.
+
+1.2 Operating modes
+-------------------
+
+The mode is set by three pins and must be static while ``core_clk`` runs.
+
+=========== ============= =========== =========== ======================================
+Mode        ``scan_mode`` ``scan_en`` ``bist_en`` Use
+=========== ============= =========== =========== ======================================
+``func``    0             0           0           normal operation
+``shift``   1             1           0           scan shift, all flops on ``core_clk``
+capture     1             0           0           scan capture, all flops on ``core_clk``
+``bist``    0             0           1           memory self-test
+=========== ============= =========== =========== ======================================
+
+2 Link
+======
+
+2.1 Words and packets
+---------------------
+
+``link_data`` and ``link_valid`` are sampled on the rising edge of
+``link_clk``. A packet is one burst of cycles with ``link_valid`` high. At least
+one cycle with ``link_valid`` low separates two packets. The first word of a
+packet is its header.
+
+========== ======= ====================================================
+Header bit Name    Meaning
+========== ======= ====================================================
+[11:8]     type    1 line packet, 2 register write, others unknown
+[7:0]      field   line number (type 1) or register address (type 2)
+========== ======= ====================================================
+
+A line packet carries the header and then the pixels of one line, left to
+right. Each pixel word is an unsigned disparity with four fraction bits
+(integer part ``[11:4]``). The value 0 means that the matcher found no match.
+
+A register write carries the header and exactly two data words, the low 12
+bits of the value first and the high 12 bits second. It writes the 24-bit
+value to the register at the header's address (section 3).
+
+2.2 Packet errors
+-----------------
+
+Errors are counted, and the link is never stalled. Each counter is 8 bits
+wide and saturates at 255. It counts from the end of one frame to the end of
+the next, and is reported with the frame that ends.
+
+================== ================================================================================
+Counter            Counts
+================== ================================================================================
+``length_errors``  line packets whose pixel count differs from ``WIDTH``; line numbers at or above ``HEIGHT``; line numbers out of order (section 2.3)
+``packet_errors``  unknown packet types, register writes with other than two data words, unknown register addresses, bad register values, packets cut by a reset
+``fifo_overflows`` words lost because the link FIFO was full
+================== ================================================================================
+
+Pixels beyond ``WIDTH`` are dropped. A short line is processed as far as it
+goes. A register write with a wrong length or a bad value changes nothing.
+
+2.3 Frames
+----------
+
+A frame is the sequence of line packets that starts with line 0. Line numbers
+must increase within a frame, and may skip. A frame ends when one of these
+happens:
+
+- line ``HEIGHT - 1`` has ended;
+- a line header arrives whose number is not greater than the last line's
+  number. That line is counted in ``length_errors``. If its number is 0 it
+  starts the next frame, else it is dropped with the lines that follow it until
+  the next line 0;
+- ``link_rst_n`` is asserted. The frame ends at once.
+
+Line packets that arrive outside a frame (after a frame has ended and before
+the next line 0) are dropped and counted in ``length_errors``. A frame is
+complete when every line from 0 to ``HEIGHT - 1`` arrived in it with exactly
+``WIDTH`` pixels, and incomplete otherwise.
+
+The receiver takes no word after ``core_rst_n``, ``link_rst_n`` or BIST until it
+has seen ``link_valid`` low for one ``link_clk`` cycle, so a burst in progress at
+the end of a reset is never parsed as a packet. Such a burst is counted once in
+``packet_errors``.
+
+2.4 Throughput
+--------------
+
+The core accepts one word per ``link_clk`` cycle without limit on the burst
+length. The link FIFO holds 16 words and is read at up to one word per
+``core_clk`` cycle, so it never overflows while ``core_clk`` runs at least 1%
+faster than ``link_clk``.
+
+3 Configuration registers
+=========================
+
+3.1 Register map
+----------------
+
+All registers are written by link packets and are reset by ``core_rst_n`` and
+by leaving BIST. A write goes to a shadow copy. The shadow copy becomes the
+active setting at the start of the next frame (its line 0 header), and every
+stage of the pipeline uses the settings of the frame that a pixel belongs to,
+however long the pipeline still holds the previous frame. Signed fields are two's
+complement. Unused high bits of the 24-bit value are ignored.
+
+======= ========================= ====== ====== ==========================================================
+Address Name                      Bits   Reset  Meaning
+======= ========================= ====== ====== ==========================================================
+0x00    ``WIDTH``                 [8:0]  320    pixels a line, a multiple of 8 from 64 to 320
+0x01    ``HEIGHT``                [7:0]  240    lines a frame, 64 to 240
+0x02    ``FG_THRESHOLD``          [7:0]  4      foreground threshold in integer disparity
+0x03    ``UPDATE_PERIOD``         [7:0]  8      frames between background steps; 0 stops updates
+0x04    ``DEPTH_K``               [23:0] 0      depth constant K
+0x05    ``RAY_X0``                [15:0] 0      ray x at pixel (0, 0), signed
+0x06    ``RAY_Y0``                [15:0] 0      ray y at pixel (0, 0), signed
+0x07    ``RAY_Z0``                [15:0] 0      ray z at pixel (0, 0), signed
+0x08    ``RAY_X_PIXEL_STEP``      [23:0] 0      ray x step a pixel, signed, 2^-12 ray units
+0x09    ``RAY_Y_PIXEL_STEP``      [23:0] 0      ray y step a pixel, signed, 2^-12 ray units
+0x0A    ``RAY_Z_PIXEL_STEP``      [23:0] 0      ray z step a pixel, signed, 2^-12 ray units
+0x0B    ``RAY_X_LINE_STEP``       [23:0] 0      ray x step a line, signed, 2^-12 ray units
+0x0C    ``RAY_Y_LINE_STEP``       [23:0] 0      ray y step a line, signed, 2^-12 ray units
+0x0D    ``RAY_Z_LINE_STEP``       [23:0] 0      ray z step a line, signed, 2^-12 ray units
+0x0E    ``GRID_OFFSET``           [15:0] 0      x offset [7:0] and y offset [15:8], signed cells
+0x0F    ``CAMERA_HEIGHT``         [15:0] 0      camera height in height units
+0x10    ``MIN_HEIGHT``            [7:0]  0      lowest height that counts as a point
+0x11    ``PEAK_THRESHOLD``        [7:0]  1      lowest point count of a peak
+======= ========================= ====== ====== ==========================================================
+
+A write to ``WIDTH`` whose value is not a multiple of 8 or lies outside 64 to
+320, or to ``HEIGHT`` outside 64 to 240, is a bad value. A write to an address
+above 0x11 is an unknown address. A write to ``PEAK_THRESHOLD`` of 0 is taken
+as 1.
+
+3.2 Learning frames
+-------------------
+
+The background is learned in a learning frame, which produces no points and
+whose report carries no peaks. Learning is requested by ``core_rst_n``, by
+leaving BIST, and by a frame whose ``WIDTH`` or ``HEIGHT`` differs from the
+previous frame's. While learning is requested, each frame is a learning frame.
+The request is withdrawn at the end of a learning frame that was complete
+(section 2.3), so every pixel has been learned before it is compared.
+
+4 Processing
+============
+
+4.1 Background and foreground
+-----------------------------
+
+Each pixel (x, y) has an 8-bit background B. D is the pixel's integer
+disparity (word bits [11:4]) and the pixel is valid when the word is not 0.
+
+- In a learning frame, B becomes D for every pixel that arrives, valid or not.
+- In other frames, a valid pixel is foreground when D > B + ``FG_THRESHOLD``
+  (computed without overflow).
+- Frames are numbered by a 16-bit counter that counts every frame, learning
+  frames too, from 0 after reset. In a normal frame whose number is a multiple of
+  ``UPDATE_PERIOD``, B then moves one step toward D for every valid pixel
+  (B + 1 when D > B, B - 1 when D < B).
+
+Pixels that do not arrive leave B unchanged.
+
+4.2 Projection
+--------------
+
+Each foreground pixel is projected in fixed point. All shifts are arithmetic
+and round toward minus infinity.
+
+1. Depth Z = min(65535, floor(``DEPTH_K`` / word)), where word is the 12-bit
+   pixel word.
+2. Ray component r (x, y and z) at pixel (px, line) is bits [27:12] of the
+   28-bit sum r0 x 2^12 + line x ``LINE_STEP`` + px x ``PIXEL_STEP``, modulo 2^28,
+   read as a signed 16-bit value.
+3. X = (Z x rx) >> 16, Y = (Z x ry) >> 16, H = ``CAMERA_HEIGHT`` - ((Z x rz) >> 16),
+   each a signed integer of 34 bits or more.
+4. Cell column cx = X + the x offset and row cy = Y + the y offset.
+5. The point is dropped when cx or cy lies outside 0 to 63, or H < ``MIN_HEIGHT``.
+   Otherwise it is a point of cell (cx, cy) with height min(H, 255).
+
+4.3 Grid accumulation
+---------------------
+
+Each cell holds a point count, which saturates at 255, and the maximum height
+of its points. Both are 0 at the start of every frame. Points of one frame
+update the grid in arrival order, and the result does not depend on how close
+together points on one cell or one word arrive.
+
+4.4 Peaks
+---------
+
+After the frame ends, its grid is scanned for peaks. Cells outside the grid
+count as count 0. A cell (x, y) is a peak when its count is at least
+``PEAK_THRESHOLD``, is greater than each of its neighbours (x-1, y-1), (x, y-1),
+(x+1, y-1) and (x-1, y), and is not less than each of (x+1, y), (x-1, y+1),
+(x, y+1) and (x+1, y+1). The report lists the ``PEAK_COUNT`` strongest peaks,
+ordered by count, then height, both descending, then by raster index y x 64 + x
+ascending. ``PEAK_COUNT`` is 16 unless the README gives another build value.
+
+The peak threshold is that of the frame that made the grid.
+
+4.5 Frame timing and overrun
+----------------------------
+
+The grid of a finished frame is scanned and cleared in about 3,100 core cycles,
+while the next frame accumulates into the other grid. A learning frame also
+clears both grids, after the scan of the previous frame has finished, in
+1,024 cycles. With the smallest window (64 x 64) a frame lasts longer than
+both together.
+
+A frame that ends while the previous frame's grid is still being scanned or
+cleared is an overrun. Its report has the overrun bit set and no peaks, its
+grid is cleared after the current scan, and the points of frames that start
+before both grids are clear are dropped. Such frames report the points lost
+bit.
+
+5 Reports
+=========
+
+5.1 Output timing
+-----------------
+
+``out_clk`` is ``core_clk`` divided by four, high for two core cycles and low for
+two. ``out_data`` and ``out_valid`` change only on the ``core_clk`` edge one cycle
+after a rising edge of ``out_clk``, so they are stable for three core cycles
+around the next rising edge, which the receiver uses. ``out_valid`` is high for
+every byte of a report and low for at least one ``out_clk`` cycle between
+reports. After reset ``out_valid`` is low and ``out_data`` is 0.
+
+5.2 Report format
+-----------------
+
+A report is sent for every frame, learning frames and overruns included, in
+frame order. It starts with a 13-byte header. Multi-byte values go least
+significant byte first.
+
+===== ================== ============================================================
+Byte  Name               Content
+===== ================== ============================================================
+0-1   frame              frame number (section 4.1)
+2     status             [0] learning, [1] incomplete, [2] overrun, [3] points lost
+3-5   pixels             pixels accepted in the frame (at most ``WIDTH`` a line)
+6-8   points             points accumulated into the grid
+9     length_errors      since the previous frame ended (section 2.2)
+10    packet_errors      since the previous frame ended
+11    fifo_overflows     since the previous frame ended
+12    peaks              number of peak records that follow, 0 to ``PEAK_COUNT``
+===== ================== ============================================================
+
+Each peak record is four bytes: cx, cy, count and height. A learning frame
+and an overrun report 0 peaks.
+
+The report of a frame starts after its scan ends. A report that is ready while
+the previous one is still being sent waits for it.
+
+6 Resets
+========
+
+6.1 Reset pins
+--------------
+
+Both reset pins are asserted asynchronously and released synchronously inside
+the chip. The minimum lengths below hold with both clocks running.
+
+============== ========================= ===========================================================
+Reset          Minimum low time          Effect
+============== ========================= ===========================================================
+``core_rst_n`` 8 ``link_clk`` cycles      every flop of both domains; registers to their reset values; learning requested
+``link_rst_n`` 8 ``link_clk`` cycles      the link domain; the core drops the packet in flight and empties the FIFO
+============== ========================= ===========================================================
+
+After ``link_rst_n`` rises the matcher must leave ``link_valid`` low for three
+``link_clk`` cycles. A ``link_rst_n`` pulse ends the current frame as incomplete
+and counts the packet in flight, if any, in ``packet_errors``. It changes no
+register, background or grid. No word is accepted while the link or the core
+is in reset. The first word after a reset may arrive in the first cycle after
+the rule of section 2.3 allows it.
+
+6.2 Memory BIST
+---------------
+
+While ``bist_en`` is high every unit but the BIST is held in reset and the link
+takes no word. The BIST runs March C- on all 14 memories, in groups, in about
+51,000 core cycles, and then raises ``bist_done``. ``bist_fail`` is set by the
+first miscompare and stays set until ``bist_en`` falls. Both outputs are 0 while
+``bist_en`` is low. When ``bist_en`` falls the chip restarts as after
+``core_rst_n``, with learning requested, and its memories hold the test's last
+pattern. ``bist_en`` must stay low for at least 8 ``link_clk`` cycles after
+``core_rst_n`` rises before it may rise, and stay high until ``bist_done``.
+
+The memories are tested in five groups, one after another. A group is sized
+so that its memories together draw at most 429 pJ a cycle, the grid bank's
+figure in the power virus, even when every memory in it writes (110.9 pJ a
+write for a background memory). The two background memories of the north row
+R5 are never in one group.
+
+===== ======================================== =====================
+Group Memories                                 Energy a write cycle
+===== ======================================== =====================
+0     background 0, 2 and 8                    333 pJ
+1     background 1, 3 and 9                    333 pJ
+2     background 4 and 6                       222 pJ
+3     background 5 and 7                       222 pJ
+4     the four grid memories, through port A   236 pJ
+===== ======================================== =====================
+
+Background memory i holds words 1024 i to 1024 i + 1023 of the pixel map
+(section 4.1) and stands in row R(i / 2 + 1) of the floorplan.
+
+6.3 Scan
+--------
+
+In ``scan_mode`` both reset synchronizers are bypassed, so the reset pins
+reach the flops directly, and the link domain runs on ``core_clk``.
