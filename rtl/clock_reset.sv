@@ -1,0 +1,86 @@
+// ============================================================================
+// clock_reset.sv    link clock selection and reset synchronizers
+// ============================================================================
+
+module clock_reset (
+  input  logic core_clk,
+  input  logic link_clk,
+  input  logic core_rst_n,
+  input  logic link_rst_n,
+  input  logic scan_mode,
+  input  logic bist_hold,
+
+  output logic link_clock,
+  output logic core_unit_rst_n,
+  output logic core_bist_rst_n,
+  output logic link_domain_rst_n
+);
+
+  // link clock
+  clock_mux u_link_clock_mux (
+    .clk0    (link_clk),
+    .clk1    (core_clk),
+    .select  (scan_mode),
+    .clk_out (link_clock)
+  );
+
+  // reset sources
+  // The BIST hold is masked in scan mode so that every asynchronous reset,
+  // the synchronizers' own included, is controlled from the pins.
+  logic bist_hold_functional;
+  logic core_unit_source_n;
+  logic link_source_n;
+  logic link_pins_n;
+
+  assign bist_hold_functional = bist_hold & ~scan_mode;
+  assign core_unit_source_n = core_rst_n & ~bist_hold_functional;
+  assign link_pins_n = core_rst_n & link_rst_n;
+  assign link_source_n = link_pins_n & ~bist_hold_functional;
+
+  // synchronized release
+  logic core_bist_synchronized_n;
+  logic core_unit_synchronized_n;
+  logic link_synchronized_n;
+
+  synchronizer u_core_bist_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .data_in  (1'b1),
+    .data_out (core_bist_synchronized_n)
+  );
+
+  synchronizer u_core_unit_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (core_unit_source_n),
+    .data_in  (1'b1),
+    .data_out (core_unit_synchronized_n)
+  );
+
+  synchronizer u_link_reset_sync (
+    .clk      (link_clock),
+    .rst_n    (link_source_n),
+    .data_in  (1'b1),
+    .data_out (link_synchronized_n)
+  );
+
+  // scan bypass
+  assign core_bist_rst_n = scan_mode ? core_rst_n : core_bist_synchronized_n;
+  assign core_unit_rst_n = scan_mode ? core_rst_n : core_unit_synchronized_n;
+  assign link_domain_rst_n = scan_mode ? link_pins_n : link_synchronized_n;
+
+  // hold checks
+  always_ff @(posedge core_clk) begin
+    if (bist_hold_functional) begin
+      assert (!core_unit_rst_n)
+        else $error("clock_reset: core units out of reset during the BIST hold");
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (bist_hold_functional) begin
+      assert (!link_domain_rst_n)
+        else $error("clock_reset: link domain out of reset during the BIST hold");
+    end
+  end
+
+endmodule
