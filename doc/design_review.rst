@@ -1,0 +1,148 @@
+.. ============================================================================
+.. design_review.rst    review findings, fixes and covering tests
+.. ============================================================================
+
+==================================
+Occupancy processor: design review
+==================================
+
+The design specification was reviewed before any design work started. It
+was given, with the requirements and the locked sign-off limits, to
+reviewers who had no part in it. They worked concrete cases through it
+(areas and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the design's own
+hazards) and reported only faults that they could show with a failing case.
+The specification was then fixed. Each finding is closed by the test or run
+named in its row. Sections cited in the tables are those of the Occupancy
+processor: interface description.
+
+1 First review
+==============
+
+The first review found the faults below.
+
+==== ============================================== ======== ============================================== ======================================
+No.  Failing case                                   Severity Fix, or reason for none                        Test or run
+==== ============================================== ======== ============================================== ======================================
+R1   Forwarding compared cells, but the two-port    high     A2 compares the 10-bit word address and bank   ``+test=forwarding`` (one word at
+     macro returns an undefined word when a point            of the three older points and forwards the     distances 1 to 4) and
+     reads a word on the edge where the point three          newest merged word whole. The point then       ``+test=random +seed=1``, with the
+     places earlier writes another byte of it                updates its own byte.                          testbench model of the grid macro
+     (cells 20 and 21 at distance 3). The kit's                                                             returning a corrupted word on a
+     simulation model returns the old word, so                                                              same-edge read and write
+     simulation hid the fault.
+
+R2   The peak finder cleared rows up to 62 only.    high     Rows 62 and 63 are cleared after the last      ``+test=peaks`` (points on row 63 in
+     Row 63 kept counting in every frame of its              centre row, so the bank is all zero after the  one frame and none after), and the RTL
+     bank and saturated into a permanent false               pass.                                          assertion in the peak finder that the
+     peak.                                                                                                  bank reads zero after the pass
+
+R3   The grid banks were not cleared after          high     Both banks are cleared in each learning frame, ``+test=resets`` (reset in mid-scan
+     power-up, reset or BIST. A gate simulation              four macros at once in 1,024 cycles, and a     with random SRAM contents), gate
+     started from all ones reports a peak of 255 at          learning frame reports no peaks.               simulation from all ones and from
+     (0, 0), and the first frame adds onto stale                                                            random states, and the four-state
+     counts.                                                                                                check after reset
+
+R4   After either reset the receiver could take a   high     The receiver waits for ``link_valid`` low for  ``+test=resets`` (resets at minimum
+     word in the middle of a burst as a header, so           one cycle after a reset, the matcher leaves    length on a header, first pixel,
+     a pixel could be decoded as a register write.           three idle cycles after ``link_rst_n``, and a  mid-line, last pixel and idle cycle,
+                                                             packet cut by a reset is dropped and counted.  ``link_rst_n`` released one to three
+                                                                                                            cycles before a header, no register
+                                                                                                            may change)
+
+R5   A change of window size mapped pixels onto     high     A frame whose ``WIDTH`` or ``HEIGHT`` differs  ``+test=window`` (learned scene, width
+     words learned for other pixels, and nothing             from the previous frame's requests learning.   changed in mid-frame, reports against
+     relearned them, so people were missed for                                                              the model)
+     minutes.
+
+R6   BIST groups were limited by port count and let high     Groups are sized by Liberty energy. A          ``+test=bist``, and the IR check on
+     eight background macros run together, 811 pJ a          write-heavy March element makes four           the BIST activity against 1.6%
+     cycle against the 429 pJ of the power virus,            background macros draw 4 x 110.9 = 443.6 pJ a
+     with row R5 at eight times its virus current.           cycle, above the 429 pJ of the virus, so a
+                                                             group holds at most three, the two macros of
+                                                             R5 are never together, and the four grid
+                                                             macros form one group (interface description,
+                                                             section 6.2). The test takes about 51,000
+                                                             cycles.
+
+R7   Entering or leaving BIST could switch a        medium   All units are held in reset while ``bist_en``  ``+test=bist`` (entered in
+     macro's ``BIST_EN`` while ``MEN`` was high,             is high. ``BIST_EN`` comes from a flop and     mid-traffic, left into live traffic)
+     which the macro datasheet forbids. BIST reads           changes only with ``MEN`` and ``BIST_MEN`` low with a wrapper assertion on the enable
+     were timed from ``CLK`` while ``BIST_CLK``              around it, ``CLK`` and ``BIST_CLK`` are one    rule, the floorplan check that ``CLK``
+     clocked them, and after BIST the background             net, and leaving BIST restarts the chip with   and ``BIST_CLK`` share a net, and
+     held the test pattern with no relearning.               learning requested.                            ``bist`` timing at sign-off
+
+R8   With a frame gap of one cycle the first point  medium   Each point carries its bank bit from A0. The   ``+test=frame_gap`` (last and first
+     of a new frame could reach A0 before the bank           bank toggles when the frame-end marker enters  point on one cell), and the RTL
+     swap and be written into the bank that the              A0 and is handed over when the marker leaves   assertion in the scatter accumulator
+     peak finder owns.                                       A3.                                            that no point is written to the peak
+                                                                                                            finder's bank
+
+R9   The channels and spine held 24,300 of the      medium   C1 and C2 were widened to about 200 µm and     floorplan check in CI, which sums the
+     29,400 planned cells at 86 to 94% density,              band T cut to 60 µm, the BIST and              placed cell area of each region and
+     while band T was nearly empty.                          configuration registers moved to the strips    fails above 70%, and zero global-route
+                                                             and east of R5, and each region is sized for   overflow in the run table
+                                                             about 65% and never above 70%.
+
+R10  The throughput figure counted the header word  medium   The figure is defined on the pixel words       ``+test=workload``, where a design
+     of each line, so a correct design scored 99.69          alone, with ``link_clk`` at exactly 10.000 ns. that drops one pixel a line reads 99.7
+     against a goal of 99.9.                                                                                and fails the goal
+
+R11  The 0.7 ns skew target had no check, because   medium   A skew script of the project measures all      skew script on the routed database
+     the skew figure of sign-off counts registers            flops and the 36 macro clock pins in ``func``
+     only.                                                   and ``bist`` at both corners, as part of the
+                                                             sign-off run. The target is not put in the
+                                                             limits, because that figure leaves out the
+                                                             macros.
+
+R12  The ray fraction was sized for 320 steps, but  low      The ray keeps 12 fraction bits below the       ``+test=ray``
+     the last pixel of a frame is 558 steps from             output LSB, so rounded steps drift at most 558
+     the configured start.                                   x 2^-12 = 0.14 LSB.
+
+R13  The limit on logic cells (64,000) is twice the none     No change. The estimate is not a limit, and    cell count of the first synthesis
+     32,000 estimate.                                        synthesis settings alone can move a count by   against 32,000 in the README
+                                                             half, so the limit is a ceiling at twice the
+                                                             estimate. The size is steered toward 32,000
+                                                             with ``PEAK_COUNT``.
+==== ============================================== ======== ============================================== ======================================
+
+2 Second review
+===============
+
+The fixed specification was reviewed again in the same way. The cases below
+were found and fixed.
+
+==== ============================================== ======== ============================================== ======================================
+No.  Failing case                                   Severity Fix, or reason for none                        Test or run
+==== ============================================== ======== ============================================== ======================================
+S1   A learning frame that misses lines (core reset high     Learning is requested again until a learning   ``+test=window``
+     during line 120 of the first frame) leaves              frame is complete (interface description,
+     background words unlearned, which are then              section 3.2).
+     compared as if learned.
+
+S2   Virus activity averaged over frames hides the  high     The power window of sign-off is one            ``+test=virus`` with the sign-off
+     grid current, because the banks swap each               scan-and-clear interval of a normal frame with power window
+     frame and the scan takes only 4% of a frame.            a point in each cycle, and the virus run
+                                                             prints it.
+
+S3   New settings took effect while the previous    medium   Settings switch with the frame-start marker as ``+test=peaks``
+     frame was still in the pipeline and its grid            it passes each stage, and the peak threshold
+     still being scanned.                                    travels with its bank (interface description,
+                                                             sections 3.1 and 4.4).
+
+S4   The learning-frame clear erased the previous   high     The clear starts after the scan ends, and the  ``+test=window``
+     frame's grid before its scan.                           smallest window (64 x 64) lasts long enough
+                                                             for both (interface description, section 4.5).
+
+S5   Scan capture was untimed where the link and    medium   The ``shift`` constraints leave ``scan_en``    ``shift`` timing at sign-off
+     core domains share ``core_clk`` in                      free, so shift and capture paths are both
+     ``scan_mode``.                                          timed at 25 MHz, and no asynchronous exception
+                                                             stands between the domains in that mode.
+
+S6   A frame cut short had no defined end and no    medium   A frame ends when the line number does not     ``+test=frame_gap``
+     safe bank exchange.                                     increase. A frame that ends while the other
+                                                             bank is still busy is an overrun, whose points
+                                                             are dropped and whose grid is cleared after
+                                                             the scan (interface description, sections 2.3
+                                                             and 4.5).
+==== ============================================== ======== ============================================== ======================================

@@ -1,0 +1,573 @@
+.. ============================================================================
+.. plan.rst    design specification, floorplan and clocking
+.. ============================================================================
+
+=========================================
+Occupancy processor: design specification
+=========================================
+
+The occupancy processor (``occupancy_chip``) is a full chip in IHP SG13G2
+with 64 pads, 14 SRAM macros and about 32,000 standard cells, clocked at
+103 MHz. It takes disparity lines from a stereo matcher, keeps a learned
+background disparity for each pixel, projects each foreground pixel onto a
+64 x 64 floor grid, counts the points and keeps the highest point of each
+grid cell, and reports the strongest local maxima of each frame. The
+behaviour at the pins is given in the Occupancy processor: interface
+description. This document gives the design behind it.
+
+Figures marked *estimate* are planned values. They are replaced by the
+first synthesis or layout run that measures them (section 9).
+
+1 Design
+========
+
+1.1 Data flow
+-------------
+
+Link words are captured on ``link_clk`` and cross into the core clock in a
+16-entry FIFO. The receiver parses packets, writes configuration registers
+and passes pixels on with their line and column. The background model
+compares each pixel with its stored background, updates the background and
+marks foreground pixels. The point transform turns a foreground pixel into a
+depth, a ray and a floor position, and drops points outside the grid or
+below the minimum height. The scatter accumulator adds each point to one of
+two grid banks, one point a cycle. When a frame ends the banks are swapped,
+and the peak finder scans the finished bank for 3 x 3 maxima, clears it and
+hands the strongest peaks to the output port, which sends the report at one
+byte per ``out_clk`` cycle.
+
+Nothing in the core stalls. Each unit takes one pixel or point a cycle, so
+the only buffer is the link FIFO, and it stays nearly empty because
+``core_clk`` is 3% faster than ``link_clk``.
+
+1.2 Units
+---------
+
+The core is made of the units below. The cell counts are *estimates* at
+``PEAK_COUNT`` = 16 and add up to 29,400.
+
+=========================== ================================================ ======================== ===============
+Unit                        Function                                         Memories                 Planned cells
+=========================== ================================================ ======================== ===============
+``link_receiver``           link capture, FIFO, packet parsing, error counts none                     2,000
+``configuration_registers`` shadow and active settings, frame switching      none                     800
+``background_model``        background store, foreground test, update        10 x 1P 1024x64          5,500
+``point_transform``         divider, ray stepping, multiplies, quantizer     none                     8,000
+``scatter_accumulator``     grid banks, point update with forwarding         4 x 2P 1024x32           3,000
+``peak_finder``             3 x 3 maxima, bank clear, strongest-peak list    grid banks, shared       5,000
+``output_port``             report queue, byte serializer, ``out_clk``       none                     800
+``memory_bist``             March C- over all 14 macros                      all, through BIST ports  4,000
+``clock_reset``             reset synchronizers, link clock test mux         none                     300
+=========================== ================================================ ======================== ===============
+
+The macros are ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` for the background and
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` for the grid, each behind its wrapper
+(``sram_background``, ``sram_grid``).
+
+The counts are corrected at the first synthesis. ``PEAK_COUNT`` is then set
+within 8 to 32 to the value whose logic cell count comes nearest 32,000, and
+the chosen value is recorded in the README.
+
+2 Pipelines
+===========
+
+2.1 Background model
+--------------------
+
+Pixel (x, y) lives in byte x mod 8 of word (y x ``WIDTH`` + x) / 8, and
+background macro i holds words 1024 i to 1024 i + 1023. A full window uses
+9,600 words. Because ``WIDTH`` is a multiple of 8, each line starts on a
+word boundary. The single-port macro is accessed once for reading and once
+for writing in each group of eight pixels, as the table below shows for group g.
+
+================================== ==================================================
+Event                              Macro access
+================================== ==================================================
+first pixel of a line              read of its own word
+pixels of group g                  compare and update in the merged word
+eighth pixel of group g            read of word g + 1, unless the line ends there
+group g closed                     write of word g, in the first cycle without a read
+================================== ==================================================
+
+Pixels pass a short delay line, so the read data is captured at the macro
+pins before the first pixel of its group reaches the compare. The whole word
+is written back, so pixels of a short line that did not arrive keep their
+background. A read must not reach the macro before a waiting write of the
+same word. The only case is a short line 0 followed at once by the line 0 of
+a new frame, and its write must go first. Only one macro is busy at a time,
+and it is idle three cycles in four.
+
+2.2 Point transform
+-------------------
+
+The transform is a fixed pipeline with one valid bit per stage. Its stages
+are listed below.
+
+======================= ======== ===================================================
+Step                    Cycles   Work
+======================= ======== ===================================================
+saturation test         1        ``DEPTH_K`` against word x 2^16, forcing Z = 65535
+divider                 16       one quotient bit a stage
+multiplies              2        Z x rx, Z x ry and Z x rz, each in two stages
+quantizer               1        offsets, camera height, range and height tests
+======================= ======== ===================================================
+
+The ray is formed alongside the divider in a 28-bit sum with 12 fraction
+bits below the output LSB. Line numbers can skip, so the line term (r0 x
+2^12 + line x ``LINE_STEP``) is not stepped but multiplied out, in two
+stages, when the first pixel of a line arrives. The ray then steps by
+``PIXEL_STEP`` at each pixel. The sum equals the closed form of the
+interface description, section 4.2, bit for bit. The host rounds the real
+steps to 2^-12, and the last pixel of a full frame is 239 + 319 = 558 steps
+from the start, so the rounding error there is at most 558 x 2^-12 = 0.14
+LSB.
+
+2.3 Scatter accumulator
+-----------------------
+
+A grid word holds four 8-bit cells. The active bank is one height macro and
+one count macro, both read on port A and written on port B with a byte mask,
+so a point completes each cycle. The table follows point p.
+
+===== ======= ==========================================================================
+Cycle Stage   Action
+===== ======= ==========================================================================
+t     A0      word address and bank bit on port A of both macros
+t+1   A1      macro access, read data at the pins about 7.5 ns after the edge
+t+2   A2      read data captured at the pins, merge, count + 1 saturating and height max
+t+3   A3      byte-masked write on port B
+===== ======= ==========================================================================
+
+The macro does not resolve a read and a write of one word on the same edge,
+and point p-3 writes on the edge that takes p's read address. A2 therefore
+compares the 10-bit word address and bank of p with those of p-1, p-2 and
+p-3 and takes the merged word of the newest match in place of the read data.
+Each merged word already holds the updates of the points before it, so the
+result is correct for any spacing of hits on a cell or word. The compare,
+select, increment and maximum form a loop of one cycle.
+
+Each point carries its bank bit from A0. The bank toggles when the
+frame-end marker enters A0, and the finished bank passes to the peak finder
+when the marker leaves A3.
+
+2.4 Peak finder
+---------------
+
+The finished bank is scanned one centre row at a time on port A. The
+table gives the work for centre row r.
+
+==================== ======== ======================================================
+Step                 Cycles   Action
+==================== ======== ======================================================
+read rows r-1 to r+1 48       each word column in turn, count and height together
+test 64 centres      in line  3 x 3 rule, cells outside the grid read as count 0
+clear row r-1        16       zero writes on port B, behind the last read of the row
+==================== ======== ======================================================
+
+A zero write does not meet a read of the same word on one edge. Rows 62 and 63
+are both cleared after the last centre row, so every word of the bank is
+zero at the end of the pass. The pass takes 64 x 48 = 3,072 cycles plus the
+final clear, about 3,100 cycles. Two neighbouring cells of a row cannot both
+be peaks, so a row gives at most 32 candidates in its 48 cycles. They enter
+a list of ``PEAK_COUNT`` entries sorted by count, height and raster index,
+one candidate a cycle. The threshold used is the one that came with the
+bank.
+
+During a learning frame both banks are cleared, all four macros at once in
+1,024 cycles, after the scan of the previous frame has ended.
+
+2.5 Frame timing
+----------------
+
+The shortest complete frame is the 64 x 64 window. A line is at least 66
+link cycles (header, 64 pixels and one idle cycle), so the frame lasts at
+least 64 x 66 x 10 ns = 42.2 µs, or 4,351 core cycles. A scan of about 3,100
+cycles followed by the learning clear of 1,024 cycles fits with about 220
+cycles to spare for the pipeline. A full 320 x 240 frame lasts about 79,600
+core cycles, of which the scan takes 4%.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The chip has three clocks.
+
+============= ======================== ========================= =========================================
+Clock         Period                   Source                    Domain
+============= ======================== ========================= =========================================
+``core_clk``  9.708 ns, 40 ns in shift ``core_clk`` pad          all logic but the link write side
+``link_clk``  10.0 ns                  ``link_clk`` pad          link input flops, FIFO write side
+``out_clk``   38.832 ns                generated on the port     forwarded only, clocks no flop
+============= ======================== ========================= =========================================
+
+``link_clk`` is asynchronous to ``core_clk``. In ``scan_mode`` a
+``clock_mux`` puts the link domain on ``core_clk``. Skew over every flop and
+the 36 macro clock pins (two on each background macro, four on each grid
+macro) must stay within 0.7 ns.
+
+3.2 Link crossing
+-----------------
+
+Link words are written into a 16-entry FIFO on ``link_clk`` and read on
+``core_clk``. The write and read pointers cross in Gray code through
+two-flop synchronizers. All paths between the domains are bounded by a
+maximum delay of one core period, measured without clock latency, so a word
+is stable before the synchronized pointer that points past it. Hold is not
+checked on these paths.
+
+3.3 Output port
+---------------
+
+``out_clk`` is made by a divide-by-four counter in the output port, and
+``out_data`` and ``out_valid`` change on the core edge one cycle after
+``out_clk`` rises. At the receiver the data is stable from one core period
+after a rising ``out_clk`` to one core period after the next. With the 17 ns
+output delay the setup slack is 38.832 - 9.708 - 17 = 12.1 ns, and hold has
+the 9.7 ns core period less the pad-to-pad skew, about 9 ns. The constraints
+state this with a multicycle path of three core cycles for setup and two for
+hold (a zero-cycle hold check, which is pessimistic), and the testbench
+asserts the relation at the pins.
+
+3.4 Resets
+----------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in each domain that they clear.
+
+================ ========================================== ==================================================
+Reset            Clears                                     Release
+================ ========================================== ==================================================
+``core_rst_n``   every flop of both domains                 synchronized in each domain, learning requested
+``link_rst_n``   link domain                                the read side drops the packet in flight and
+                                                            empties the FIFO
+``bist_en`` high all units but the BIST, link write side    as ``core_rst_n`` when ``bist_en`` falls
+================ ========================================== ==================================================
+
+After a reset the receiver takes no word until it has seen ``link_valid``
+low for one cycle. The minimum lengths are given in the interface
+description, section 6.1. In ``scan_mode`` the synchronizers are bypassed so
+that the reset pins reach the flops directly.
+
+3.5 Modes
+---------
+
+The mode is set by three pins, and each mode has its own constraints, which
+hold the pins with case analysis.
+
+========== ============= =========== =========== ==============================================================
+Mode       ``scan_mode`` ``scan_en`` ``bist_en`` Timed
+========== ============= =========== =========== ==============================================================
+``func``   0             0           0           datapath at 103 MHz, link inputs, crossing bounds, output port
+``shift``  1             free        0           shift and capture at 25 MHz, 16 ns at all pins
+``bist``   0             0           1           BIST at 103 MHz through the macro BIST ports, pins as ``func``
+========== ============= =========== =========== ==============================================================
+
+``scan_en`` is left free in ``shift`` so that shift and capture paths are
+both timed. The link and core domains share ``core_clk`` in that mode and no
+asynchronous exception is set between them.
+
+3.6 Scan
+--------
+
+All flops are replaced by scan flops after the floorplan, and four chains
+are stitched by location after global placement, balanced within one flop.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, with the
+test enable on ``scan_en``. No chain ends on the first stage of a
+synchronizer, because that flop can go metastable in ``func`` and would
+drive a ``scan_out`` pad directly.
+
+4 Timing budget
+===============
+
+The SRAM sets the clock. The slow-corner Liberty (1.08 V, 125 C) of
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` gives a clock-to-output of 7.2 to 7.6
+ns over its tables, and that of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` 7.3 to
+7.7 ns. With a flop at the pins (a few fF) and a clock slew below 0.35 ns
+both stay below 7.6 ns. Their setup times reach about 1.0 ns. The paths at
+the pins are budgeted below at the slow corner, with 5% late derate and 0.3
+ns setup uncertainty.
+
+===================== ================================================================== ===========
+Path                  Arithmetic                                                         Slack
+===================== ================================================================== ===========
+macro read data       9.708 - 0.3 - 1.05 x 7.6 clock-to-output - 0.2 flop setup          1.2 ns
+macro inputs          9.708 - 0.3 - 1.0 macro setup = 8.4 ns, less derate, launch flop,  about 5 ns
+                      address logic and wire (about 3 ns)
+link inputs           10.0 - 4.5 input delay - 0.3, for the pad and the wire             5.2 ns
+===================== ================================================================== ===========
+
+The 1.2 ns after the macro leaves no room for logic, so the read data of
+each macro is captured in flops placed at its pins, and the macro clock
+pins must not arrive later than those flops. Inside the core the divider
+stage, the forwarding loop and the peak list compare need 2 to 4 ns each,
+and each multiply is split over two stages. A scan flop costs about 0.2 ns
+on each path.
+
+5 Floorplan
+===========
+
+5.1 Core
+--------
+
+The core is square and holds the macros in five rows. Each row has a pair of
+background macros on the west, unrotated (784.48 x 336.46 µm), and on the
+east a grid macro (685.49 x 385.37 µm), or logic in R5. Each macro has all
+its pins on one edge, and the rows face each other in pairs across channels
+that run the full width of the core. The table lists the rows and channels
+from south to north at the chosen core side of 2,400 µm.
+
+==== =================================== =========== ====================== ==================
+No.  Row or channel                      Height µm   West                   East
+==== =================================== =========== ====================== ==================
+1    margin                              10
+2    R1, pins up                         385.37      background 0 and 1     height grid A
+3    C1                                  206.03      logic                  logic
+4    R2, pins down                       385.37      background 2 and 3     count grid A
+5    halos                               20
+6    R3, pins up                         385.37      background 4 and 5     height grid B
+7    C2                                  206.03      logic                  logic
+8    R4, pins down                       385.37      background 6 and 7     count grid B
+9    halos                               20
+10   R5, pins up                         336.46      background 8 and 9     logic, keep-out
+11   band T (pins of R5)                 60                                 keep-out
+==== =================================== =========== ====================== ==================
+
+Heights are from macro edge to macro edge, with the 10 µm halos inside
+them. The background macros are 48.91 µm lower than the grid macros and sit
+against the pin edge of their row, which leaves a strip behind them. The
+columns, from west to east, are a 10 µm margin, two background macros with
+20 µm between them, the spine, the grid macro and a 10 µm margin.
+
+The core side follows from three conditions.
+
+==================================== =================================================================== ============
+Condition                            Arithmetic                                                          Side µm
+==================================== =================================================================== ============
+rows, with 200 µm channels           10 + 4 x 385.37 + 336.46 + 2 x 20 + 2 x 200 + 60                    2,388
+columns, with a 75 µm spine          10 + 2 x 784.48 + 20 + (10 + 75 + 10) + 685.49 + 10                 2,389
+52% of the area left for cells       side² = 4.10 + 0.85 / 0.52 mm²                                      2,395
+==================================== =================================================================== ============
+
+The area taken by macros, halos and keep-out is
+10 x 0.2639 + 4 x 0.2642 + 0.315 (halos) + 0.090 = 4.10 mm², and the placed
+cells are an *estimate* of 0.85 mm² with scan flops, clock tree and repair
+buffers. The side is rounded up to 2,400 µm, which gives 5.760 mm² and a
+utilization of 0.85 / (5.760 - 4.10) = 51%. The spare height goes to C1 and C2
+(206 µm each), and the spare width to the spine, which is 85 µm wide
+between halos.
+
+The 300 x 300 µm keep-out at the core's north-east corner holds no cells
+and no metal below TopMetal1. It lies east of R5 and clear of the halo of
+count grid B.
+
+5.2 Placement regions
+---------------------
+
+Each unit is placed in the regions listed below. Densities assume 29 µm² a
+placed cell (0.85 mm² over 29,400 cells) and must stay near 65% and never
+above 70% in the channels and the spine.
+
+====================== ============ =========================================================== ======== =========
+Region                 Area mm²     Units                                                       Cells    Density
+====================== ============ =========================================================== ======== =========
+C1                     0.446        background (R1, R2 ports) 1,500, scatter bank A 1,500,        9,800    64%
+                                    peak finder 5,000, point transform 1,000, output port 800
+C2                     0.446        link receiver 2,000 (west end), background 3,000, point      10,500   68%
+                                    transform 4,000, scatter bank B 1,500
+spine                  0.137        point transform 3,000                                        3,000    63%
+band T                 0.080        background (R5 ports) 1,000                                  1,000    36%
+background strips      0.315        memory BIST 4,000, clock and reset 300 (R1, by the south     4,300    40%
+                                    pads)
+east of R5             0.232        configuration registers 800                                  800      10%
+====================== ============ =========================================================== ======== =========
+
+The link pads face the west end of C2, the output port sits at the east end
+of C1 by the east pads, and the scatter accumulator and peak finder sit at
+the east ends of C1 and C2, where the pins of both grid banks open, joined
+along the spine. The strips and the area east of R5 take only low-activity
+logic, because they are farthest from the channels and, in the north, from
+the supply pads. C1 has room for about 900 more cells below 70%. If
+``PEAK_COUNT`` grows the peak finder by more than that, part of its list
+moves to the region east of R5, with a register stage each way. The placer
+is kept out of channel mouths where global routing shows crowding.
+
+5.3 Die and pads
+----------------
+
+The pad cells are 80 x 180 µm and the corner cells 180 x 180 µm. An 80 µm
+gap between core and pads carries the core supply ring, and 140 µm at the
+die edge hold the 70 x 70 µm bond pads and the seal ring. The die side is
+therefore 2,400 + 2 x (80 + 180 + 140) = 3,200 µm, an
+*estimate* until the outline is fixed at RTL freeze. Each edge has
+3,200 - 2 x (140 + 180) = 2,560 µm for pads, and the longest edge needs
+22 x 80 = 1,760 µm.
+
+The pads are distributed as follows.
+
+====== ======== ============================= ===================== =======
+Edge   Signal   Core supply                   I/O supply            Total
+====== ======== ============================= ===================== =======
+west   15       2 VDD, 2 VSS                  3                     22
+east   10       2 VDD, 2 VSS                  3                     17
+south  15       2 VDD, 2 VSS                  3                     22
+north  0        none                          3                     3
+total  40       12                            12 (6 IOVDD, 6 IOVSS) 64
+====== ======== ============================= ===================== =======
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, with a
+5 pF board load. The order along an edge is free, and the core supply pads
+of the south and east edges are placed nearest the grid banks.
+
+6 Power
+=======
+
+6.1 Power virus
+---------------
+
+IR drop is judged on the power-virus run. In it every pixel is foreground,
+consecutive points fall on different cells, and the finished bank is scanned
+and cleared while the other accumulates, so all four grid macros read and
+write each cycle. The typical Liberty of
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` gives 48.3 pJ a read and 58.9 pJ a
+write, so each grid macro draws 107.2 pJ a cycle, 11.0 mW at 103 MHz, and
+the four draw 429 pJ a cycle or 44 mW. The active background macro adds
+(91.8 + 110.9) / 8 x 103 MHz = 2.6 mW, from the typical Liberty of
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``. With the logic the virus is an
+*estimate* of 90 mW, or 75 mA at 1.2 V, which is 12.5 mA for each of the six
+VDD pads.
+
+The scan and clear of a bank take only 4% of a frame, and the banks swap
+each frame, so an average over frames hides the grid current. The power
+window of sign-off is one scan-and-clear interval of a normal frame with a
+point in each cycle, and the virus run prints its start and end.
+
+6.2 Grid
+--------
+
+The grid uses the layers below.
+
+============ =========== ====================================================================
+Layer        Direction   Use
+============ =========== ====================================================================
+TopMetal2    horizontal  ring (north and south sides), straps across the core
+TopMetal1    vertical    ring (west and east sides), straps across the core
+Metal5       horizontal  straps over each macro, down to its Metal4 VDD, VDDARRAY and VSS
+Metal1       horizontal  standard cell rails
+============ =========== ====================================================================
+
+Supply enters only from the west, south and east pads. The straps are denser
+over the grid banks and toward the north, and the channels carry extra
+straps. TopMetal2 lines wider than 5 µm keep 5 µm apart wherever they run
+side by side for more than 50 µm, in the ring too. The grid banks, the hot
+spot at about half the virus power, stand in the east column next to the
+east supply pads, and the north band, farthest from a pad, holds only
+low-activity logic and background row R5.
+
+6.3 IR budget
+-------------
+
+The limit is 2% at 1.25 times the virus power. Static drop scales with
+current, so sign-off checks 2% / 1.25 = 1.6% of the supply at the virus
+power itself, which is 19.2 mV on the 1.2 V typical rail, on VDD and on VSS
+each. The grid is sized from the virus estimate and checked after each
+placement with the router's IR analysis. BIST activity is checked against
+the same 1.6%.
+
+7 Memory BIST
+=============
+
+The BIST runs March C- through the BIST port of each macro at 103 MHz. A
+March C- pass over 1,024 words is 10 x 1,024 operations, and five groups
+take 5 x 10,240 = 51,200 cycles, about 0.5 ms. The groups are listed in the
+interface description, section 6.2.
+
+Groups are sized by energy and not by port count. The first element of March
+C- only writes, so all memories of a group write in each cycle, at 110.9 pJ
+for a background macro. Four background macros would draw 443.6 pJ a cycle,
+above the 429 pJ of the power virus, so a group holds at most three, and the
+two macros of R5, farthest from the pads, are never together. The four grid
+macros write 4 x 58.9 = 236 pJ through port A and form one group.
+
+Each macro's ``BIST_EN`` comes from a ``core_clk`` flop and changes only
+while ``MEN`` and ``BIST_MEN`` are low in the cycles before and after.
+``CLK`` and ``BIST_CLK`` of a port are one net, because the Liberty times
+the read data from ``CLK`` only.
+
+8 Test and verification
+=======================
+
+8.1 Testbench runs
+------------------
+
+The testbench is self-checking against the reference model and is written
+from the interface description. Its runs are listed below.
+
+========================== ========================================================================
+Run                        Checks
+========================== ========================================================================
+``+test=workload``         sustained full-window traffic, prints ``FIGURE pixels_per_us``
+``+test=virus``            power virus, prints its power and the sign-off power window
+``+test=bist``             BIST passing, entered in mid-traffic and left into live traffic
+``+test=forwarding``       hits on one cell and one word at distances 1 to 4
+``+test=peaks``            peak rule, ordering, threshold with its bank, row 63, settings switch
+``+test=resets``           each reset alone and together at minimum length, mid-traffic, in each
+                           cycle of a FIFO transfer, from random flop and SRAM state
+``+test=window``           window changes, relearning, a learning frame cut by reset, 64 x 64
+``+test=frame_gap``        minimum frame gap, frames cut short, overrun
+``+test=ray``              worst-case ray at the last pixel with rounded steps
+``+test=errors``           each packet error and counter, saturation at 255
+``+test=random +seed=1``   random traffic and settings against the model
+========================== ========================================================================
+
+RTL assertions in the scatter accumulator check that no point is written to
+the bank the peak finder owns, and those in the peak finder check that the
+bank reads all zero after its pass. The testbench model of the grid macro
+returns a corrupted word (unknown in four-state simulation) when a read and
+a write of one word share an edge.
+
+8.2 Figures
+-----------
+
+``pixels_per_us`` is the number of pixels accepted, taken from the reports,
+divided by the time of the pixel words alone (first to last pixel word of
+each line, headers and idle cycles left out), with ``link_clk`` at exactly
+10.000 ns. A correct design reads 100.0 and one lost pixel a line reads
+99.7. The goal is at least 99.9. Both runs report their power, and sign-off
+judges IR drop on the virus.
+
+8.3 Project checks
+------------------
+
+The project's own scripts cover what sign-off does not measure.
+
+=============================== ===================================================================
+Check                           Pass condition
+=============================== ===================================================================
+scan shift simulation           a pattern passes through each of the four chains on the netlist
+four-state check after reset    no control output is unknown after reset
+clock skew                      section 3.1, in ``func`` and ``bist`` at both corners
+floorplan (CI)                  utilization at most 52%, regions at most 70%, keep-out empty, pin
+                                sides, macro orientation, ``CLK`` and ``BIST_CLK`` on one net,
+                                chains, routing layers
+TopMetal2 spacing               the rule of section 6.2, in straps and ring
+IR maps                         virus, workload and BIST within section 6.3
+=============================== ===================================================================
+
+9 Figures to be replaced
+========================
+
+The figures below are planned and are replaced by the run that measures
+them.
+
+=========================== ================= ===========================================
+Figure                      Planned           Replaced by
+=========================== ================= ===========================================
+logic cells                 29,400 at 16      first synthesis
+``PEAK_COUNT``              16                first synthesis, nearest 32,000 cells
+placed cell area            0.85 mm²          first placement
+core and die side           2,400 / 3,200 µm  RTL freeze, from the placed area
+virus power                 90 mW             ``+test=virus`` on the netlist
+region densities            section 5.2       first placement
+=========================== ================= ===========================================
