@@ -117,7 +117,14 @@ happens:
 - ``link_rst_n`` is asserted. The frame ends at once.
 
 Line packets that arrive outside a frame (after a frame has ended and before
-the next line 0) are dropped and counted in ``length_errors``. A frame is
+the next line 0) are dropped and counted in ``length_errors``. The length
+error of a header that ends a frame is reported with the frame that it ends,
+and a line 0 header that restarts a frame counts one length error.
+
+A line 0 header is held in the receiver until 32 core cycles have passed since
+the previous frame start. Frames that restart faster than that, which only a
+faulty matcher sends, can fill the link FIFO, and the lost words are counted
+in ``fifo_overflows``. A frame is
 complete when every line from 0 to ``HEIGHT - 1`` arrived in it with exactly
 ``WIDTH`` pixels, and incomplete otherwise.
 
@@ -251,11 +258,18 @@ clears both grids, after the scan of the previous frame has finished, in
 1,024 cycles. With the smallest window (64 x 64) a frame lasts longer than
 both together.
 
-A frame that ends while the previous frame's grid is still being scanned or
-cleared is an overrun. Its report has the overrun bit set and no peaks, its
-grid is cleared after the current scan, and the points of frames that start
-before both grids are clear are dropped. Such frames report the points lost
-bit.
+A frame of any kind that ends while the previous frame's grid is still
+waiting for its scan, being scanned, or waiting for or undergoing a full clear
+is an overrun. Its report has the overrun bit set and no peaks, and its grid
+is cleared after the current scan. A normal frame that starts while a full
+clear is pending or running reports the points lost bit and 0 points and is
+not scanned. A frame that receives no points is scanned as usual.
+
+The scan of a grid starts once the previous frame's peak list has been
+sent. Up to four reports wait for the output port. A frame that ends while
+four reports wait gets no report, which shows as a gap in the frame numbers,
+and its grid is treated as an overrun. With windows of at least 64 x 64 this
+never happens.
 
 5 Reports
 =========
@@ -268,7 +282,7 @@ two. ``out_data`` and ``out_valid`` change only on the ``core_clk`` edge one cyc
 after a rising edge of ``out_clk``, so they are stable for three core cycles
 around the next rising edge, which the receiver uses. ``out_valid`` is high for
 every byte of a report and low for at least one ``out_clk`` cycle between
-reports. After reset ``out_valid`` is low and ``out_data`` is 0.
+reports. ``out_data`` is 0 while ``out_valid`` is low, and after reset.
 
 5.2 Report format
 -----------------
@@ -315,7 +329,10 @@ Reset          Minimum low time          Effect
 After ``link_rst_n`` rises the matcher must leave ``link_valid`` low for three
 ``link_clk`` cycles. A ``link_rst_n`` pulse ends the current frame as incomplete
 and counts the packet in flight, if any, in ``packet_errors``. It changes no
-register, background or grid. No word is accepted while the link or the core
+register, background or grid. Pixels of a cut line that were already
+accepted stay processed, as for a short line. A packet whose header entered
+the chip in the last four ``link_clk`` cycles before the reset may be dropped
+without being counted. No word is accepted while the link or the core
 is in reset. The first word after a reset may arrive in the first cycle after
 the rule of section 2.3 allows it.
 
