@@ -5,6 +5,6 @@
 package occupancy_pkg;
 
   // peak records a report can carry; set from the first synthesis
-  localparam int PEAK_COUNT = 16;
+  localparam int PEAK_COUNT = 32;
 
 endpackage
