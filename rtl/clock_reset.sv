@@ -64,9 +64,26 @@ module clock_reset (
   );
 
   // scan bypass
-  assign core_bist_rst_n = scan_mode ? core_rst_n : core_bist_synchronized_n;
-  assign core_unit_rst_n = scan_mode ? core_rst_n : core_unit_synchronized_n;
-  assign link_domain_rst_n = scan_mode ? link_pins_n : link_synchronized_n;
+  test_mux u_core_bist_reset_bypass (
+    .in0    (core_bist_synchronized_n),
+    .in1    (core_rst_n),
+    .select (scan_mode),
+    .out    (core_bist_rst_n)
+  );
+
+  test_mux u_core_unit_reset_bypass (
+    .in0    (core_unit_synchronized_n),
+    .in1    (core_rst_n),
+    .select (scan_mode),
+    .out    (core_unit_rst_n)
+  );
+
+  test_mux u_link_reset_bypass (
+    .in0    (link_synchronized_n),
+    .in1    (link_pins_n),
+    .select (scan_mode),
+    .out    (link_domain_rst_n)
+  );
 
   // hold checks
   always_ff @(posedge core_clk) begin
