@@ -1,0 +1,66 @@
+# =============================================================================
+# Makefile    build, check and sign-off targets of the occupancy chip
+# =============================================================================
+
+SHELL          := bash
+.SHELLFLAGS    := -eu -o pipefail -c
+.DEFAULT_GOAL  := synth
+
+SIGNOFF_CONFIG := signoff/occupancy_chip.toml
+SIGNOFF_CORES  := 4
+
+# Layout results and targets of the flow under flow/
+PLACED_DEF          ?= build/layout/3_place.def
+PLACED_NETLIST      ?= build/layout/3_place.v
+LAYOUT_PLACE_TARGET ?= place
+LAYOUT_CHECK_TARGET ?= check-floorplan
+
+include tools/synthesis.mk
+-include tools/simulation.mk
+-include tools/layout.mk
+-include flow/layout.mk
+
+.PHONY: synth rtl-list early check-design ci signoff
+
+synth: $(SYNTH_NETLIST)
+
+# Rewrites the RTL list of design.json from rtl/, package first
+rtl-list:
+	python3 -c 'import glob, json; \
+	    package = "rtl/occupancy_pkg.sv"; \
+	    design = json.load(open("design.json")); \
+	    design["files"] = [package] + sorted(set(glob.glob("rtl/*.sv")) - {package}); \
+	    open("design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+
+# -----------------------------------------------------------------------------
+# Sign-off runs
+# -----------------------------------------------------------------------------
+
+# Placed layout once the flow has written it, else the synthesized netlist
+EARLY_INPUT ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES)
+
+# Mutants join once the bench passes on the design
+DESIGN_CHECKS ?= lock,design,bench
+
+check-design:
+	signoff run $(SIGNOFF_CONFIG) --only $(DESIGN_CHECKS) --out build/signoff/ci -j $(SIGNOFF_CORES)
+
+signoff: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Each step is its own make call, so the first failure stops the run and a
+# missing layout target is an error rather than a skip.
+ci:
+	$(MAKE) check-design
+	$(MAKE) $(LAYOUT_PLACE_TARGET)
+	test -s $(PLACED_DEF) && test -s $(PLACED_NETLIST)
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
+	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
+	$(MAKE) $(LAYOUT_CHECK_TARGET)

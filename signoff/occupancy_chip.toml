@@ -1,0 +1,145 @@
+# =============================================================================
+# occupancy_chip.toml    sign-off configuration of the occupancy chip
+# =============================================================================
+
+include = "signoff/occupancy_chip.limits.toml"
+design  = "design.json"
+
+# A layout of the flow's own stages can stand in with -D layout=PATH
+[vars]
+layout = "build/layout/final.def"
+
+[files]
+synth = "build/synth/occupancy_chip.v"
+def   = "$layout"
+
+# -----------------------------------------------------------------------------
+# Views: the LEFs that the layout is built from, pads included
+# -----------------------------------------------------------------------------
+
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+]
+
+# -----------------------------------------------------------------------------
+# Corners: the kit's three, with the pads' Liberty beside the cells
+# -----------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+# The grid model corrupts a read of the word that the other port writes on
+# the same edge, where the kit's model returns the old word.
+[[macro]]
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+# Link FIFO, link to core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.u_fifo.write_gray", "*.u_fifo.overflow_gray", "*.u_fifo.write_in_reset"]
+reason = "Gray write pointer, Gray overflow count and the write-side reset flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.u_fifo.g_entry*.entry_data"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+# Link FIFO, core to link
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.u_fifo.read_gray"]
+reason = "Gray read pointer through a two-flop synchronizer"
+
+# Reset pins and the BIST hold
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "link_rst_n", "*.bist_hold"]
+modes  = ["func", "bist"]
+reason = "asserted at once and released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "link_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives every reset from the pins"
+
+# -----------------------------------------------------------------------------
+# Board drivers
+# -----------------------------------------------------------------------------
+
+# The matcher and the tester drive every input through a 16 mA output pad
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_IOPadOut16mA"
+
+# -----------------------------------------------------------------------------
+# Output pads
+# -----------------------------------------------------------------------------
+
+# The board's 5 pF lies above the 2.1 pF limit of the output pads' Liberty,
+# whose delay tables reach 15 pF.
+[[timing.macro_pin]]
+name   = ["u_pad_out_*/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
+reason = "the 5 pF board load is within the output pad's delay tables, above its 2.1 pF max_capacitance"
+
+# -----------------------------------------------------------------------------
+# Power window
+# -----------------------------------------------------------------------------
+
+[power]
+from_ns = "virus_from_ns"
+to_ns   = "virus_to_ns"
