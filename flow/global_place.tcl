@@ -1,0 +1,88 @@
+# =============================================================================
+# global_place.tcl    first global placement, timing driven
+# =============================================================================
+
+source flow/settings.tcl
+
+read_libraries $slow_libs
+read_db $layout_dir/2_grid.odb
+read_sdc $sdc_file
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock  -layer Metal4
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_IOPad*}
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set halo_dbu [expr {int(round($halo * $dbu))}]
+
+# =============================================================================
+# Floorplan regions from the placed macros
+# =============================================================================
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {(\d+)\D*u_macro$} $name -> index] && [regexp {u_store} $name]} {
+    set store($index) [$inst getBBox]
+  }
+  foreach unit {u_height_a u_count_a u_height_b u_count_b} {
+    if {[regexp "${unit}\[./\]u_macro$" $name]} {
+      set grid($unit) [$inst getBBox]
+    }
+  }
+}
+
+# Low-activity logic goes behind the background stores and east of row R5
+set strip_right [expr {[$store(1) xMax]}]
+set strips [list \
+  [list [$core xMin] [$core yMin] $strip_right [expr {[$store(0) yMin] - $halo_dbu}]] \
+  [list [$core xMin] [expr {[$store(2) yMax] + $halo_dbu}] $strip_right [expr {[$store(4) yMin] - $halo_dbu}]] \
+  [list [$core xMin] [expr {[$store(6) yMax] + $halo_dbu}] $strip_right [expr {[$store(8) yMin] - $halo_dbu}]] \
+  [list [expr {[$store(9) xMax] + $halo_dbu}] [expr {[$grid(u_count_b) yMax] + $halo_dbu}] \
+    [$core xMax] [expr {[$core yMax] - int(round($keepout_size * $dbu))}]]]
+
+set region [odb::dbRegion_create $block low_activity]
+$region setRegionType INCLUSIVE
+foreach box $strips {
+  odb::dbBox_create $region {*}$box
+}
+set group [odb::dbGroup_create $region low_activity]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core[./](u_memory_bist|u_configuration_registers)[./]} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "Low-activity cells  $members"
+
+# Soft blockages where the channels meet the spine
+set spine_left  [expr {[$store(1) xMax] + $halo_dbu}]
+set spine_right [expr {[$grid(u_height_a) xMin] - $halo_dbu}]
+set mouth_half  [expr {int(round($mouth_height / 2 * $dbu))}]
+foreach {below above} {u_height_a u_count_a u_height_b u_count_b} {
+  set middle [expr {([$grid($below) yMax] + [$grid($above) yMin]) / 2}]
+  set blockage [odb::dbBlockage_create $block $spine_left [expr {$middle - $mouth_half}] \
+    $spine_right [expr {$middle + $mouth_half}]]
+  $blockage setSoft
+}
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# Scan nets are rebuilt after this placement, so they get no buffers here
+foreach name {scan_data_low} {
+  [$block findNet $name] setDoNotTouch 1
+}
+[[[$block findInst u_pad_scan_en] findITerm p2c] getNet] setDoNotTouch 1
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $layout_dir/3_global.odb

@@ -1,0 +1,96 @@
+# =============================================================================
+# layout.mk    floorplan, scan and placement stages
+# =============================================================================
+
+ifeq ($(origin PNR),undefined)
+include tools/layout.mk
+endif
+
+LAYOUT_DIR     ?= build/layout
+LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/occupancy_chip.v)
+LAYOUT_SDC     ?= constraints/func.sdc
+LAYOUT_SDC_ALL ?= $(wildcard $(dir $(LAYOUT_SDC))*.sdc)
+
+export LAYOUT_DIR
+export NETLIST := $(LAYOUT_NETLIST)
+export SDC     := $(LAYOUT_SDC)
+
+LAYOUT_COMMON := flow/settings.tcl tools/layout.mk
+
+.PHONY: floorplan scan grid place ir picture check-floorplan layout-clean FORCE
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date.
+define stamp
+$(LAYOUT_DIR)/$(1).sha256: $(2) $(LAYOUT_COMMON) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(LAYOUT_COMMON) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Stage name, its inputs
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_NETLIST)))
+$(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call stamp,power_grid,flow/power_grid.tcl $(LAYOUT_DIR)/2_scan.odb))
+$(eval $(call stamp,global_place,flow/global_place.tcl $(LAYOUT_DIR)/2_grid.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_DIR)/3_global.odb))
+$(eval $(call stamp,detail_place,flow/detail_place.tcl $(LAYOUT_DIR)/3_stitch.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,ir_estimate,flow/ir_estimate.tcl $(LAYOUT_DIR)/3_place.odb))
+$(eval $(call stamp,picture,flow/picture.tcl $(LAYOUT_DIR)/3_place.def))
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+define run_stage
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	$(2) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
+	$(call run_stage,floorplan,$(PNR))
+
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/scan_swap.sha256
+	$(call run_stage,scan_swap,$(PNR))
+
+$(LAYOUT_DIR)/2_grid.odb: $(LAYOUT_DIR)/power_grid.sha256
+	$(call run_stage,power_grid,$(PNR))
+
+$(LAYOUT_DIR)/3_global.odb: $(LAYOUT_DIR)/global_place.sha256
+	$(call run_stage,global_place,$(PNR))
+
+$(LAYOUT_DIR)/3_stitch.odb: $(LAYOUT_DIR)/scan_stitch.sha256
+	$(call run_stage,scan_stitch,$(PNR))
+
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/detail_place.sha256
+	$(call run_stage,detail_place,$(PNR))
+	@grep -E '^worst slack|^tns' $(LAYOUT_DIR)/detail_place.log
+
+$(LAYOUT_DIR)/ir_estimate.rpt: $(LAYOUT_DIR)/ir_estimate.sha256
+	$(call run_stage,ir_estimate,$(PNR))
+	@grep -E '^(IR|Macro power|Logic power)' $(LAYOUT_DIR)/ir_estimate.log | tee $@
+
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/picture.sha256
+	$(call run_stage,picture,$(PICTURE))
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan:      $(LAYOUT_DIR)/2_scan.odb
+grid:      $(LAYOUT_DIR)/2_grid.odb
+place:     $(LAYOUT_DIR)/3_place.def
+ir:        $(LAYOUT_DIR)/ir_estimate.rpt
+picture:   $(LAYOUT_DIR)/3_place.png
+
+# Always runs, on the database or on CHECK_DEF when that is given
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	@status=0; $(PNR) flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || status=$$?; \
+	grep -v '^\[\|^read \|^generated-by' $(LAYOUT_DIR)/check_floorplan.log; \
+	exit $$status
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)

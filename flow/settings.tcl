@@ -1,0 +1,127 @@
+# =============================================================================
+# settings.tcl    floorplan numbers and library paths
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Inputs and outputs
+# -----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set layout_dir  [setting_from_env LAYOUT_DIR  build/layout]
+set netlist     [setting_from_env NETLIST     build/synth/occupancy_chip.v]
+set sdc_file    [setting_from_env SDC         constraints/func.sdc]
+set top_module  occupancy_chip
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Sign-off reads the platform's technology LEF, so the DEF must name its via rules
+set tech_lef   $platform/lef/sg13g2_tech.lef
+set cell_lef   $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set pad_lef    $kit/sg13g2_io/lef/sg13g2_io.lef
+
+set background_master  RM_IHPSG13_1P_1024x64_c2_bm_bist
+set grid_master        RM_IHPSG13_2P_1024x32_c2_bm_bist
+set macro_lefs [list \
+  $kit/sg13g2_sram/lef/$background_master.lef \
+  $kit/sg13g2_sram/lef/$grid_master.lef]
+
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit/sg13g2_sram/lib/${background_master}_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${grid_master}_slow_1p08V_125C.lib]
+
+set typical_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit/sg13g2_sram/lib/${background_master}_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/${grid_master}_typ_1p20V_25C.lib]
+
+proc read_libraries {libs} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::pad_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}
+
+# Supply pins of cells, SRAMs and pads
+proc connect_supplies {} {
+  add_global_connection -net VDD   -pin_pattern {^VDD$}       -power
+  add_global_connection -net VDD   -pin_pattern {^VDD!$}
+  add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VDD   -pin_pattern {^vdd$}
+  add_global_connection -net VSS   -pin_pattern {^VSS$}       -ground
+  add_global_connection -net VSS   -pin_pattern {^VSS!$}
+  add_global_connection -net VSS   -pin_pattern {^vss$}
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
+  global_connect
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan (um)
+# -----------------------------------------------------------------------------
+
+# Core side follows from the macro stack, die side from the pad ring
+set halo             10.0
+set channel_width    200.0
+set band_height      60.0
+set keepout_size     300.0
+set ring_margin      60.0
+set pad_length       180.0
+set pad_width        80.0
+set seal_and_bond    140.0
+set supply_pad_gap   10.0
+
+set site_name        CoreSite
+set site_width       0.48
+set row_height       3.78
+
+set signal_layers    Metal1-TopMetal2
+
+# Macro rows from the south and the way their pin edges face
+set row_facing {1 up 2 down 3 up 4 down 5 up}
+set grid_rows  {u_height_a 1 u_count_a 2 u_height_b 3 u_count_b 4}
+
+# Edges of the signal pads, by port name
+set pad_edges {
+  w {link_clk link_rst_n link_valid link_data}
+  e {out_clk out_valid out_data}
+  s {core_clk core_rst_n scan_mode scan_en scan_in scan_out bist_en bist_done bist_fail}
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density       0.62
+set mouth_height        50.0
+set scan_chain_count    4
+set scan_buffer         sg13g2_buf_4
+set scan_fanout         8
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+set supply_voltage       1.2
+set ir_limit_pct         1.6
+set virus_power_mw       90.0
+set grid_macro_mw        11.0
+set background_macro_mw  2.0
