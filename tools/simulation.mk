@@ -20,11 +20,8 @@ BENCH_RUNS := test=workload      \
               test=errors        \
               test=random+seed=1
 
-# Kit cells that the RTL instantiates, read in place from the PDK
-PDK_ROOT  ?= /opt/pdk
-BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v       \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# Kit cells that the RTL instantiates, by the project's own models
+BENCH_KIT := tb/cells/sg13g2_cells.sv
 
 # The model imports the build package, and the bench imports the model
 BENCH_PKG   := rtl/occupancy_pkg.sv

@@ -1,0 +1,11 @@
+# =============================================================================
+# layout.mk    place-and-route and picture tool commands
+# =============================================================================
+
+LAYOUT_THREADS := 4
+
+# Each stage script runs in a fresh session of the place-and-route tool
+PNR     := laypnr -threads $(LAYOUT_THREADS) -exit
+
+# The place-and-route tool draws no pictures, so OpenROAD renders the DEF
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(LAYOUT_THREADS) -exit
