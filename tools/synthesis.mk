@@ -83,3 +83,14 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	status=0; (cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
 	    tail -4 $(EQ_DIR)/run.log; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Tools on the machine
+# -----------------------------------------------------------------------------
+
+.PHONY: tools-present
+
+tools-present:
+	@for command in gatesyn laypnr eqcheck poppy verilator signoff; do \
+	    command -v $$command > /dev/null || { echo "$$command is not on PATH"; exit 1; }; \
+	done
