@@ -61,6 +61,7 @@ ci:
 	$(MAKE) check-design
 	$(MAKE) $(LAYOUT_PLACE_TARGET)
 	test -s $(PLACED_DEF) && test -s $(PLACED_NETLIST)
+	$(MAKE) mode-timing ir
 	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
 	$(MAKE) $(LAYOUT_CHECK_TARGET)

@@ -94,3 +94,19 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# -----------------------------------------------------------------------------
+# Placed timing by mode
+# -----------------------------------------------------------------------------
+
+TIMING_MODES := func shift bist
+
+$(foreach mode,$(TIMING_MODES),$(eval $(call stamp,timing_$(mode),flow/mode_timing.tcl $(LAYOUT_DIR)/3_place.odb constraints/$(mode).sdc $(LAYOUT_SDC_ALL))))
+
+$(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/timing_%.sha256
+	@echo "layout: placed timing, mode $*"
+	@MODE=$* $(PNR) flow/mode_timing.tcl > $@.log 2>&1 || { tail -40 $@.log; exit 1; }
+	@grep -E '^worst slack|^tns' $@.log | sed 's/^/$* /' | tee $@
+
+.PHONY: mode-timing
+mode-timing: $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/timing_$(mode).rpt)
