@@ -375,8 +375,11 @@ package occupancy_runner_pkg;
       collecting = 1;
     endtask
 
-    // Random link traffic and a random wait before the first reset
+    // Power-on reset, then random link traffic and a random wait before the
+    // first checked reset. The chip is held in reset from time 0, because its
+    // state is unknown until then and its assertions would fire on it.
     task random_start();
+      #(10 * LINK_PERIOD_NS);
       pins.core_rst_n = 1;
       pins.link_rst_n = 1;
       repeat ($urandom_range(20, 60)) drive(1'($urandom), 12'($urandom));
@@ -1468,7 +1471,7 @@ package occupancy_runner_pkg;
 
     task run();
       pins.link_rst_n = 1;
-      pins.core_rst_n = 1;
+      pins.core_rst_n = 0;
       pins.link_valid = 0;
       pins.link_data  = 0;
       pins.scan_mode  = 0;

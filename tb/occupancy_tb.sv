@@ -14,17 +14,42 @@ module occupancy_tb;
 
   occupancy_pins pins ();
 
+  // The runner writes these pins through a virtual interface, and Verilator
+  // did not re-evaluate logic that reads only such pins (the chip's link reset
+  // gate stayed high). A process copies them to plain variables to avoid that.
+  logic        link_rst_n_pin;
+  logic        link_valid_pin;
+  logic [11:0] link_data_pin;
+  logic        core_rst_n_pin;
+  logic        scan_mode_pin;
+  logic        scan_en_pin;
+  logic [3:0]  scan_in_pin;
+  logic        bist_en_pin;
+
+  initial forever begin
+    link_rst_n_pin = pins.link_rst_n;
+    link_valid_pin = pins.link_valid;
+    link_data_pin  = pins.link_data;
+    core_rst_n_pin = pins.core_rst_n;
+    scan_mode_pin  = pins.scan_mode;
+    scan_en_pin    = pins.scan_en;
+    scan_in_pin    = pins.scan_in;
+    bist_en_pin    = pins.bist_en;
+    @(pins.link_rst_n, pins.link_valid, pins.link_data, pins.core_rst_n, pins.scan_mode,
+      pins.scan_en, pins.scan_in, pins.bist_en);
+  end
+
   // Plain nets at the design's ports, which may be pad inouts
   wire        link_clk   = pins.link_clk;
-  wire        link_rst_n = pins.link_rst_n;
-  wire        link_valid = pins.link_valid;
-  wire [11:0] link_data  = pins.link_data;
+  wire        link_rst_n = link_rst_n_pin;
+  wire        link_valid = link_valid_pin;
+  wire [11:0] link_data  = link_data_pin;
   wire        core_clk   = pins.core_clk;
-  wire        core_rst_n = pins.core_rst_n;
-  wire        scan_mode  = pins.scan_mode;
-  wire        scan_en    = pins.scan_en;
-  wire [3:0]  scan_in    = pins.scan_in;
-  wire        bist_en    = pins.bist_en;
+  wire        core_rst_n = core_rst_n_pin;
+  wire        scan_mode  = scan_mode_pin;
+  wire        scan_en    = scan_en_pin;
+  wire [3:0]  scan_in    = scan_in_pin;
+  wire        bist_en    = bist_en_pin;
   wire        out_clk;
   wire        out_valid;
   wire [7:0]  out_data;
