@@ -217,7 +217,7 @@ module output_port
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       // the pins are loaded in the second cycle of out_clk high
       assert (out_clk == divider[1])

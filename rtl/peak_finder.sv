@@ -418,7 +418,7 @@ module peak_finder
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       // every word of the bank is cleared exactly once, in address order
       if (pass_clear) begin

@@ -494,7 +494,7 @@ module scatter_accumulator (
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       // points never touch the bank that the peak finder holds
       assert (!(a3_valid && pass_busy && a3_bank == pass_bank))
