@@ -110,3 +110,10 @@ $(LAYOUT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/timing_%.sha256
 
 .PHONY: mode-timing
 mode-timing: $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/timing_$(mode).rpt)
+
+# -----------------------------------------------------------------------------
+# README picture, generated from the placement picture and committed
+# -----------------------------------------------------------------------------
+
+doc/placement.png: $(LAYOUT_DIR)/3_place.png
+	convert $< -resize 640x640 -strip -colors 64 PNG8:$@
