@@ -1,0 +1,30 @@
+.. ============================================================================
+.. runs.rst    table of implementation runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each row below is one run of the flow on the whole chip. Slack is in ns at
+the slow corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup
+uncertainty, and hold at the same corner before any hold repair. Clocks are
+ideal until the clock tree exists. Overflow and DRC count stay empty until
+routing runs. Area is the placed standard-cell area without pads and
+macros.
+
+==== ======================== ========== ======== ======== ========== ======== ========= =============
+Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow DRC count Area (um2)
+==== ======================== ========== ======== ======== ========== ======== ========= =============
+1    synthesis, 16 peaks      7f6e9dd    +0.33 e  0        --         --       --        --
+2    synthesis, 32 peaks      33013a0    +0.26 e  0        --         --       --        --
+3    detailed placement       151318a    +0.80    0        -0.51      --       --        679,297
+4    detailed placement       eb4aa27    +1.29    0        -0.41      --       --        679,297
+==== ======================== ========== ======== ======== ========== ======== ========= =============
+
+Slack marked e is synthesis's own estimate of the layout. Run 4 times the
+three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
++1.29 ns. Records of the runs that decided something:
+
+- Occupancy processor: run 1 and 2, first synthesis and ``PEAK_COUNT``
+- Occupancy processor: run 3 and 4, first placement
