@@ -352,9 +352,15 @@ module background_model (
     .gated_clk   (merge_clk)
   );
 
+  // Byte lanes by constant selects: a variable part-select becomes an
+  // out-of-range select in synthesis, which one simulator reads wrongly.
   always_ff @(posedge merge_clk) begin
-    merged_data[8 * stage_byte[P] +: 8] <= background_next;
-    merged_address                      <= stage_group[P];
+    for (int lane = 0; lane < 8; lane++) begin
+      if (stage_byte[P] == 3'(lane)) begin
+        merged_data[8 * lane +: 8] <= background_next;
+      end
+    end
+    merged_address <= stage_group[P];
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -329,10 +329,16 @@ module scatter_accumulator (
       new_height = old_height;
     end
 
-    merged_count                   = base_count;
-    merged_height                  = base_height;
-    merged_count[8 * a2_byte +: 8]  = new_count;
-    merged_height[8 * a2_byte +: 8] = new_height;
+    merged_count  = base_count;
+    merged_height = base_height;
+
+    // byte lanes by constant selects, as in the background model
+    for (int lane = 0; lane < 4; lane++) begin
+      if (a2_byte == 2'(lane)) begin
+        merged_count[8 * lane +: 8]  = new_count;
+        merged_height[8 * lane +: 8] = new_height;
+      end
+    end
   end
 
   // merged words of A3 and the two points before it
