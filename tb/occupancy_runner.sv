@@ -17,6 +17,9 @@ package occupancy_runner_pkg;
 
     localparam real LINK_PERIOD_NS = 10.0;
 
+    // Core cycles from a frame's last word until its scan ends
+    localparam int OVERRUN_EDGE_CYCLES = 3110;
+
     // Overhead camera: 3 m above the floor, 300 px focal length at 320 px,
     // 50 mm cells, 10 mm height units
     localparam real CAMERA_MM       = 3000.0;
@@ -46,6 +49,7 @@ package occupancy_runner_pkg;
       int              flags;
       int              extra_pixels;
       int              fewer_pixels;
+      int              lossy_words;
     } expectation_t;
 
     // ========================================================================
@@ -75,6 +79,11 @@ package occupancy_runner_pkg;
     int          carry [3];
     int          slack [3];
     int          slack_reports;
+
+    // Words that the link FIFO may lose, and the losses reported
+    int          lossy_words;
+    int          overflows_reported;
+    int          pixels_missing;
 
     // Throughput
     real         pixel_time_ns;
@@ -161,6 +170,7 @@ package occupancy_runner_pkg;
       int              points;
       bit              overrun;
       bit              lost;
+      int              overflows;
       int              failures_before;
 
       failures_before = failures;
@@ -214,6 +224,18 @@ package occupancy_runner_pkg;
         fail($sformatf("frame %0d started before both grids were clear but reports no points lost",
                        want.frame));
 
+      // Lost pixel words show in fifo_overflows instead
+      overflows = got[11];
+      if (entry.lossy_words > 0) begin
+        if (pixels <= int'(want.pixels) && pixels >= int'(want.pixels) - entry.lossy_words)
+          pixels_missing += int'(want.pixels) - pixels;
+        if (got[11] >= want.fifo_overflows && got[11] <= want.fifo_overflows + entry.lossy_words) begin
+          overflows_reported += got[11] - want.fifo_overflows;
+          overflows = want.fifo_overflows;
+        end
+        entry.fewer_pixels += entry.lossy_words;
+      end
+
       if (pixels < int'(want.pixels) - entry.fewer_pixels || pixels > int'(want.pixels) + entry.extra_pixels)
         fail($sformatf("frame %0d pixels %0d, expected %0d%s", want.frame, pixels, want.pixels,
                        want.cut ? $sformatf(" (%0d to %0d allowed)", int'(want.pixels) - entry.fewer_pixels,
@@ -227,7 +249,7 @@ package occupancy_runner_pkg;
       end
       check_counter(0, "length_errors", got[9], want.length_errors, want.ended_by_length_error, want.frame);
       check_counter(1, "packet_errors", got[10], want.packet_errors, 1'b0, want.frame);
-      check_counter(2, "fifo_overflows", got[11], want.fifo_overflows, 1'b0, want.frame);
+      check_counter(2, "fifo_overflows", overflows, want.fifo_overflows, 1'b0, want.frame);
       if (slack_reports > 0) begin
         slack_reports--;
         if (slack_reports == 0)
@@ -281,6 +303,7 @@ package occupancy_runner_pkg;
         entry.report       = model.reports.pop_front();
         entry.extra_pixels = extra_pixels;
         entry.fewer_pixels = fewer_pixels;
+        entry.lossy_words  = lossy_words;
         cycles = ($realtime - previous_end_ns) / core_period;
         limit  = entry.report.learning ? 4200 : 3400;
         entry.flags = next_flags;
@@ -927,6 +950,31 @@ package occupancy_runner_pkg;
       target(60, 62, 2, 2);
       target(8, 8, 4, 0);
       send_target_frame();
+
+      // Last cell of row 63, whose neighbours beyond the grid count 0, next
+      // to stronger cells in row 0 and column 0. Every zero bit of the
+      // minimum height 104 lies between points at 104 and the next height.
+      write_register(MIN_HEIGHT, 104);
+      clear_targets();
+      target(63, 63, 2, 1);
+      target(0, 63, 3, 2);
+      target(0, 0, 4, 1);
+      target(1, 0, 3, 1);
+      target(0, 1, 3, 3);
+      target(62, 62, 1, 1);
+      target(20, 20, 3, 1);
+      target(30, 30, 4, 0);
+      target(40, 40, 2, 0);
+      send_target_frame();
+
+      // Minimum height 41, every zero bit above the points at 41
+      write_register(MIN_HEIGHT, 41);
+      clear_targets();
+      target(63, 63, 1, 0);
+      target(0, 63, 2, 0);
+      target(10, 50, 3, 0);
+      target(50, 10, 2, 1);
+      send_target_frame();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1100,6 +1148,17 @@ package occupancy_runner_pkg;
       pulse_core_reset();
       pins.link_valid = 0;
       wait_link_rises(3);
+
+      // Reset values: HEIGHT is 240 again, so line 63 does not end the
+      // frame. The frames after it run on the reset values of the rest.
+      write_register(WIDTH, 64);
+      setup_people(64, 64, 2);
+      send_scene_frame(0, 69);
+      write_register(HEIGHT, 64);
+      send_scene_frame();
+      send_scene_frame();
+      send_scene_frame();
+
       learned_people(80, 64, 2);
       send_scene_frame();
 
@@ -1107,6 +1166,7 @@ package occupancy_runner_pkg;
       write_register(HEIGHT, 72);
       scene_height = 72;
       send_scene_frame(0, 39);
+      write_register(PEAK_THRESHOLD, 3, 8);
       pins.link_rst_n = 0;
       #(8 * LINK_PERIOD_NS);
       pins.link_rst_n = 1;
@@ -1138,6 +1198,8 @@ package occupancy_runner_pkg;
     endtask
 
     task test_frame_gap();
+      real end_ns;
+
       write_column_calibration(128, 64, 20);
       write_register(PEAK_THRESHOLD, 1);
       send_constant_frame(128, 64, 0);
@@ -1169,6 +1231,43 @@ package occupancy_runner_pkg;
       repeat (2)
         for (int line = 0; line < 64; line++)
           send_gap_line(line);
+
+      // Overruns that end as the scan before them ends, with points still
+      // in flight when the full clear starts. The next frame shares their
+      // grid and has no points, so any word left uncleared shows as peaks.
+      write_register(GRID_OFFSET, 'hC0);
+      repeat (5000) idle(1);
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        send_edge_frame(-1);
+        end_ns = $realtime;
+        wait_until_ns(end_ns + OVERRUN_EDGE_CYCLES * core_period + (attempt - 268) * LINK_PERIOD_NS);
+        send_edge_frame(60);
+        repeat (4400) idle(1);
+      end
+      send_edge_frame(-1);
+    endtask
+
+    // Lines 0 and 63 of zeros, or with points on the first words of the
+    // grid in line 0 and on one column at the end of line 63
+    task send_edge_frame(int column);
+      int unsigned words [$];
+      words = '{line_header(0)};
+      repeat (128) words.push_back(0);
+      if (column >= 0)
+        for (int first = 0; first < 12; first++)
+          words[1 + 8 * first] = column_word(first);
+      send(words);
+      words = '{line_header(63)};
+      repeat (128) words.push_back(0);
+      if (column >= 0)
+        for (int x = 120; x <= 128; x += 4)
+          words[x] = column_word(column);
+      send(words);
+    endtask
+
+    task wait_until_ns(real time_ns);
+      while ($realtime < time_ns)
+        idle(1);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1375,6 +1474,115 @@ package occupancy_runner_pkg;
       send_scene_frame();
       send_scene_frame(5, 6);
       send_scene_frame();
+
+      // Packets of other types with field 0 right after a frame start are
+      // not held like a line 0 header, so nothing overflows
+      send_short_line(0, 3);
+      send_long_packet('h300, 40);
+      send_scene_frame(1, 63);
+      send_short_line(0, 3);
+      send_long_packet((PACKET_REGISTER << 8) | WIDTH, 40);
+      send_scene_frame(1, 63);
+      send_short_line(0, 3);
+      send_long_packet('h000, 40);
+      send_scene_frame(1, 63);
+
+      // A line 0 header held behind the frame start before it, and 16 words
+      // after it: the FIFO is just full and loses nothing
+      wait_reports();
+      send('{line_header(0)});
+      send_zero_line(0, 16, 40);
+      send_scene_frame(1, 63);
+
+      // 60 words after it: the FIFO overflows, and every lost pixel is
+      // counted in fifo_overflows
+      wait_reports();
+      lossy_words        = 60;
+      overflows_reported = 0;
+      pixels_missing     = 0;
+      send('{line_header(0)});
+      send_zero_line(0, 60, 40);
+      send_scene_frame(1, 63);
+      lossy_words = 0;
+      wait_reports();
+      if (overflows_reported == 0)
+        fail("a line 0 header held with 60 words behind it lost no word in the FIFO");
+      if (overflows_reported != pixels_missing)
+        fail($sformatf("fifo_overflows counted %0d lost words, but %0d pixels are missing",
+                       overflows_reported, pixels_missing));
+
+      // Unknown packet cut by a link reset between frames, when no word
+      // waits in the receiver: it counts once
+      cut_unknown_packet();
+      send_scene_frame();
+      send_scene_frame();
+    endtask
+
+    task send_long_packet(int unsigned header, int length);
+      int unsigned words [$];
+      words = '{header};
+      repeat (length) words.push_back($urandom_range(0, 'hFFF));
+      send(words);
+    endtask
+
+    task send_zero_line(int line, int length, int gap);
+      int unsigned words [$];
+      words = '{line_header(line)};
+      repeat (length) words.push_back(0);
+      send(words, gap);
+    endtask
+
+    // The reset falls two core cycles after a core cycle without a link
+    // clock edge, so that no word of the packet waits in the receiver
+    task cut_unknown_packet();
+      int unsigned words [$];
+      real         link_rise;
+      real         core_rise;
+      bit          stop;
+      bit          clear;
+
+      words = '{'h3A5};
+      stop  = 0;
+      fork
+        while (!stop) begin
+          @(posedge pins.link_clk);
+          link_rise = $realtime;
+        end
+      join_none
+      fork
+        begin
+          drive(1'b1, 12'(words[0]));
+          forever begin
+            @(negedge pins.link_clk);
+            if (stop)
+              break;
+            words.push_back($urandom_range(0, 'hFFF));
+            pins.link_valid = 1;
+            pins.link_data  = 12'(words[$]);
+          end
+        end
+      join_none
+
+      repeat (20) @(posedge pins.link_clk);
+      do begin
+        @(posedge pins.core_clk);
+        core_rise = $realtime;
+        // no link edge in [core_rise - 2 period, core_rise - period)
+        clear = 1;
+        for (real rise = link_rise; rise > core_rise - 3.0 * core_period; rise -= LINK_PERIOD_NS)
+          if (rise > core_rise - 2.0 * core_period - 0.01 && rise < core_rise - core_period + 0.01)
+            clear = 0;
+      end while (!clear);
+      #1.0;
+      stop = 1;
+      pins.link_rst_n = 0;
+      pins.link_valid = 0;
+      feed(words);
+      model.link_reset();
+      take_reports();
+      #(8 * LINK_PERIOD_NS);
+      pins.link_rst_n = 1;
+      wait_link_rises(3);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1481,6 +1689,7 @@ package occupancy_runner_pkg;
       collecting      = 0;
       link_ignored    = 0;
       next_flags      = 0;
+      lossy_words     = 0;
       carry           = '{0, 0, 0};
       slack           = '{0, 0, 0};
 
@@ -1497,6 +1706,7 @@ package occupancy_runner_pkg;
         "bist":      watchdog_ns = 1.4e6;
         "resets":    watchdog_ns = 3.0e6;
         "ray":       watchdog_ns = 3.0e6;
+        "frame_gap": watchdog_ns = 4.0e6;
         default:     watchdog_ns = 2.0e6;
       endcase
 
