@@ -275,7 +275,9 @@ module link_receiver #(
     if (blocked_start) begin
       // write side was reset: the frame ends and the packet in flight is lost
       close_now        = in_frame;
-      packet_increment = (in_packet & ~packet_counted) | head_valid;
+      // a waiting word counts only when it starts a packet of its own, since
+      // the words of the packet in flight are already counted with it
+      packet_increment = (in_packet & ~packet_counted) | (head_valid & head_first);
       in_packet_next   = 1'b0;
       in_frame_next    = 1'b0;
     end else if (consume && head_skipped) begin
