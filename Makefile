@@ -42,8 +42,8 @@ EARLY_INPUT ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES)
 
-# Mutants join once the bench passes on the design
-DESIGN_CHECKS ?= lock,design,bench
+# Lock, design description, testbench and the mutant draw
+DESIGN_CHECKS ?= lock,design,bench,mutants
 
 check-design:
 	signoff run $(SIGNOFF_CONFIG) --only $(DESIGN_CHECKS) --out build/signoff/ci -j $(SIGNOFF_CORES)
