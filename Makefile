@@ -7,7 +7,7 @@ SHELL          := bash
 .DEFAULT_GOAL  := synth
 
 SIGNOFF_CONFIG := signoff/occupancy_chip.toml
-SIGNOFF_CORES  := 4
+SIGNOFF_CORES  := 8
 
 # Layout results and targets of the flow under flow/
 PLACED_DEF          ?= build/layout/3_place.def
