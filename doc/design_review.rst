@@ -123,7 +123,8 @@ S1   A learning frame that misses lines (core reset high     Learning is request
 S2   Virus activity averaged over frames hides the  high     The power window of sign-off is one            ``+test=virus`` with the sign-off
      grid current, because the banks swap each               scan-and-clear interval of a normal frame with power window
      frame and the scan takes only 4% of a frame.            a point in each cycle, and the virus run
-                                                             prints it.
+                                                             prints it. Only one bank assignment is
+                                                             judged so far; the other is open.
 
 S3   New settings took effect while the previous    medium   Settings switch with the frame-start marker as ``+test=peaks``
      frame was still in the pipeline and its grid            it passes each stage, and the peak threshold
