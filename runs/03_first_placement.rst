@@ -2,9 +2,9 @@
 .. 03_first_placement.rst    first placement on the planned floorplan
 .. ============================================================================
 
-==============================================
+=================================================
 Occupancy processor: run 3 and 4, first placement
-==============================================
+=================================================
 
 1 Result
 ========
