@@ -7,6 +7,11 @@ SHELL          := bash
 .DEFAULT_GOAL  := synth
 
 SIGNOFF_CONFIG := signoff/occupancy_chip.toml
+
+# Kit and flow platform, where the machine keeps them unless set
+export PDK_ROOT   ?= /opt/pdk
+export FLOW_HOME  ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CORES  := 8
 
 # Layout results and targets of the flow under flow/
