@@ -117,3 +117,4 @@ mode-timing: $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/timing_$(mode).rpt)
 
 doc/placement.png: $(LAYOUT_DIR)/3_place.png
 	convert $< -resize 640x640 -strip -colors 64 PNG8:$@
+include flow/route.mk
