@@ -53,7 +53,7 @@ DESIGN_CHECKS ?= lock,design,bench,mutants
 check-design:
 	signoff run $(SIGNOFF_CONFIG) --only $(DESIGN_CHECKS) --out build/signoff/ci -j $(SIGNOFF_CORES)
 
-signoff: $(SYNTH_NETLIST)
+signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # -----------------------------------------------------------------------------
