@@ -67,8 +67,8 @@ endif
 # lets every pad act as the buffer that its Liberty function states.
 EQ_LIBERTY := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBERTY)) in/sg13g2_io_slow.lib
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top occupancy_chip --all-boxes $(addprefix --lib ,$(SLOW_LIBERTY)) $(EQ_REMOVE) \
