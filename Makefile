@@ -67,6 +67,6 @@ ci:
 	$(MAKE) $(LAYOUT_PLACE_TARGET)
 	test -s $(PLACED_DEF) && test -s $(PLACED_NETLIST)
 	$(MAKE) mode-timing ir
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
 	$(MAKE) $(LAYOUT_CHECK_TARGET)

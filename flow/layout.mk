@@ -118,3 +118,9 @@ mode-timing: $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/timing_$(mode).rpt)
 doc/placement.png: $(LAYOUT_DIR)/3_place.png
 	convert $< -resize 640x640 -strip -colors 64 PNG8:$@
 include flow/route.mk
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ $(PICTURE) flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
+
+doc/layout.png: $(LAYOUT_DIR)/final.png
+	convert $< -resize 640x640 -strip -colors 64 PNG8:$@

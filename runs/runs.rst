@@ -20,11 +20,15 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 2    synthesis, 32 peaks      33013a0    +0.26 e  0        --         --       --        --
 3    detailed placement       151318a    +0.80    0        -0.51      --       --        679,297
 4    detailed placement       eb4aa27    +1.29    0        -0.41      --       --        679,297
+5    routed, GDS, sign-off    ba9c076    +0.258   0        +0.050 f   0        209,185   751,993
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
-Slack marked e is synthesis's own estimate of the layout. Run 4 times the
+Slack marked e is synthesis's own estimate of the layout. Run 5 is the
+sign-off command's whole run on the routed layout with extracted
+parasitics, and its hold figure (f) is at the fast corner. Run 4 times the
 three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 +1.29 ns. Records of the runs that decided something:
 
 - Occupancy processor: run 1 and 2, first synthesis and ``PEAK_COUNT``
 - Occupancy processor: run 3 and 4, first placement
+- Occupancy processor: run 5, first routed layout and whole sign-off
