@@ -53,8 +53,11 @@ DESIGN_CHECKS ?= lock,design,bench,mutants
 check-design:
 	signoff run $(SIGNOFF_CONFIG) --only $(DESIGN_CHECKS) --out build/signoff/ci -j $(SIGNOFF_CORES)
 
+# The sign-off command, then the project's own checks of what it leaves out
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=$$?; \
+	$(MAKE) clock-skew || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -124,3 +124,17 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 
 doc/layout.png: $(LAYOUT_DIR)/final.png
 	convert $< -resize 640x640 -strip -colors 64 PNG8:$@
+
+# -----------------------------------------------------------------------------
+# Own sign-off scripts on the final layout
+# -----------------------------------------------------------------------------
+
+SKEW_RUNS := func-slow func-fast bist-slow bist-fast
+
+$(LAYOUT_DIR)/skew_%.rpt: $(LAYOUT_DIR)/final.odb flow/clock_skew.tcl
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(PNR) flow/clock_skew.tcl > $@.log 2>&1 || { grep -E '^skew|^  |FAIL' $@.log; exit 1; }
+	@grep -E '^skew' $@.log | tee $@
+
+.PHONY: clock-skew
+clock-skew: $(foreach run,$(SKEW_RUNS),$(LAYOUT_DIR)/skew_$(run).rpt)
