@@ -57,6 +57,7 @@ check-design:
 signoff: layout
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=$$?; \
 	$(MAKE) clock-skew || status=1; \
+	$(MAKE) topmetal2-spacing || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

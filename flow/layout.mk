@@ -138,3 +138,7 @@ $(LAYOUT_DIR)/skew_%.rpt: $(LAYOUT_DIR)/final.odb flow/clock_skew.tcl
 
 .PHONY: clock-skew
 clock-skew: $(foreach run,$(SKEW_RUNS),$(LAYOUT_DIR)/skew_$(run).rpt)
+
+.PHONY: topmetal2-spacing
+topmetal2-spacing: $(LAYOUT_DIR)/final.gds flow/check_topmetal2.py
+	$(PYTHON_EXE) flow/check_topmetal2.py $(LAYOUT_DIR)/final.gds | tee $(LAYOUT_DIR)/topmetal2.rpt
