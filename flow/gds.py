@@ -133,8 +133,22 @@ def um(value):
 
 
 # Fill stays this far inside the die edge, 8.6 um clear of the seal ring
+# sides, and 3.0 um clear of any seal ring shape, whose corners reach in
+# further (TMnFil.c 3.0 um, GFil.d 1.1 um)
 edge_margin = 45.0
-fill_area = db.Region(die.enlarged(-um(edge_margin), -um(edge_margin)))
+seal_clearance = 3.0
+seal_shapes = db.Region()
+for layer in layout.layer_indexes():
+    # Drawn layers only, the boundary layer covers the whole die
+    if layout.get_info(layer).datatype == 0:
+        seal_shapes.insert(seal_cell.begin_shapes_rec(layer))
+seal_shapes.merge()
+seal_keepout = seal_shapes.sized(um(seal_clearance))
+fill_area = db.Region(die.enlarged(-um(edge_margin), -um(edge_margin))) - seal_keepout
+
+# Fill lands on the 5 nm drawing grid: the region shrinks by one grid step,
+# so an instance may move up to half a step onto the grid
+grid = um(0.005)
 
 # Keep-out corner of the core, read from the DEF's routing blockages
 keepout = db.Region()
@@ -202,6 +216,22 @@ def grown_shapes(layers, space, skip_cells):
     return result
 
 
+def snap(value):
+    return int(round(value / grid)) * grid
+
+
+def fill_on_grid(region, fill_cell, pitch):
+    """Fills region with fill_cell at pitch, every instance on the grid."""
+    scratch = layout.create_cell(f"{fill_cell.name}_scratch")
+    scratch.fill_region(region.sized(-grid), fill_cell.cell_index(), pitch, None)
+    for instance in scratch.each_inst():
+        array = instance.cell_inst
+        moved = db.Vector(snap(array.trans.disp.x), snap(array.trans.disp.y))
+        array.trans = db.Trans(array.trans.rot, array.trans.is_mirror(), moved)
+        top.insert(array)
+    layout.delete_cell(scratch.cell_index())
+
+
 def instance_count(cell_index):
     count = 0
     for instance in top.each_inst():
@@ -227,7 +257,7 @@ device_free = fill_area - blocked
 device_cell = layout.create_cell("fill_Activ_GatPoly")
 device_cell.shapes(layout.layer(1, 22)).insert(db.Box(um(0.5), um(0.55), um(4.5), um(4.55)))
 device_cell.shapes(layout.layer(5, 22)).insert(db.Box(um(0.5), um(5.65), um(4.5), um(9.05)))
-top.fill_region(device_free, device_cell.cell_index(), db.Box(0, 0, um(5.0), um(9.6)), None)
+fill_on_grid(device_free, device_cell, db.Box(0, 0, um(5.0), um(9.6)))
 count = instance_count(device_cell.cell_index())
 note(f"fill Activ and GatPoly {count} tiles, "
      f"{count * 16.0 / 1e6:.3f} mm2 Activ, {count * 13.6 / 1e6:.3f} mm2 GatPoly")
@@ -254,10 +284,48 @@ for name, number, (width, height), space, clearance in fill_rules:
     fill_cell.shapes(fill_layer).insert(
         db.Box(half_space, half_space, half_space + um(width), half_space + um(height)))
     pitch = db.Box(0, 0, um(width) + 2 * half_space, um(height) + 2 * half_space)
-    top.fill_region(free, fill_cell.cell_index(), pitch, None)
+    fill_on_grid(free, fill_cell, pitch)
     count = instance_count(fill_cell.cell_index())
     note(f"fill {name} {count} shapes of {width} x {height} um, "
          f"{count * width * height / 1e6:.3f} mm2")
+
+# -----------------------------------------------------------------------------
+# Fill check
+# -----------------------------------------------------------------------------
+
+# Every fill shape on the grid and clear of the seal ring
+fill_cells = [cell for cell in layout.each_cell() if cell.name.startswith("fill_")]
+fill_indexes = {cell.cell_index() for cell in fill_cells}
+faults = []
+for cell in fill_cells:
+    for layer in layout.layer_indexes():
+        for shape in cell.shapes(layer).each():
+            box = shape.bbox()
+            if any(value % grid for value in (box.left, box.bottom, box.right, box.top)):
+                faults.append(f"{cell.name} shape {box} off grid")
+for instance in top.each_inst():
+    if instance.cell_index not in fill_indexes:
+        continue
+    array = instance.cell_inst
+    vectors = [array.trans.disp]
+    if array.is_regular_array():
+        vectors += [array.a, array.b]
+    if any(vector.x % grid or vector.y % grid for vector in vectors):
+        faults.append(f"{instance.cell.name} at {array.trans.disp} off grid")
+for cell in fill_cells:
+    for layer in layout.layer_indexes():
+        if cell.shapes(layer).is_empty():
+            continue
+        shapes = top.begin_shapes_rec(layer)
+        shapes.unselect_all_cells()
+        shapes.select_cells(cell.name)
+        close = db.Region(shapes).interacting(seal_keepout)
+        if not close.is_empty():
+            faults.append(f"{cell.name} {close.count()} shapes within "
+                          f"{seal_clearance} um of the seal ring")
+if faults:
+    sys.exit("fill faults:\n" + "\n".join(faults[:20]))
+note(f"fill check {len(fill_cells)} cells on the grid and clear of the seal ring")
 
 layout.write(gds_file)
 note(f"wrote {gds_file}")

@@ -52,7 +52,7 @@ set horizontal_width 4.8
 
 define_pdn_grid -name core -voltage_domains CORE
 
-# TopMetal2 lines wider than 5 um keep 5 um apart (TM2.bR), the ring included
+# Ring lines keep 5 um apart (TM2.bR)
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
   -spacings {5.0 5.0} -core_offsets {10.0} -connect_to_pads
 
@@ -95,5 +95,48 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# =============================================================================
+# Wide line spacing
+# =============================================================================
+
+# TopMetal2 signal wires keep 5 um from grid lines wider than 2.5 um that run
+# over 50 um (TM2.bR): ring, straps and pad connections get a blocked band
+# along each long side
+set wide_layer [[ord::get_db_tech] findLayer TopMetal2]
+set wide_width [expr {round(2.5 * $dbu)}]
+set wide_run   [expr {round(50.0 * $dbu)}]
+set wide_space [expr {round(5.0 * $dbu)}]
+set bands 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne [$wide_layer getName]} {
+        continue
+      }
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      set width  [expr {min($x2 - $x1, $y2 - $y1)}]
+      set length [expr {max($x2 - $x1, $y2 - $y1)}]
+      if {$width <= $wide_width || $length <= $wide_run} {
+        continue
+      }
+      if {$x2 - $x1 >= $y2 - $y1} {
+        odb::dbObstruction_create $block $wide_layer $x1 [expr {$y1 - $wide_space}] $x2 $y1
+        odb::dbObstruction_create $block $wide_layer $x1 $y2 $x2 [expr {$y2 + $wide_space}]
+      } else {
+        odb::dbObstruction_create $block $wide_layer [expr {$x1 - $wide_space}] $y1 $x1 $y2
+        odb::dbObstruction_create $block $wide_layer $x2 $y1 [expr {$x2 + $wide_space}] $y2
+      }
+      incr bands 2
+    }
+  }
+}
+puts "TopMetal2 bands $bands"
 
 write_db $layout_dir/2_grid.odb
