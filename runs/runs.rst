@@ -21,15 +21,17 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 3    detailed placement       151318a    +0.80    0        -0.51      --       --        679,297
 4    detailed placement       eb4aa27    +1.29    0        -0.41      --       --        679,297
 5    routed, GDS, sign-off    ba9c076    +0.258   0        +0.050 f   0        209,185   751,993
-6    routed, trial grid/fill  trial      +0.280   0        +0.058 f   0        --        --
+6    routed, grid/fill fix    ab7b853    +0.280   0        +0.058 f   0        0 (part)  --
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
 sign-off command's whole run on the routed layout with extracted
 parasitics, and its hold figure (f) is at the fast corner. Run 6 rebuilt
-the layout with a trial change of the power grid's TopMetal2 spacing and
-of the fill, not committed, for the DRC markers of run 5; sign-off's
-timing check passed on it, its electrical check found one SRAM data pin
+the layout with the fill snapped to the drawing grid and kept from the
+seal ring, and with 5 um bands beside the wide TopMetal2 supply lines
+(commit ab7b853). The kit's main, front-end, well and density decks and five
+of the six extra decks read 0 markers; the last extra deck had not
+finished. Sign-off's timing check passed on it, its electrical check found one SRAM data pin
 at 0.386 ns of slew against 0.38 ns at the fast corner, and the project's
 own checks read a skew of 0.283 ns (slow) and 0.119 ns (fast) over flops
 and the 36 macro clock pins in func and bist, and no TopMetal2 pair
