@@ -13,6 +13,7 @@ export PDK_ROOT   ?= /opt/pdk
 export FLOW_HOME  ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CORES  := 8
+SIGNOFF_FLAGS  ?=
 
 # Layout results and targets of the flow under flow/
 PLACED_DEF          ?= build/layout/3_place.def
@@ -22,8 +23,11 @@ LAYOUT_CHECK_TARGET ?= check-floorplan
 
 include tools/synthesis.mk
 -include tools/simulation.mk
+-include tools/gate.mk
 -include tools/layout.mk
 -include flow/layout.mk
+-include tools/activity.mk
+-include flow/power.mk
 
 .PHONY: synth rtl-list early check-design ci signoff
 
@@ -47,17 +51,22 @@ EARLY_INPUT ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES)
 
-# Lock, design description, testbench and the mutant draw
-DESIGN_CHECKS ?= lock,design,bench,mutants
+# Lock, design description, testbench, coverage and the mutant draw
+DESIGN_CHECKS ?= lock,design,bench,coverage,mutants
 
 check-design:
 	signoff run $(SIGNOFF_CONFIG) --only $(DESIGN_CHECKS) --out build/signoff/ci -j $(SIGNOFF_CORES)
 
-# The sign-off command, then the project's own checks of what it leaves out
+# The project's own checks of what the sign-off command leaves out
+OWN_CHECKS := check-final keepout-check clock-skew topmetal2-spacing \
+              scan-flush reset-x bist-gate
+
+# The sign-off command, then every own check, each run even after a failure
 signoff: layout
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=$$?; \
-	$(MAKE) clock-skew || status=1; \
-	$(MAKE) topmetal2-spacing || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ source flow/settings.tcl
 
 # Targets
 set utilization_target  52.0
+set utilization_tolerance 0.5
 set region_density_max  70.0
 set chains_expected     4
 set keepout_expected    300.0
@@ -21,7 +22,9 @@ proc report {name value limit pass} {
   }
 }
 
-# A DEF can stand in for the database, so a bad copy can be tried
+# The placed database in CI, the final one at sign-off. A DEF can stand in
+# for either, so a bad copy can be tried.
+set stage    [setting_from_env CHECK_STAGE place]
 set def_file [setting_from_env CHECK_DEF ""]
 if {$def_file ne ""} {
   read_lef $tech_lef
@@ -31,8 +34,12 @@ if {$def_file ne ""} {
     read_lef $lef
   }
   read_def $def_file
-} else {
+} elseif {$stage eq "final"} {
+  read_db $layout_dir/final.odb
+} elseif {$stage eq "place"} {
   read_db $layout_dir/3_place.odb
+} else {
+  error "unknown stage $stage"
 }
 
 set block [ord::get_db_block]
@@ -51,8 +58,12 @@ proc overlap {box x1 y1 x2 y2} {
   return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
 }
 
+# Fill cells take no share of the utilization
 proc is_standard_cell {inst} {
   set master [$inst getMaster]
+  if {[string match sg13g2_fill_* [$master getName]]} {
+    return 0
+  }
   return [expr {[$master getType] eq "CORE" || [string match CORE_* [$master getType]]}]
 }
 
@@ -127,7 +138,16 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 report "unplaced cells" $unplaced "== 0" [expr {$unplaced == 0}]
 report "free area (um2)" [format %.0f $free_area] "" 1
 report "cell area (um2)" [format %.0f $cell_area] "" 1
-report "core utilization (%)" [format %.1f $utilization] "<= $utilization_target" [expr {$utilization <= $utilization_target}]
+# Placement is judged against a ceiling, since the tree and the repairs
+# still add cells. The final layout must come to the target itself.
+if {$stage eq "final"} {
+  report "core utilization (%)" [format %.1f $utilization] \
+    "$utilization_target +- $utilization_tolerance" \
+    [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}]
+} else {
+  report "core utilization (%)" [format %.1f $utilization] "<= $utilization_target" \
+    [expr {$utilization <= $utilization_target}]
+}
 
 # =============================================================================
 # Keep-out
@@ -145,7 +165,8 @@ foreach inst [$block getInsts] {
 }
 report "instances in keep-out" $intruders "== 0" [expr {$intruders == 0}]
 
-# Grid metal or vias below TopMetal1, and any signal wire
+# Grid metal or vias below TopMetal1. Signal wires and fill are judged on
+# the final GDS, shape by shape (check_keepout.py).
 set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
 set low_metal 0
 foreach net [$block getNets] {
@@ -167,12 +188,6 @@ foreach net [$block getNets] {
       if {[$layer getRoutingLevel] < $top_level} {
         incr low_metal
       }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$wire getBBox] ne ""} {
-    if {[overlap [lindex [$wire getBBox] 1] {*}$keepout] > 0} {
-      incr low_metal
     }
   }
 }
@@ -276,8 +291,9 @@ foreach inst [$block getInsts] {
     puts "  $name ($orient) pins $facing, planned $planned"
   }
 
-  # CLK and BIST_CLK of each port share one net
-  foreach port {A B} {
+  # CLK and BIST_CLK of each port share one net until the tree splits
+  # them, and the skew check judges them after that
+  foreach port [expr {$stage eq "place" ? {A B} : {}}] {
     set clock [$inst findITerm ${port}_CLK]
     set bist  [$inst findITerm ${port}_BIST_CLK]
     if {$clock eq "NULL" && $bist eq "NULL"} {
@@ -291,7 +307,11 @@ foreach inst [$block getInsts] {
 }
 report "macros" $macro_count "== 14" [expr {$macro_count == 14}]
 report "macros off their planned facing" $wrong_facing "== 0" [expr {$wrong_facing == 0}]
-report "macro clock pins apart" $split_clocks "== 0" [expr {$split_clocks == 0}]
+if {$stage eq "place"} {
+  report "macro clock pins apart" $split_clocks "== 0" [expr {$split_clocks == 0}]
+} else {
+  puts "macro clock pins apart: not judged after the tree, see the clock skew check"
+}
 
 # =============================================================================
 # Scan chains
@@ -309,6 +329,38 @@ foreach inst [$block getInsts] {
 }
 report "flops without scan" $plain_flops "== 0" [expr {$plain_flops == 0}]
 
+# Scan inputs reached from a net, through the buffers and inverter pairs
+# that repair puts on the chain after the tree. The scan flush simulation
+# judges the polarity. Returns the flops and the output net if reached.
+proc next_in_chain {net out_net} {
+  set flops {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 200 && [llength $nets]} {incr depth} {
+    set ahead {}
+    foreach current $nets {
+      if {$current eq $out_net} {
+        return [list {} $out_net]
+      }
+      foreach iterm [$current getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin_name eq "SCD"} {
+          lappend flops $inst
+        } elseif {$pin_name eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          lappend ahead [[$inst findITerm X] getNet]
+        } elseif {$pin_name eq "A" && [regexp {^sg13g2_inv} [[$inst getMaster] getName]]} {
+          lappend ahead [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $flops]} {
+      return [list $flops ""]
+    }
+    set nets $ahead
+  }
+  return [list {} ""]
+}
+
 set lengths {}
 set chained 0
 set broken 0
@@ -324,13 +376,12 @@ for {set chain 0} {$chain < $chains_expected} {incr chain} {
   set length 0
   set last ""
   while {$net ne "NULL" && $net ne $out_net} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
+    lassign [next_in_chain $net $out_net] next net_reached
+    if {$net_reached ne ""} {
+      set net $net_reached
+      break
     }
-    if {$next eq "" || $length > $scan_flops} {
+    if {[llength $next] != 1 || $length > $scan_flops} {
       break
     }
     incr length

@@ -89,6 +89,54 @@ set_mode func
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 30
+
+# -----------------------------------------------------------------------------
+# Buffers at far macro pins
+# -----------------------------------------------------------------------------
+
+# The top row of stores faces the north band, so its inputs are driven from
+# below across the macro, where no buffer can stand. The fast views allow
+# only 0.38 ns at the SRAM inputs, and such a wire of 360 um came to 0.39 ns.
+# Every input net whose driver lies farther than this from its macro pin
+# gets a buffer at the pin, which the placer then moves onto the nearest row.
+set pin_buffer_distance 300.0
+set pin_buffer_cell     sg13g2_buf_4
+set dbu [$block getDbUnitsPerMicron]
+set far_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
+    if {$distance > $pin_buffer_distance} {
+      lappend far_pins [list "[$inst getName]/[[$iterm getMTerm] getName]" \
+        [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    }
+  }
+}
+foreach far $far_pins {
+  lassign $far pin_name pin_x pin_y
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $pin_buffer_cell \
+    -location [list $pin_x $pin_y] -buffer_name pin_buffer -net_name pin_net
+}
+puts "ECO pin buffers [llength $far_pins]"
+
 repair_timing -setup -setup_margin 0.15
 foreach mode {func bist} {
   set_mode $mode

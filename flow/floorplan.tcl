@@ -116,7 +116,10 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Macro placement
 # =============================================================================
 
-set grid_x [expr {$core_origin + $core_side - $grid_width}]
+# The core's east edge falls on the last whole site, which can lie a
+# fraction of a site inside the square's side
+set core_east [um [[$block getCoreArea] xMax]]
+set grid_x [expr {$core_east - $grid_width}]
 foreach {unit row} $grid_rows {
   set found [find_macros $grid_master "${unit}\[./\]u_macro$"]
   if {[llength $found] != 1} {
@@ -158,8 +161,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # =============================================================================
 
 # No cells and no metal below TopMetal1 in the north-east corner
-set keepout [list [dbu [expr {$core_far - $keepout_size}]] [dbu [expr {$core_far - $keepout_size}]] \
-  [dbu $core_far] [dbu $core_far]]
+set keepout [list [dbu [expr {$core_east - $keepout_size}]] [dbu [expr {$core_far - $keepout_size}]] \
+  [dbu $core_east] [dbu $core_far]]
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 
 set blockage [odb::dbBlockage_create $block {*}$keepout]

@@ -4,7 +4,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: clock-tree route eco finish gds layout
+.PHONY: clock-tree route eco finish gds layout check-final keepout-check
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -50,3 +50,13 @@ eco:        $(LAYOUT_DIR)/6_eco.odb
 finish:     $(LAYOUT_DIR)/final.def
 gds:        $(LAYOUT_DIR)/final.gds
 layout:     $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
+
+# Floorplan, utilization and scan targets again, on the final layout
+check-final: $(LAYOUT_DIR)/final.odb
+	@status=0; CHECK_STAGE=final $(PNR) flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_final.log 2>&1 || status=$$?; \
+	grep -v '^\[\|^read \|^generated-by' $(LAYOUT_DIR)/check_final.log; \
+	exit $$status
+
+# Keep-out of the final GDS, every shape below TopMetal1
+keepout-check: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds flow/check_keepout.py
+	$(PYTHON_EXE) flow/check_keepout.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds | tee $(LAYOUT_DIR)/keepout.rpt

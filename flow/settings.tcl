@@ -78,9 +78,11 @@ proc connect_supplies {} {
 # Floorplan (um)
 # -----------------------------------------------------------------------------
 
-# Core side follows from the macro stack, die side from the pad ring
+# Core side follows from the macro stack, die side from the pad ring. The
+# channel width sets the stack, and 195 um gives 52% of the free area at the
+# final cell area (plan, section on the floorplan).
 set halo             10.0
-set channel_width    200.0
+set channel_width    195.0
 set band_height      60.0
 set keepout_size     300.0
 set ring_margin      60.0

@@ -147,7 +147,7 @@ to_ns   = "virus_to_ns"
 
 # Feed points, printed by flow/power_sources.tcl from the final layout: the
 # ring point nearest each core supply pad, and each I/O supply pad's pin.
-sources.VDD = [["TopMetal1", 2786.84, 1428.00], ["TopMetal1", 2786.84, 2106.00], ["TopMetal2", 1094.00, 358.12], ["TopMetal2", 2344.00, 358.12], ["TopMetal1", 358.12, 854.00], ["TopMetal1", 358.12, 2694.00]]
-sources.VSS = [["TopMetal1", 2771.84, 1518.00], ["TopMetal1", 2771.84, 2196.00], ["TopMetal2", 1184.00, 373.12], ["TopMetal2", 2614.00, 373.12], ["TopMetal1", 373.12, 944.00], ["TopMetal2", 373.12, 2771.84]]
-sources.IOVDD = [["TopMetal2", 2944.50, 848.00], ["TopMetal2", 764.00, 2944.50], ["TopMetal2", 2380.00, 2944.50], ["TopMetal2", 764.00, 199.50], ["TopMetal2", 2434.00, 199.50], ["TopMetal2", 199.50, 764.00]]
-sources.IOVSS = [["TopMetal2", 2937.00, 1608.00], ["TopMetal2", 2937.00, 2380.00], ["TopMetal2", 1572.00, 2937.00], ["TopMetal2", 1444.00, 207.00], ["TopMetal2", 207.00, 1614.00], ["TopMetal2", 207.00, 2514.00]]
+sources.VDD = [["TopMetal1", 2779.16, 1425.00], ["TopMetal1", 2779.16, 2096.00], ["TopMetal2", 1087.00, 358.12], ["TopMetal2", 2337.00, 358.12], ["TopMetal1", 358.12, 852.00], ["TopMetal1", 358.12, 2687.00]]
+sources.VSS = [["TopMetal1", 2764.16, 1515.00], ["TopMetal1", 2764.16, 2186.00], ["TopMetal2", 1177.00, 373.12], ["TopMetal2", 2607.00, 373.12], ["TopMetal1", 373.12, 942.00], ["TopMetal2", 373.12, 2764.28]]
+sources.IOVDD = [["TopMetal2", 2937.50, 845.00], ["TopMetal2", 762.00, 2937.50], ["TopMetal2", 2374.00, 2937.50], ["TopMetal2", 762.00, 199.50], ["TopMetal2", 2427.00, 199.50], ["TopMetal2", 199.50, 762.00]]
+sources.IOVSS = [["TopMetal2", 2930.00, 1605.00], ["TopMetal2", 2930.00, 2374.00], ["TopMetal2", 1568.00, 2930.00], ["TopMetal2", 1437.00, 207.00], ["TopMetal2", 207.00, 1607.00], ["TopMetal2", 207.00, 2507.00]]
