@@ -59,7 +59,7 @@ check-design:
 
 # The project's own checks of what the sign-off command leaves out
 OWN_CHECKS := check-final keepout-check clock-skew topmetal2-spacing \
-              scan-flush reset-x bist-gate
+              scan-flush reset-x bist-gate power-maps
 
 # The sign-off command, then every own check, each run even after a failure
 signoff: layout

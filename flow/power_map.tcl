@@ -1,0 +1,223 @@
+# =============================================================================
+# power_map.tcl    window power and static IR drop per rail
+# =============================================================================
+
+source flow/settings.tcl
+
+proc required_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+set input_db     [setting_from_env POWER_DB $layout_dir/final.odb]
+set activity     [required_env POWER_VCD]
+set window       [required_env POWER_WINDOW]
+set sources_file [required_env POWER_SOURCES]
+set output_dir   [required_env POWER_DIR]
+set mode         [setting_from_env POWER_MODE func]
+set scope        [setting_from_env POWER_SCOPE occupancy_power_tb/bench/dut]
+
+lassign $window from_ns to_ns
+if {![string is double -strict $from_ns] || ![string is double -strict $to_ns] || $to_ns <= $from_ns} {
+  error "window '$window' is not two times in ns, the later last"
+}
+if {![file exists $activity] || [file size $activity] == 0} {
+  error "activity file $activity is missing or empty"
+}
+file mkdir $output_dir
+
+# -----------------------------------------------------------------------------
+# Design and parasitics
+# -----------------------------------------------------------------------------
+
+# Power at the typical corner, the one the supply limit is written for
+read_libraries $typical_libs
+read_db $input_db
+
+set ::clock_tree_built 1
+read_sdc [file dirname $sdc_file]/$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# -----------------------------------------------------------------------------
+# Activity
+# -----------------------------------------------------------------------------
+
+# The dump holds the nets of the chip's level only, so -nets gives every
+# pin on a net that net's activity. Times in the dump are in ps.
+read_vcd -nets -scope $scope \
+  -begin_time [expr {round($from_ns * 1000)}] -end_time [expr {round($to_ns * 1000)}] $activity
+
+sta::redirect_string_begin
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated] || $annotated == 0} {
+  error "no pin takes its activity from $activity"
+}
+regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated
+if {![info exists unannotated]} {
+  set unannotated 0
+}
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+report_power > $output_dir/power.rpt
+report_power
+
+sta::redirect_string_begin
+report_power -format json -digits 4
+set groups [sta::redirect_string_end]
+
+proc json_value {text group field} {
+  set pattern [format {"%s": [{][^}]*"%s": ([-+.eE0-9]+)} $group $field]
+  if {![regexp $pattern $text -> value]} {
+    error "no $group $field in the power report"
+  }
+  return $value
+}
+
+# Every SRAM must have internal power from its Liberty, else the grid's
+# current map misses its largest loads.
+set macros [get_cells -filter "ref_name == $background_master || ref_name == $grid_master"]
+if {[llength $macros] == 0} {
+  error "no SRAM instances found"
+}
+sta::redirect_string_begin
+report_power -instances $macros -format json -digits 4
+set macro_text [sta::redirect_string_end]
+set macro_rows [regexp -all -inline {"name": "([^"]+)",\s*"internal": ([-+.eE0-9]+),\s*"switching": ([-+.eE0-9]+),\s*"leakage": ([-+.eE0-9]+),\s*"total": ([-+.eE0-9]+)} $macro_text]
+
+set macro_power 0.0
+set macro_lines {}
+set idle_macros 0
+foreach {match name internal switching leakage total} $macro_rows {
+  set macro_power [expr {$macro_power + $total}]
+  lappend macro_lines [format "macro %-60s %8.3f mW  internal %8.3f mW" $name [expr {$total * 1e3}] [expr {$internal * 1e3}]]
+  if {$internal <= 0.0} {
+    incr idle_macros
+  }
+}
+if {[llength $macro_lines] != [llength $macros]} {
+  error "power of [llength $macro_lines] of [llength $macros] SRAMs reported"
+}
+if {$idle_macros == [llength $macros]} {
+  error "no SRAM has internal power: their Liberty power is not annotated"
+}
+
+set total_power [json_value $groups Total total]
+if {$total_power <= 0.0} {
+  error "total power is zero"
+}
+
+# -----------------------------------------------------------------------------
+# Static IR drop
+# -----------------------------------------------------------------------------
+
+# Feed points as the sign-off configuration lists them, one line a net
+set channel [open $sources_file]
+set source_text [read $channel]
+close $channel
+
+proc feed_points {text net} {
+  if {![regexp -line "^sources\\.$net = \\\[(.*)\\\]\$" $text -> list]} {
+    error "no sources.$net line in the feed point list"
+  }
+  set points [regexp -all -inline {\["(\w+)", ([-.0-9]+), ([-.0-9]+)\]} $list]
+  if {[llength $points] == 0} {
+    error "sources.$net lists no point"
+  }
+  return $points
+}
+
+# A source is a square this wide, centred on the ring point
+set source_size 10.0
+
+set ir_lines {}
+foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
+  set vsrc_file $output_dir/ir_$net.vsrc
+  set channel [open $vsrc_file w]
+  set count 0
+  foreach {match layer x y} [feed_points $source_text $net] {
+    puts $channel [format "%.3f, %.3f, %.1f, %.3f" $x $y $source_size $volts]
+    incr count
+  }
+  close $channel
+
+  set voltage_file $output_dir/ir_$net.csv
+  file delete -force $voltage_file
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -vsrc $vsrc_file \
+    -voltage_file $voltage_file -error_file $output_dir/ir_$net.errors
+
+  # Worst drop and its place from the pin voltages
+  if {![file exists $voltage_file]} {
+    error "no voltage file written for $net"
+  }
+  set channel [open $voltage_file]
+  gets $channel header
+  set nodes 0
+  set worst -1.0
+  set worst_place {}
+  while {[gets $channel line] >= 0} {
+    set fields [split $line ,]
+    lassign [lrange $fields end-2 end] x y node_volts
+    if {![string is double -strict $node_volts] || ![string is double -strict $x]} {
+      close $channel
+      error "unreadable line in $voltage_file: $line"
+    }
+    set drop [expr {$net eq "VDD" ? $supply_voltage - $node_volts : $node_volts}]
+    if {$drop < -1e-6 || $drop > $supply_voltage} {
+      close $channel
+      error "$net node at $x $y has [format %.4f $node_volts] V, outside the supply range"
+    }
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_place [list $x $y [lindex $fields 0]]
+    }
+    incr nodes
+  }
+  close $channel
+  if {$nodes == 0} {
+    error "$voltage_file holds no node"
+  }
+  set pct [expr {100.0 * $worst / $supply_voltage}]
+  lappend ir_lines [format "ir %s worst_mv %.3f worst_pct %.4f nodes %d sources %d at %s %s %s" \
+    $net [expr {$worst * 1e3}] $pct $nodes $count {*}$worst_place]
+}
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+set channel [open $output_dir/result.txt w]
+puts $channel [format "window_ns %.0f %.0f" $from_ns $to_ns]
+puts $channel "mode $mode"
+puts $channel "corner typ_1p20V_25C"
+puts $channel "annotated_pins $annotated"
+puts $channel "unannotated_pins $unannotated"
+foreach field {total internal switching leakage} {
+  puts $channel [format "power_%s_mw %.4f" $field [expr {[json_value $groups Total $field] * 1e3}]]
+}
+foreach group {Sequential Combinational Clock Macro Pad} {
+  puts $channel [format "group_%s_mw %.4f" [string tolower $group] [expr {[json_value $groups $group total] * 1e3}]]
+}
+puts $channel [format "power_macro_mw %.4f" [expr {$macro_power * 1e3}]]
+foreach line $macro_lines {
+  puts $channel $line
+}
+foreach line $ir_lines {
+  puts $channel $line
+}
+close $channel
+
+foreach line $ir_lines {
+  puts $line
+}
+puts [format "power total %.3f mW, SRAMs %.3f mW" [expr {$total_power * 1e3}] [expr {$macro_power * 1e3}]]
