@@ -121,10 +121,12 @@ S1   A learning frame that misses lines (core reset high     Learning is request
      compared as if learned.
 
 S2   Virus activity averaged over frames hides the  high     The power window of sign-off is one            ``+test=virus`` with the sign-off
-     grid current, because the banks swap each               scan-and-clear interval of a normal frame with power window
+     grid current, because the banks swap each               scan-and-clear interval of a normal frame with power window, ``make power-maps``
      frame and the scan takes only 4% of a frame.            a point in each cycle, and the virus run
-                                                             prints it. Only one bank assignment is
-                                                             judged so far; the other is open.
+                                                             prints it. The next frame's window, with the
+                                                             banks swapped, drew 50.82 mW against 50.86 mW
+                                                             (run 6 netlist), so the printed window is the
+                                                             heavier assignment.
 
 S3   New settings took effect while the previous    medium   Settings switch with the frame-start marker as ``+test=peaks``
      frame was still in the pipeline and its grid            it passes each stage, and the peak threshold

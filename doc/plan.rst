@@ -420,6 +420,38 @@ Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, with a
 5 pF board load. The order along an edge is free, and the core supply pads
 of the south and east edges are placed nearest the grid banks.
 
+5.4 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit ``0019123``, and the outline below is held as
+a goal from there on. Later RTL changes need a reason from a report, a
+review or a failing test. The figures are from run 8 (commit ``d6d79e0``).
+
+=============================== ===================================================
+Figure                          Value
+=============================== ===================================================
+logic cells                     27,055 (synthesis, without pads, macros and ties)
+``PEAK_COUNT``                  32
+placed cell area                755,012 µm² with scan flops, tree, repair and
+                                ECO buffers, fill cells left out
+free area                       1,457,410 µm², the rows left by macros, halos
+                                and keep-out
+core utilization                51.8%
+core                            2,351.04 x 2,351.16 µm
+die                             3,137.40 x 3,137.40 µm, 9,843,279 µm²
+=============================== ===================================================
+
+At 52%, the placed cell area needs 755,012 / 0.52 = 1,451,946 µm² of free
+area. The rows in the channels and the spine run the whole height and
+width of the core, so the free area grows by about 4 x 2,351 µm² for each
+micrometre of channel, and the core side moves in steps of one row
+(3.78 µm). Channels of 195 µm give the step nearest 52% (51.8%, where
+194 µm would give 52.2% of the smaller free area of 1,445,516 µm²), and a
+core side of 2,351.16 µm. The east edge ends on the last whole site,
+0.12 µm inside the square. Run 7 tried 194 µm channels and came to
+764,262 µm² of cells, 52.9%. The floorplan check holds the final layout to
+52% within 0.5 points.
+
 6 Power
 =======
 
@@ -545,15 +577,24 @@ The project's own scripts cover what sign-off does not measure.
 =============================== ===================================================================
 Check                           Pass condition
 =============================== ===================================================================
-scan shift simulation           a pattern passes through each of the four chains on the netlist
-four-state check after reset    no control output is unknown after reset
+scan shift simulation           a pattern passes through each of the four chains on the final
+                                netlist, every chain of the same length within one flop
+four-state check after reset    no control output, and no ``out_data`` bit, is unknown after reset
+BIST on the final netlist       the testbench's BIST run passes in 51,240 cycles, as on the RTL
 clock skew                      section 3.1, in ``func`` and ``bist`` at both corners
-floorplan (CI)                  utilization at most 52%, regions at most 70%, keep-out empty, pin
+floorplan (CI, placement)       utilization at most 52%, regions at most 70%, keep-out empty, pin
                                 sides, macro orientation, ``CLK`` and ``BIST_CLK`` on one net,
                                 chains, routing layers
+floorplan (final layout)        utilization 52% within 0.5 points, and the placement checks but
+                                the macro clock nets, which the tree splits
+keep-out (final GDS)            no shape below TopMetal1 inside the keep-out, fill included
 TopMetal2 spacing               the rule of section 6.2, in straps and ring
-IR maps                         virus, workload and BIST within section 6.3
+IR maps                         virus, workload and BIST within section 6.3, and the virus
+                                drawing more power than the workload
 =============================== ===================================================================
+
+The SDC sets no slew limit on clock paths, so clock-pin slew is judged by
+the kit's Liberty limits in sign-off's electrical check alone.
 
 9 Figures to be replaced
 ========================
@@ -564,10 +605,10 @@ them.
 =========================== ================= ===========================================
 Figure                      Planned           Replaced by
 =========================== ================= ===========================================
-logic cells                 29,400 at 16      first synthesis
-``PEAK_COUNT``              16                first synthesis, nearest 32,000 cells
-placed cell area            0.85 mm²          first placement
-core and die side           2,400 / 3,200 µm  RTL freeze, from the placed area
+logic cells                 29,400 at 16      first synthesis: 27,055 at 32
+``PEAK_COUNT``              16                first synthesis: 32
+placed cell area            0.85 mm²          run 8: 0.755 mm² (section 5.4)
+core and die side           2,400 / 3,200 µm  RTL freeze: 2,351.16 / 3,137.40 µm
 virus power                 90 mW             ``+test=virus`` on the netlist
 region densities            section 5.2       first placement
 =========================== ================= ===========================================

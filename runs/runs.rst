@@ -21,7 +21,9 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 3    detailed placement       151318a    +0.80    0        -0.51      --       --        679,297
 4    detailed placement       eb4aa27    +1.29    0        -0.41      --       --        679,297
 5    routed, GDS, sign-off    ba9c076    +0.258   0        +0.050 f   0        209,185   751,993
-6    routed, grid/fill fix    ab7b853    +0.280   0        +0.058 f   0        0 (part)  --
+6    routed, grid/fill fix    ab7b853    +0.280   0        +0.058 f   0        0 (part)  748,302
+7    routed, 194 um channels  --         +0.339   0        +0.103 f   0        --        764,262
+8    routed, sign-off pass    d6d79e0    +0.752   0        +0.108 f   0        0         755,012
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -42,3 +44,9 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: run 1 and 2, first synthesis and ``PEAK_COUNT``
 - Occupancy processor: run 3 and 4, first placement
 - Occupancy processor: run 5, first routed layout and whole sign-off
+- Occupancy processor: runs 7 and 8, outline at 52% and sign-off pass
+
+Run 7 built the working tree of run 8 with 194 um channels and was not
+committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
+runs/signoff.csv holds the main figures of run 8, written by the sign-off
+command's ``--record`` option and compared by its record check.
