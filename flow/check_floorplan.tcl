@@ -30,6 +30,7 @@ if {$def_file ne ""} {
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $pad_lef
+  read_lef $bond_pad_lef
   foreach lef $macro_lefs {
     read_lef $lef
   }

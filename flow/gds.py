@@ -26,11 +26,13 @@ lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(libs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(libs, "sg13g2_io", "lef", "sg13g2_io.lef"),
+    os.path.join(platform, "lef", "bondpad_70x70.lef"),
 ] + [os.path.join(libs, "sg13g2_sram", "lef", name + ".lef") for name in macro_masters]
 
 cell_gds = [
     os.path.join(libs, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     os.path.join(libs, "sg13g2_io", "gds", "sg13g2_io.gds"),
+    os.path.join(platform, "gds", "bondpad_70x70.gds"),
 ] + [os.path.join(libs, "sg13g2_sram", "gds", name + ".gds") for name in macro_masters]
 
 started = time.time()

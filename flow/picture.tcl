@@ -10,6 +10,7 @@ set image_file [setting_from_env PICTURE     $layout_dir/3_place.png]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $pad_lef
+read_lef $bond_pad_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }

@@ -30,6 +30,11 @@ set tech_lef   $platform/lef/sg13g2_tech.lef
 set cell_lef   $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set pad_lef    $kit/sg13g2_io/lef/sg13g2_io.lef
 
+# The kit's I/O library has no bond pad, and the flow's platform data for
+# the kit carries one of 70 x 70 um
+set bond_pad_master bondpad_70x70
+set bond_pad_lef    $platform/lef/$bond_pad_master.lef
+
 set background_master  RM_IHPSG13_1P_1024x64_c2_bm_bist
 set grid_master        RM_IHPSG13_2P_1024x32_c2_bm_bist
 set macro_lefs [list \
@@ -52,6 +57,7 @@ proc read_libraries {libs} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   read_lef $::pad_lef
+  read_lef $::bond_pad_lef
   foreach lef $::macro_lefs {
     read_lef $lef
   }
@@ -89,6 +95,7 @@ set ring_margin      60.0
 set pad_length       180.0
 set pad_width        80.0
 set seal_and_bond    140.0
+set bond_pad_size    70.0
 set supply_pad_gap   10.0
 
 set site_name        CoreSite

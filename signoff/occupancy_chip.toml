@@ -23,6 +23,7 @@ lef = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
 # -----------------------------------------------------------------------------
