@@ -28,6 +28,7 @@ include tools/synthesis.mk
 -include flow/layout.mk
 -include tools/activity.mk
 -include flow/power.mk
+-include flow/handoff.mk
 
 .PHONY: synth rtl-list early check-design ci signoff
 

@@ -1,0 +1,123 @@
+# =============================================================================
+# handoff.mk    integration views of the final layout
+# =============================================================================
+
+ifeq ($(origin PNR),undefined)
+include tools/layout.mk
+endif
+
+LAYOUT_DIR   ?= build/layout
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+
+HANDOFF_DB     := $(LAYOUT_DIR)/final.odb
+HANDOFF_SCRIPT := flow/handoff.tcl flow/settings.tcl
+HANDOFF_SDC    := $(wildcard constraints/*.sdc)
+
+# Corner names as the kit writes them
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift bist
+
+HANDOFF_VIEWS := \
+  $(HANDOFF_DIR)/occupancy_chip.gds \
+  $(HANDOFF_DIR)/occupancy_chip.v \
+  $(HANDOFF_DIR)/occupancy_chip.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/occupancy_chip_$(corner).lib) \
+  $(HANDOFF_DIR)/occupancy_chip.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/occupancy_chip_$(mode).sdc)
+
+.PHONY: handoff handoff-clean
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
+
+# -----------------------------------------------------------------------------
+# Session of the place-and-route tool
+# -----------------------------------------------------------------------------
+
+# Arguments are the step, the log name and the environment. A failed or
+# empty result is removed.
+define run_handoff
+	@echo "handoff: $(2)"
+	@mkdir -p $(HANDOFF_LOGS)
+	@HANDOFF_STEP=$(1) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUTPUT=$@ $(3) $(PNR) flow/handoff.tcl \
+	  > $(HANDOFF_LOGS)/$(2).log 2>&1 || { rm -f $@; grep -E 'FAIL|Error' $(HANDOFF_LOGS)/$(2).log || tail -5 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+	@test -s $@ || { echo "handoff: $@ is missing or empty"; rm -f $@; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Layout and netlist
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/occupancy_chip.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+	@test -s $@ || { echo "handoff: $@ is missing or empty"; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/occupancy_chip.v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+	@test -s $@ || { echo "handoff: $@ is missing or empty"; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/occupancy_chip.lef: $(HANDOFF_DB) $(HANDOFF_SCRIPT)
+	$(call run_handoff,lef,abstract)
+	@grep -E '^abstract' $(HANDOFF_LOGS)/abstract.log
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# The extraction rules hold one model, so one SPEF serves the three corners
+$(HANDOFF_DIR)/occupancy_chip.spef: $(HANDOFF_DB) $(HANDOFF_SCRIPT)
+	$(call run_handoff,spef,parasitics)
+	@grep -E '^parasitics' $(HANDOFF_LOGS)/parasitics.log
+
+# -----------------------------------------------------------------------------
+# Constraints by mode
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/occupancy_chip_%.sdc: $(HANDOFF_DB) $(HANDOFF_SCRIPT) $(HANDOFF_SDC)
+	$(call run_handoff,sdc,constraints_$*,HANDOFF_MODE=$*)
+	@grep -E '^constraints' $(HANDOFF_LOGS)/constraints_$*.log
+
+# -----------------------------------------------------------------------------
+# Timing models by corner
+# -----------------------------------------------------------------------------
+
+# The models are written from a run-time copy of the constraints without the
+# set_driving_cell line of board.sdc. That line names a pad cell of one
+# corner's library, and a model's input arcs are tables over the transition
+# at its pins, which the integrating design sets.
+HANDOFF_MODEL_SDC := $(addprefix $(HANDOFF_DIR)/model_sdc/,$(notdir $(HANDOFF_SDC)))
+
+$(HANDOFF_DIR)/model_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell .*-lib_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "handoff: driving cell left in $@"; rm -f $@; exit 1; fi
+	@test -s $@ || { echo "handoff: $@ is missing or empty"; rm -f $@; exit 1; }
+
+# Each corner runs in a session of its own, with that corner's libraries alone
+HANDOFF_MODEL_ENV = HANDOFF_CORNER=$(firstword $(subst _, ,$*)) HANDOFF_MODE=func \
+  HANDOFF_SDC_DIR=$(HANDOFF_DIR)/model_sdc HANDOFF_SPEF=$(HANDOFF_DIR)/occupancy_chip.spef
+
+$(HANDOFF_DIR)/occupancy_chip_%.lib: $(HANDOFF_DB) $(HANDOFF_SCRIPT) $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/occupancy_chip.spef
+	$(call run_handoff,model,model_$*,$(HANDOFF_MODEL_ENV))
+	@grep -E '^model' $(HANDOFF_LOGS)/model_$*.log > $(HANDOFF_LOGS)/model_$*.rpt
+	@tail -1 $(HANDOFF_LOGS)/model_$*.rpt
+
+# -----------------------------------------------------------------------------
+# Manifest
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS)
+	@rm -f $@
+	@cd $(HANDOFF_DIR) && { \
+	  printf '%-36s %12s  %s\n' file bytes sha256; \
+	  for view in $(notdir $^); do \
+	    test -s $$view || { echo "handoff: $$view is missing or empty" >&2; exit 1; }; \
+	    printf '%-36s %12d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
+	  done; } > MANIFEST.txt.new || { rm -f MANIFEST.txt.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
