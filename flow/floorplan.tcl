@@ -335,7 +335,7 @@ connect_by_abutment
 # Bond pads abut the outer edge of every pad cell's pad pin, in the band
 # left between the pad ring and the seal ring
 place_bondpad -bond $bond_pad_master u_pad_* -offset [list 5.0 -$bond_pad_size]
-place_io_terminals u_pad_*/pad -allow_non_top_layer
+place_io_terminals IO_BOND_*/pad -allow_non_top_layer
 remove_io_rows
 
 # =============================================================================
