@@ -26,5 +26,5 @@ connect_supplies
 write_db  $layout_dir/final.odb
 write_def $layout_dir/final.def
 
-# Fill cells, pad fillers and corners have no logic
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner} $layout_dir/final.v
+# Fill cells, pad fillers, corners and bond pads have no logic
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_*} $layout_dir/final.v

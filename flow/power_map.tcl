@@ -53,16 +53,31 @@ read_vcd -nets -scope $scope \
   -begin_time [expr {round($from_ns * 1000)}] -end_time [expr {round($to_ns * 1000)}] $activity
 
 sta::redirect_string_begin
-report_activity_annotation
+report_activity_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts -nonewline $annotation
 if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated] || $annotated == 0} {
   error "no pin takes its activity from $activity"
 }
-regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated
-if {![info exists unannotated]} {
-  set unannotated 0
+
+# Pins of cells without a timing model, the bond pads on the supplies, draw
+# no power and are not counted as missing activity
+set unannotated 0
+set listed 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)/(\S+)$} $line -> instance_name pin_name]} {
+    continue
+  }
+  incr listed
+  set instance [get_cells -quiet $instance_name]
+  if {$instance eq "" || [get_lib_cells -quiet -of_objects $instance] ne ""} {
+    incr unannotated
+  }
 }
+if {[regexp -line {^unannotated\s+(\d+)} $annotation -> reported] && $reported != $listed} {
+  error "$reported pins are unannotated, but $listed are listed"
+}
+puts "unannotated pins of modelled cells $unannotated"
 
 # -----------------------------------------------------------------------------
 # Power
