@@ -24,6 +24,8 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 6    routed, grid/fill fix    ab7b853    +0.280   0        +0.058 f   0        0 (part)  748,302
 7    routed, 194 um channels  --         +0.339   0        +0.103 f   0        --        764,262
 8    routed, sign-off pass    d6d79e0    +0.752   0        +0.108 f   0        0         755,012
+9    bond pads, routing error 2a89e73    +0.361   0        +0.090 f   0        0         752,551
+10   bond pads, sign-off pass f56f149    +0.193   0        +0.101 f   0        0         764,028
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -45,8 +47,10 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: run 3 and 4, first placement
 - Occupancy processor: run 5, first routed layout and whole sign-off
 - Occupancy processor: runs 7 and 8, outline at 52% and sign-off pass
+- Occupancy processor: runs 9 and 10, bond pads
 
 Run 7 built the working tree of run 8 with 194 um channels and was not
 committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
-runs/signoff.csv holds the main figures of run 8, written by the sign-off
-command's ``--record`` option and compared by its record check.
+runs/signoff.csv holds the main figures of run 10, written by the sign-off
+command's ``--record`` option and compared by its record check. Run 9's
+whole run failed in its routing check only.
