@@ -35,5 +35,5 @@ report_tns
 write_db  $layout_dir/3_place.odb
 write_def $layout_dir/3_place.def
 
-# Pad ring fillers and corners have no logic
-write_verilog -remove_cells {sg13g2_Filler* sg13g2_Corner} $layout_dir/3_place.v
+# Pad ring fillers, corners and bond pads have no logic
+write_verilog -remove_cells {sg13g2_Filler* sg13g2_Corner bondpad_*} $layout_dir/3_place.v
