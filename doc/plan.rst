@@ -424,7 +424,8 @@ of the south and east edges are placed nearest the grid banks.
 -------------------------
 
 The RTL is frozen at commit ``0019123``, and the outline below is held as
-a goal from there on. Later RTL changes need a reason from a report, a
+a goal from there on. The specification's limits hold the die area at most
+9,843,300 µm², the 3,137.40 µm square die of this table, as a goal. Later RTL changes need a reason from a report, a
 review or a failing test. The figures are from run 8 (commit ``d6d79e0``).
 
 =============================== ===================================================

@@ -106,3 +106,9 @@ density = true
 [[goal]]
 figure = "bench_pixels_per_us"
 min    = 99.9
+
+# Outline fixed at RTL freeze: a 3,137.40 um square die, which gives 52%
+# utilization of the core rows left by macros, halos and keep-out
+[[goal]]
+figure = "die_area_um2"
+max    = 9843300
