@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Clock arrival at every register clock pin and at the 36 clock pins of the
-# macros, for one mode and corner of the final layout, on extracted wires.
+# macros, for one mode and corner of the final layout, on sign-off's extraction.
 # Exits non-zero when the spread of one clock's arrivals exceeds the limit.
 
 source flow/settings.tcl
@@ -12,13 +12,6 @@ set mode       [setting_from_env MODE   func]
 set corner     [setting_from_env CORNER slow]
 set skew_limit [setting_from_env SKEW_LIMIT 0.7]
 set input_db   [setting_from_env SKEW_DB $layout_dir/final.odb]
-
-# The SRAMs have no fast view at -40 C, so their -55 C one stands in
-set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit/sg13g2_sram/lib/${background_master}_fast_1p32V_m55C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_fast_1p32V_m55C.lib]
 
 if {$corner eq "slow"} {
   read_libraries $slow_libs
@@ -31,8 +24,12 @@ set ::clock_tree_built 1
 read_sdc [file dirname $sdc_file]/$mode.sdc
 set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set spef_file [setting_from_env SPEF_DIR $layout_dir/final_rc]/$corner.spef
+if {![file exists $spef_file]} {
+  puts "CLOCK SKEW FAIL: no parasitics at $spef_file"
+  exit 1
+}
+read_spef $spef_file
 
 # sinks: register clock pins and every macro clock pin
 set macro_pins [get_pins -hierarchical {*/A_CLK */A_BIST_CLK */B_CLK */B_BIST_CLK}]

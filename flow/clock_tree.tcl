@@ -11,13 +11,6 @@ set output_db [setting_from_env CTS_OUTPUT $layout_dir/4_cts.odb]
 # Libraries and design
 # -----------------------------------------------------------------------------
 
-# The SRAMs have no fast view at -40 C, so their -55 C one stands in
-set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit/sg13g2_sram/lib/${background_master}_fast_1p32V_m55C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_fast_1p32V_m55C.lib]
-
 read_libraries {}
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -56,6 +49,150 @@ clock_tree_synthesis -max_skew 0.35 -sink_clustering_size 8 \
   -distance_between_buffers 200 -apply_ndr none
 
 # -----------------------------------------------------------------------------
+# Chain order by clock leaf
+# -----------------------------------------------------------------------------
+
+# Chains were stitched by location before the tree existed, so neighbours in
+# a chain often hang on different leaves and need hold cells in shift. Each
+# chain keeps its flops and is stitched again leaf by leaf, and the leaves in
+# serpentine order of their centres.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set band  [expr {int(100.0 * $dbu)}]
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc serpentine_key {x y} {
+  set row [expr {$y / $::band}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+# Flops whose scan input hangs on a net, through buffers
+proc scan_loads {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set restitched 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_in_net  [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+  set scan_out_pin [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+
+  # Members in their present order
+  set members {}
+  set net $scan_in_net
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set flop [lindex $loads 0]
+    lappend members $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  if {[llength $members] < 2} {
+    error "chain $chain: only [llength $members] flops traced"
+  }
+  set last [lindex $members end]
+
+  # Leaves by their clock net
+  array unset leaf_members
+  array unset leaf_x
+  array unset leaf_y
+  foreach flop [lrange $members 0 end-1] {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    lappend leaf_members($leaf) $flop
+  }
+  set keyed_leaves {}
+  foreach leaf [array names leaf_members] {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $leaf_members($leaf) {
+      lassign [centre_of $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $leaf_members($leaf)]
+    lappend keyed_leaves [list $leaf {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+  }
+  set keyed_leaves [lsort -integer -index 2 $keyed_leaves]
+  set keyed_leaves [lsort -integer -index 1 $keyed_leaves]
+
+  set order {}
+  foreach item $keyed_leaves {
+    set keyed {}
+    foreach flop $leaf_members([lindex $item 0]) {
+      lassign [centre_of $flop] x y
+      lappend keyed [list $flop {*}[serpentine_key $x $y]]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    lappend order {*}[lmap entry $keyed {lindex $entry 0}]
+  }
+
+  # The chain still ends on its old last flop, never a synchronizer's first
+  # stage, and starts at the end nearer its scan input pad
+  lassign [centre_of [$block findInst u_pad_scan_in_$chain]] pad_x pad_y
+  lassign [centre_of [lindex $order 0]] first_x first_y
+  lassign [centre_of [lindex $order end]] end_x end_y
+  if {abs($end_x - $pad_x) + abs($end_y - $pad_y) < abs($first_x - $pad_x) + abs($first_y - $pad_y)} {
+    set order [lreverse $order]
+  }
+  lappend order $last
+  if {[llength $order] != [llength $members]} {
+    error "chain $chain: [llength $order] flops ordered of [llength $members]"
+  }
+
+  set previous $scan_in_net
+  foreach flop $order {
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+  $scan_out_pin disconnect
+  $scan_out_pin connect $previous
+  incr restitched [llength $order]
+  puts [format "Chain %d  %5d flops on %4d leaves" $chain [llength $order] [llength $keyed_leaves]]
+}
+
+# Buffers that served only old scan hops
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Timing after the tree
 # -----------------------------------------------------------------------------
 
@@ -84,8 +221,12 @@ report_scenes
 # Sign-off extraction reads up to 12% more capacitance than these estimates
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
-# Hold into the SRAMs needs 0.1 ns in hand, since their hold checks read tight
-repair_timing -hold -hold_margin 0.1
+
+# Hold repair may use the kit's delay cells. The routed round settles the
+# last picoseconds on extracted wires, so no extra margin is kept here.
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin 0.05
+set_dont_use sg13g2_dlygate*
 repair_timing -setup -setup_margin 0.05
 
 detailed_placement

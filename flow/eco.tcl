@@ -8,21 +8,21 @@ set input_db  [setting_from_env ECO_INPUT  $layout_dir/5_route.odb]
 set output_db [setting_from_env ECO_OUTPUT $layout_dir/6_eco.odb]
 
 # -----------------------------------------------------------------------------
-# Modes and corners
+# Modes, corners and parasitics
 # -----------------------------------------------------------------------------
 
-# The SRAMs have no fast view at -40 C, so their -55 C one stands in
-set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit/sg13g2_sram/lib/${background_master}_fast_1p32V_m55C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_fast_1p32V_m55C.lib]
+# The routed layout is extracted as sign-off extracts it, maximum RC for the
+# slow views and minimum RC for the fast ones, so no derate or margin stands
+# in for the difference.
+set rc_dir [setting_from_env ECO_PARASITICS $layout_dir/5_route_rc]
 
 read_libraries {}
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $input_db
+read_spef -name slow_rc $rc_dir/slow.spef
+read_spef -name fast_rc $rc_dir/fast.spef
 
 # Port delays follow the built tree
 set ::clock_tree_built 1
@@ -30,8 +30,8 @@ set sdc_dir [file dirname $sdc_file]
 set scenes {}
 foreach mode {func shift bist} {
   read_sdc -mode $mode $sdc_dir/$mode.sdc
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef slow_rc
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef fast_rc
   lappend scenes ${mode}_slow ${mode}_fast
 }
 foreach mode {func shift bist} {
@@ -43,8 +43,6 @@ set_mode func
 source $platform/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_dlygate*}
 set_routing_layers -signal $signal_layers
-
-set rc_rules $platform/rcx_patterns.rules
 
 proc report_scenes {} {
   foreach scene $::scenes {
@@ -58,11 +56,6 @@ proc report_scenes {} {
   puts "fanout violations [sta::max_fanout_violation_count]"
 }
 
-# -----------------------------------------------------------------------------
-# Extracted timing
-# -----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $rc_rules -for_timing
 puts "Routed, extracted"
 report_scenes
 
@@ -70,25 +63,15 @@ report_scenes
 # ECO round
 # -----------------------------------------------------------------------------
 
-# Every repair runs on the extracted wires and changes nothing where nothing
-# fails. The margins cover the 12% more capacitance that sign-off extracts
-# at the slow corner.
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 remove_fillers
 set fill_count [expr {$cells_before - [llength [$block getInsts]]}]
 
-# Late cell delays are derated by 9% rather than the constraints' 5% during
-# setup repair, since the slow sign-off RC slows heavily loaded gates more
-# than these wires show.
-foreach mode {func bist} {
-  set_mode $mode
-  set_timing_derate -cell_delay -late 1.09
-}
-set_mode func
-
+# Nets that the round changes are timed on global routes until they are
+# routed again, so a small slew and load margin stays for them
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 30
+repair_design -slew_margin 5 -cap_margin 5
 
 # -----------------------------------------------------------------------------
 # Buffers at far macro pins
@@ -137,13 +120,14 @@ foreach far $far_pins {
 }
 puts "ECO pin buffers [llength $far_pins]"
 
-repair_timing -setup -setup_margin 0.15
-foreach mode {func bist} {
-  set_mode $mode
-  set_timing_derate -cell_delay -late 1.05
-}
-set_mode func
-repair_timing -hold -hold_margin 0.03
+# Setup aims at half a nanosecond in every path group, about 5% of the period
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# Hold repair may use the kit's delay cells, which give in one cell what a
+# chain of small buffers gives
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use sg13g2_dlygate*
 detailed_placement
 global_route -end_incremental
 
@@ -160,11 +144,4 @@ check_placement
 check_antennas
 
 write_db $output_db
-
-extract_parasitics -ext_model_file $rc_rules -for_timing
-puts "After the ECO round"
-report_scenes
-
-# Tree spread at the slow corner, without the timing derates
-unset_timing_derate
-report_clock_latency -scenes func_slow -digits 3
+write_def [file rootname $output_db].def

@@ -23,7 +23,7 @@ HANDOFF_VIEWS := \
   $(HANDOFF_DIR)/occupancy_chip.v \
   $(HANDOFF_DIR)/occupancy_chip.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/occupancy_chip_$(corner).lib) \
-  $(HANDOFF_DIR)/occupancy_chip.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/occupancy_chip_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/occupancy_chip_$(mode).sdc)
 
 .PHONY: handoff handoff-clean
@@ -69,10 +69,12 @@ $(HANDOFF_DIR)/occupancy_chip.lef: $(HANDOFF_DB) $(HANDOFF_SCRIPT)
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# The extraction rules hold one model, so one SPEF serves the three corners
-$(HANDOFF_DIR)/occupancy_chip.spef: $(HANDOFF_DB) $(HANDOFF_SCRIPT)
-	$(call run_handoff,spef,parasitics)
-	@grep -E '^parasitics' $(HANDOFF_LOGS)/parasitics.log
+# Sign-off's extraction of the final layout, one file a corner: the
+# capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast one
+$(HANDOFF_DIR)/occupancy_chip_%.spef: $(LAYOUT_DIR)/final_rc/slow.spef
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/final_rc/$(firstword $(subst _, ,$*)).spef $@
+	@grep -q '^\*D_NET ' $@ || { echo "handoff: no nets in $@"; rm -f $@; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Constraints by mode
@@ -100,9 +102,9 @@ $(HANDOFF_DIR)/model_sdc/%.sdc: constraints/%.sdc
 
 # Each corner runs in a session of its own, with that corner's libraries alone
 HANDOFF_MODEL_ENV = HANDOFF_CORNER=$(firstword $(subst _, ,$*)) HANDOFF_MODE=func \
-  HANDOFF_SDC_DIR=$(HANDOFF_DIR)/model_sdc HANDOFF_SPEF=$(HANDOFF_DIR)/occupancy_chip.spef
+  HANDOFF_SDC_DIR=$(HANDOFF_DIR)/model_sdc HANDOFF_SPEF=$(HANDOFF_DIR)/occupancy_chip_$*.spef
 
-$(HANDOFF_DIR)/occupancy_chip_%.lib: $(HANDOFF_DB) $(HANDOFF_SCRIPT) $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/occupancy_chip.spef
+$(HANDOFF_DIR)/occupancy_chip_%.lib: $(HANDOFF_DB) $(HANDOFF_SCRIPT) $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/occupancy_chip_%.spef
 	$(call run_handoff,model,model_$*,$(HANDOFF_MODEL_ENV))
 	@grep -E '^model' $(HANDOFF_LOGS)/model_$*.log > $(HANDOFF_LOGS)/model_$*.rpt
 	@tail -1 $(HANDOFF_LOGS)/model_$*.rpt
@@ -121,3 +123,22 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	  done; } > MANIFEST.txt.new || { rm -f MANIFEST.txt.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
+
+# -----------------------------------------------------------------------------
+# Pad table of the integration notes
+# -----------------------------------------------------------------------------
+
+# Reads the final DEF as it stands, so that the table never starts a layout
+# run. PAD_TABLE_RUN names the run in the table, for example "run 10".
+PAD_TABLE_RUN  ?=
+PAD_TABLE_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+.PHONY: pad-table
+
+pad-table:
+	@test -n "$(PAD_TABLE_RUN)" || { echo "pad-table: set PAD_TABLE_RUN to the run of the layout"; exit 1; }
+	@test -s $(LAYOUT_DIR)/final.def || { echo "pad-table: $(LAYOUT_DIR)/final.def is missing"; exit 1; }
+	python3 flow/pad_table.py --run "$(PAD_TABLE_RUN)" $(LAYOUT_DIR)/final.def $(PAD_TABLE_LEFS) > doc/pad_ring.rst.new \
+	  || { rm -f doc/pad_ring.rst.new; exit 1; }
+	mv doc/pad_ring.rst.new doc/pad_ring.rst

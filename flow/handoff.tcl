@@ -10,7 +10,7 @@ set mode     [setting_from_env HANDOFF_MODE   func]
 set input_db [setting_from_env HANDOFF_DB     $layout_dir/final.odb]
 set output   [setting_from_env HANDOFF_OUTPUT ""]
 
-if {$step ni {lef spef sdc model} || $output eq ""} {
+if {$step ni {lef sdc model} || $output eq ""} {
   puts "HANDOFF FAIL: step '$step' with output '$output'"
   exit 1
 }
@@ -18,13 +18,6 @@ if {$step ni {lef spef sdc model} || $output eq ""} {
 # -----------------------------------------------------------------------------
 # Libraries of one corner
 # -----------------------------------------------------------------------------
-
-# The SRAMs have no fast view at -40 C, so their -55 C one stands in
-set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit/sg13g2_sram/lib/${background_master}_fast_1p32V_m55C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_fast_1p32V_m55C.lib]
 
 array set corner_libs [list slow $slow_libs typ $typical_libs fast $fast_libs]
 array set corner_names {
@@ -60,28 +53,6 @@ if {$step eq "lef"} {
   }
   regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $lef_text -> width height
   puts "abstract $width x $height um, [regexp -all {\n  PIN } $lef_text] pins"
-}
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-# The rules hold one model, so one extraction stands for all three corners.
-# The pad nets end on the pads without metal to their ports, which the
-# extraction reports as opens and must keep.
-if {$step eq "spef"} {
-  source $platform/setRC.tcl
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules \
-    -allow_connection_faults
-  write_spef $output
-  set spef [open $output]
-  set net_count [regexp -all -line {^\*D_NET } [read $spef]]
-  close $spef
-  if {$net_count == 0} {
-    puts "HANDOFF FAIL: no nets in $output"
-    exit 1
-  }
-  puts "parasitics of $net_count nets"
 }
 
 # -----------------------------------------------------------------------------

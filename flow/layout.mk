@@ -131,8 +131,8 @@ doc/layout.png: $(LAYOUT_DIR)/final.png
 
 SKEW_RUNS := func-slow func-fast bist-slow bist-fast
 
-$(LAYOUT_DIR)/skew_%.rpt: $(LAYOUT_DIR)/final.odb flow/clock_skew.tcl
-	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+$(LAYOUT_DIR)/skew_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.spef flow/clock_skew.tcl
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SPEF_DIR=$(LAYOUT_DIR)/final_rc \
 	  $(PNR) flow/clock_skew.tcl > $@.log 2>&1 || { grep -E '^skew|^  |FAIL' $@.log; exit 1; }
 	@grep -E '^skew' $@.log | tee $@
 

@@ -4,7 +4,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: clock-tree route eco finish gds layout check-final keepout-check
+.PHONY: clock-tree route eco finish gds layout final-timing check-final keepout-check
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -12,9 +12,11 @@ PYTHON_EXE ?= python3
 
 $(eval $(call stamp,clock_tree,flow/clock_tree.tcl $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,route,flow/route.tcl $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_ALL)))
-$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,route_rc,flow/extract.tcl $(LAYOUT_DIR)/5_route.def))
+$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,finish,flow/finish.tcl $(LAYOUT_DIR)/6_eco.odb))
 $(eval $(call stamp,gds,flow/gds.py $(LAYOUT_DIR)/final.def))
+$(eval $(call stamp,final_rc,flow/extract.tcl $(LAYOUT_DIR)/final.def))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -30,6 +32,12 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/route.sha25
 	$(call run_stage,route,$(PNR))
 	@grep -E $(STAGE_FIGURES) $(LAYOUT_DIR)/route.log
 
+# Sign-off's extraction of the routed layout, for the ECO round
+$(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef &: $(LAYOUT_DIR)/route_rc.sha256
+	@echo "layout: extraction of the routed layout"
+	@EXTRACT_DEF=$(LAYOUT_DIR)/5_route.def EXTRACT_DIR=$(LAYOUT_DIR)/5_route_rc $(EXTRACT) flow/extract.tcl \
+	  > $(LAYOUT_DIR)/route_rc.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route_rc.log; exit 1; }
+
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/eco.sha256
 	$(call run_stage,eco,$(PNR))
 	@grep -E $(STAGE_FIGURES) $(LAYOUT_DIR)/eco.log
@@ -44,12 +52,32 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 	echo "layout: gds took $$(( $$(date +%s) - start )) s"
 	@grep -E '^(fill|seal|density)' $(LAYOUT_DIR)/gds.log
 
+# Sign-off's extraction of the final layout, and its timing by mode and corner
+$(LAYOUT_DIR)/final_rc/slow.spef $(LAYOUT_DIR)/final_rc/typ.spef $(LAYOUT_DIR)/final_rc/fast.spef &: $(LAYOUT_DIR)/final_rc.sha256
+	@echo "layout: extraction of the final layout"
+	@EXTRACT_DEF=$(LAYOUT_DIR)/final.def EXTRACT_DIR=$(LAYOUT_DIR)/final_rc $(EXTRACT) flow/extract.tcl \
+	  > $(LAYOUT_DIR)/final_rc.log 2>&1 || { tail -20 $(LAYOUT_DIR)/final_rc.log; exit 1; }
+
+FINAL_TIMING := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(LAYOUT_DIR)/final_timing/$(mode)_$(corner)))
+
+$(LAYOUT_DIR)/final_timing/%: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.spef flow/corner_timing.tcl $(LAYOUT_SDC_ALL)
+	@mkdir -p $(@D)
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TIMING_DB=$(LAYOUT_DIR)/final.odb \
+	  SPEF_DIR=$(LAYOUT_DIR)/final_rc TIMING_REPORT=$@ $(PNR) flow/corner_timing.tcl > $@.log 2>&1 \
+	  || { grep -E 'FAIL|Error' $@.log || tail -5 $@.log; exit 1; }
+	@grep -E '^timing' $@.log > $@
+
+$(LAYOUT_DIR)/final_timing.rpt: $(FINAL_TIMING)
+	@cat $^ | tee $@
+
 clock-tree: $(LAYOUT_DIR)/4_cts.odb
 route:      $(LAYOUT_DIR)/5_route.def
 eco:        $(LAYOUT_DIR)/6_eco.odb
 finish:     $(LAYOUT_DIR)/final.def
 gds:        $(LAYOUT_DIR)/final.gds
-layout:     $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
+final-timing: $(LAYOUT_DIR)/final_timing.rpt
+layout:     $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds \
+            $(LAYOUT_DIR)/final_timing.rpt
 
 # Floorplan, utilization and scan targets again, on the final layout
 check-final: $(LAYOUT_DIR)/final.odb

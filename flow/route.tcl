@@ -11,13 +11,6 @@ set output    [setting_from_env ROUTE_OUTPUT $layout_dir/5_route]
 # Modes and corners
 # -----------------------------------------------------------------------------
 
-# The SRAMs have no fast view at -40 C, so their -55 C one stands in
-set fast_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit/sg13g2_sram/lib/${background_master}_fast_1p32V_m55C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_fast_1p32V_m55C.lib]
-
 read_libraries {}
 foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
@@ -81,7 +74,11 @@ report_scenes
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0
+
+# hold with delay cells
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05
+set_dont_use sg13g2_dlygate*
 detailed_placement
 global_route -end_incremental
 
@@ -119,7 +116,3 @@ check_antennas
 
 write_db  $output.odb
 write_def $output.def
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-puts "After detailed route"
-report_scenes

@@ -41,17 +41,29 @@ set macro_lefs [list \
   $kit/sg13g2_sram/lef/$background_master.lef \
   $kit/sg13g2_sram/lef/$grid_master.lef]
 
+# Sign-off times the cells with the flow platform's Liberty for the kit, so
+# the layout stages read the same files. The SRAMs have no fast view at
+# -40 C, so their -55 C one stands in.
+set cell_libs  $platform/lib
+set sram_libs  $kit/sg13g2_sram/lib
+
 set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $kit/sg13g2_sram/lib/${background_master}_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_slow_1p08V_125C.lib]
+  $sram_libs/${background_master}_slow_1p08V_125C.lib \
+  $sram_libs/${grid_master}_slow_1p08V_125C.lib]
 
 set typical_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-  $kit/sg13g2_sram/lib/${background_master}_typ_1p20V_25C.lib \
-  $kit/sg13g2_sram/lib/${grid_master}_typ_1p20V_25C.lib]
+  $sram_libs/${background_master}_typ_1p20V_25C.lib \
+  $sram_libs/${grid_master}_typ_1p20V_25C.lib]
+
+set fast_libs [list \
+  $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_libs/${background_master}_fast_1p32V_m55C.lib \
+  $sram_libs/${grid_master}_fast_1p32V_m55C.lib]
 
 proc read_libraries {libs} {
   read_lef $::tech_lef
@@ -78,6 +90,43 @@ proc connect_supplies {} {
   add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
   add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
   global_connect
+}
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# Sign-off extracts once with the kit's rules and the kit's via resistance
+# per cut, and scales the capacitance by 1.12 for the slow corner (maximum
+# RC) and by 0.88 for the fast one (minimum RC). The flow does the same, so
+# that its repair sees sign-off's wires.
+set rc_rules       $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_rc      {slow 1.12 fast 0.88 typ 1.0}
+
+proc extract_corners {spef_dir corners} {
+  file mkdir $spef_dir
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::via_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $spef_dir/nominal.spef
+
+  set input [open $spef_dir/nominal.spef]
+  set nominal [read $input]
+  close $input
+  foreach corner $corners {
+    set scale [dict get $::corner_rc $corner]
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+    if {$scaled eq $nominal && $scale != 1.0} {
+      error "extract_corners: no C_UNIT line in $spef_dir/nominal.spef"
+    }
+    set output [open $spef_dir/$corner.spef w]
+    puts -nonewline $output $scaled
+    close $output
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -124,6 +173,16 @@ set mouth_height        50.0
 set scan_chain_count    4
 set scan_buffer         sg13g2_buf_4
 set scan_fanout         8
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# The routed round times sign-off's own extraction. Setup aims at about 5% of
+# the period in every path group, and hold keeps the specification's 50 ps
+# plus 10 ps for the wires that the round routes again.
+set eco_setup_margin  0.5
+set eco_hold_margin   0.06
 
 # -----------------------------------------------------------------------------
 # Power

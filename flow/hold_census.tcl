@@ -1,0 +1,162 @@
+# =============================================================================
+# hold_census.tcl    hold cells of a layout by endpoint class
+# =============================================================================
+
+source flow/settings.tcl
+
+set input_db [setting_from_env CENSUS_DB $layout_dir/final.odb]
+set pattern  [setting_from_env CENSUS_PATTERN {^hold[0-9]+$}]
+set report   [setting_from_env CENSUS_REPORT ""]
+
+read_libraries {}
+read_db $input_db
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Endpoint class of one sink pin
+proc sink_class {iterm} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  set pin    [[$iterm getMTerm] getName]
+  if {[$master getType] eq "BLOCK"} {
+    return sram_input
+  }
+  if {[$master isPad] || [$master getType] eq "PAD" || [string match "PAD*" [$master getType]]} {
+    return output_pad
+  }
+  set name [$master getName]
+  if {[regexp {^sg13g2_s?df} $name] || [regexp {^sg13g2_dl} $name]} {
+    switch -glob -- $pin {
+      RESET_B { return reset_pin }
+      SET_B   { return reset_pin }
+      SCD     { return scan_input }
+      SCE     { return scan_enable }
+      default { return register_data }
+    }
+  }
+  return logic
+}
+
+# Walks through repeaters to the first cells that are not repeaters
+proc endpoint_classes {inst} {
+  set classes {}
+  set queue [list $inst]
+  set seen {}
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [output_net $current]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend classes output_port
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[is_repeater $sink]} {
+        if {[lsearch -exact $seen $sink] < 0} {
+          lappend seen $sink
+          lappend queue $sink
+        }
+      } else {
+        lappend classes [sink_class $iterm]
+      }
+    }
+  }
+  return [lsort -unique $classes]
+}
+
+# Walks back through repeaters to the start of the chain
+proc start_class {inst} {
+  set current $inst
+  for {set depth 0} {$depth < 400} {incr depth} {
+    set input NULL
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    if {[llength [$input getBTerms]]} {
+      return input_port
+    }
+    set driver NULL
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    if {![is_repeater $driver]} {
+      set name [[$driver getMaster] getName]
+      if {[[$driver getMaster] getType] eq "BLOCK"} {
+        return sram_output
+      }
+      if {[string match "sg13g2_IOPad*" $name]} {
+        return input_pad
+      }
+      if {[regexp {^sg13g2_s?df} $name]} {
+        return register
+      }
+      return logic
+    }
+    set current $driver
+  }
+  return deep
+}
+
+array set count {}
+array set area {}
+set total 0
+set total_area 0.0
+foreach inst [$block getInsts] {
+  if {![regexp $pattern [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set key "[start_class $inst] -> [join [endpoint_classes $inst] +]"
+  incr count($key)
+  set area($key) [expr {[info exists area($key)] ? $area($key) + $cell_area : $cell_area}]
+  incr total
+  set total_area [expr {$total_area + $cell_area}]
+}
+
+if {$total == 0} {
+  puts "CENSUS FAIL: no cell matches $pattern"
+  exit 1
+}
+
+set lines {}
+foreach key [lsort [array names count]] {
+  lappend lines [format "%-60s %6d %10.1f" $key $count($key) $area($key)]
+}
+lappend lines [format "%-60s %6d %10.1f" total $total $total_area]
+puts [join $lines \n]
+if {$report ne ""} {
+  set output [open $report w]
+  puts $output [join $lines \n]
+  close $output
+}
