@@ -34,3 +34,45 @@ if {$report ne ""} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap input_pins} -format full_clock_expanded -digits 3 > $report.hold
 }
+
+# -----------------------------------------------------------------------------
+# Worst slack by path class
+# -----------------------------------------------------------------------------
+
+proc class_slack {check args} {
+  set worst ""
+  set where ""
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set where "[get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"
+    }
+  }
+  return [list $worst $where]
+}
+
+set classes [list \
+  "register paths"       [list -from [all_registers] -to [all_registers -data_pins]] \
+  "register resets"      [list -from [all_registers] -to [all_registers -async_pins]] \
+  "link inputs"          [list -from [get_ports {link_valid link_data[*]}]] \
+  "reset pins"           [list -from [get_ports {core_rst_n link_rst_n}]] \
+  "report outputs"       [list -to [get_ports {out_valid out_data[*]}]] \
+  "test and status pins" [list -from [get_ports {scan_in[*] scan_en bist_en}]] \
+  "test outputs"         [list -to [get_ports {scan_out[*] bist_done bist_fail}]]]
+if {[llength [get_clocks -quiet link_clk]]} {
+  lappend classes \
+    "link to core" [list -from [get_clocks link_clk] -to [get_clocks core_clk]] \
+    "core to link" [list -from [get_clocks core_clk] -to [get_clocks link_clk]]
+}
+foreach {name arguments} $classes {
+  foreach {check label} {max setup min hold} {
+    lassign [class_slack $check {*}$arguments] slack where
+    if {$slack eq "" || $slack > 1e6} {
+      set text "none"
+    } else {
+      set text [format "%.3f  %s" $slack $where]
+    }
+    puts [format "class %s %s %s %-22s %s" $mode $corner $label "$name" $text]
+  }
+}
