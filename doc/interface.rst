@@ -328,13 +328,51 @@ Reset          Minimum low time          Effect
 
 After ``link_rst_n`` rises the matcher must leave ``link_valid`` low for three
 ``link_clk`` cycles. A ``link_rst_n`` pulse ends the current frame as incomplete
-and counts the packet in flight, if any, in ``packet_errors``. It changes no
-register, background or grid. Pixels of a cut line that were already
-accepted stay processed, as for a short line. A packet whose header entered
-the chip in the last four ``link_clk`` cycles before the reset may be dropped
-without being counted. No word is accepted while the link or the core
-is in reset. The first word after a reset may arrive in the first cycle after
-the rule of section 2.3 allows it.
+and counts the packet in flight, if any, once in ``packet_errors``. It changes
+no register, background or grid. Pixels of a cut line that were already
+accepted stay processed, as for a short line. No word is accepted while the
+link or the core is in reset. The first word after a reset may arrive in the
+first cycle after the rule of section 2.3 allows it.
+
+A word crosses the link FIFO before the packet parser sees it, and the words
+still on their way when ``link_rst_n`` falls are discarded. The rising edges of
+``link_clk`` are numbered back from the fall of ``link_rst_n``, edge 1 being the
+last one before it. For a word sampled on edge n, N is the number of rising
+edges of ``core_clk`` after ``link_clk`` edge n - 2 and no later than the fall.
+N is 0 for a word sampled on edge 1 or 2. The table gives what the reset does
+to a packet, by the N of its header.
+
+============== ================ =====================================================
+N of header    Header on edge   Packet
+============== ================ =====================================================
+0 or 1         1 to 4           lost
+2              3 to 5           counted once in ``packet_errors``, otherwise ignored
+3 or more      4 or higher      parsed, and counted once in ``packet_errors`` if cut
+============== ================ =====================================================
+
+A lost packet moves no counter, writes no register, delivers no pixel and
+starts no frame. A header with N of 2 has no effect beyond the count, so a line
+0 header starts no frame, and a line packet of one word is counted in
+``packet_errors`` instead of ``length_errors``. From N of 3 the header is
+parsed, and each later word of the packet is parsed when its own N is 3 or
+more. The packet in flight is the one whose header has an N of 2 or more and
+whose last word was not parsed, even where it ended at the pins before the
+fall. At most one packet is counted in a reset, because a header reaches the
+parser only after the last word of the packet before it.
+
+The count is reported with the frame that the reset ends. Where no frame is
+open the reset ends none, and the count is reported with the next frame that
+ends. A line 0 header with N of 3 or more has started its frame, which the
+reset then ends, so the report of that frame carries the count, the
+incomplete bit and the pixels already parsed. With a lower N the reset ends
+the frame that was open before the header, if any.
+
+The rule holds while no earlier word waits in the link FIFO, as in normal
+operation. Each word that still waits ahead of the header, as behind a held
+line 0 header (section 2.3), raises both limits on N by one. A ``core_clk``
+edge that nearly coincides with ``link_clk`` edge n - 2 or with the fall can
+count either way, because the synchronizers resolve either way and the clock
+and reset paths inside the chip differ in delay.
 
 6.2 Memory BIST
 ---------------

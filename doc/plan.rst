@@ -278,6 +278,41 @@ test enable on ``scan_en``. No chain ends on the first stage of a
 synchronizer, because that flop can go metastable in ``func`` and would
 drive a ``scan_out`` pad directly.
 
+3.7 Clock tree
+--------------
+
+The core clock enters at the ``core_clk`` pad on the south edge, 1,927 µm
+from the die's west edge and just west of the spine. Its sinks are 6,796
+flops, 2,455 of them on the pad net and the rest behind 99 clock gates, the
+36 macro clock pins and the link clock mux. They lie in C1, C2, the spine,
+the north band and the east end of R5. The tree is built by the tree builder
+from the placed design in the functional mode, and the routed repair may
+change its leaves a little.
+
+The targets below hold at the slow corner unless named.
+
+=============================== ================ ===========================================================
+Figure                          Target           Reason
+=============================== ================ ===========================================================
+insertion delay                 at most 2.9 ns   In scan shift every input is timed against the pin with
+                                                 0 ns minimum delay, so each input path carries delay cells
+                                                 of about the fast insertion delay. At a slow to fast ratio
+                                                 of 1.8, 2.9 ns leaves 0.5 ns of the 5.2 ns that the link
+                                                 reset bound keeps after the 4.5 ns input budget.
+skew, flops and macro pins      at most 0.35 ns  The tree builder's bound, half the specification's 0.7 ns.
+clock-pin slew                  150 ps typical   Sign-off's limit, and below 0.35 ns at the slow corner, as
+                                                 the macro budget of section 4 assumes.
+=============================== ================ ===========================================================
+
+Every 0.1 ns of insertion delay that launch and capture do not share costs
+10 ps of setup and of hold through the 5% derates. The latest sinks are the
+configuration registers behind one clock gate (289 flops over 1,500 x
+2,000 µm), so the insertion delay follows the placement of the units that
+read them rather than the tree's settings. A trunk on the upper layers from
+the pad to the middle of the sink field was tried and left out (run record
+11). After the tree each scan chain is stitched again leaf by leaf, so that
+neighbours in a chain share their clock leaf and need no hold cells in shift.
+
 4 Timing budget
 ===============
 
