@@ -29,6 +29,7 @@ include tools/synthesis.mk
 -include tools/activity.mk
 -include flow/power.mk
 -include flow/handoff.mk
+-include flow/antenna.mk
 
 .PHONY: synth rtl-list early check-design ci signoff
 
