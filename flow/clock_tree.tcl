@@ -222,8 +222,9 @@ report_scenes
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 
-# Hold repair may use the kit's delay cells. The routed round settles the
-# last picoseconds on extracted wires, so no extra margin is kept here.
+# Hold repair may use the kit's delay cells. Estimates read hold up to
+# 0.05 ns better than the routed wires (run 11: +0.078 ns on global routes,
+# +0.031 ns extracted), so that much is kept until the routed round.
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05
 set_dont_use sg13g2_dlygate*

@@ -71,6 +71,9 @@ report_scenes
 # Repair on global routes
 # -----------------------------------------------------------------------------
 
+# Global routes read setup about 0.4 ns and hold about 0.05 ns better than
+# sign-off's extraction of the routed wires (run 11), so slew, load and hold
+# keep a margin here and the routed round closes setup
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0
