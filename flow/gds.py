@@ -329,5 +329,8 @@ if faults:
     sys.exit("fill faults:\n" + "\n".join(faults[:20]))
 note(f"fill check {len(fill_cells)} cells on the grid and clear of the seal ring")
 
-layout.write(gds_file)
+# No time stamps, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 note(f"wrote {gds_file}")
