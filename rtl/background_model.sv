@@ -185,6 +185,7 @@ module background_model (
   for (genvar store = 0; store < STORES; store++) begin : g_store
     sram_background u_store (
       .clk             (core_clk),
+      .rst_n           (core_rst_n),
       .enable          (store_enable[store]),
       .write           (store_write),
       .address         (store_address),

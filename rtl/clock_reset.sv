@@ -86,15 +86,25 @@ module clock_reset (
   );
 
   // hold checks
+  // The checks wait for the first core reset, because the BIST hold and the
+  // synchronizers have no value before it and a random start could fire them
+  bit hold_checks_armed;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (bist_hold_functional) begin
+    if (hold_checks_armed && bist_hold_functional) begin
       assert (!core_unit_rst_n)
         else $error("clock_reset: core units out of reset during the BIST hold");
     end
   end
 
   always_ff @(posedge link_clock) begin
-    if (bist_hold_functional) begin
+    if (hold_checks_armed && bist_hold_functional) begin
       assert (!link_domain_rst_n)
         else $error("clock_reset: link domain out of reset during the BIST hold");
     end

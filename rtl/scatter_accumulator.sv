@@ -418,6 +418,7 @@ module scatter_accumulator (
 
   sram_grid u_height_a (
     .clk             (core_clk),
+    .rst_n           (core_rst_n),
     .read_enable     (height_read[0]),
     .read_address    (read_address[0]),
     .read_data       (height_data[0]),
@@ -435,6 +436,7 @@ module scatter_accumulator (
 
   sram_grid u_count_a (
     .clk             (core_clk),
+    .rst_n           (core_rst_n),
     .read_enable     (count_read[0]),
     .read_address    (read_address[0]),
     .read_data       (count_data[0]),
@@ -452,6 +454,7 @@ module scatter_accumulator (
 
   sram_grid u_height_b (
     .clk             (core_clk),
+    .rst_n           (core_rst_n),
     .read_enable     (height_read[1]),
     .read_address    (read_address[1]),
     .read_data       (height_data[1]),
@@ -469,6 +472,7 @@ module scatter_accumulator (
 
   sram_grid u_count_b (
     .clk             (core_clk),
+    .rst_n           (core_rst_n),
     .read_enable     (count_read[1]),
     .read_address    (read_address[1]),
     .read_data       (count_data[1]),

@@ -4,6 +4,7 @@
 
 module sram_background (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        enable,
   input  logic        write,
@@ -57,8 +58,20 @@ module sram_background (
     enables_low_last <= ~enable & ~bist_enable;
   end
 
+  // The rule waits for a sample taken after the first core reset, because
+  // the flops above have no reset and a random start could fire it
+  bit reset_seen;
+  bit history_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    history_valid <= reset_seen;
+  end
+
   always_ff @(posedge clk) begin
-    if (bist_select != bist_select_last) begin
+    if (history_valid && bist_select != bist_select_last) begin
       assert (enables_low_last && !enable && !bist_enable)
         else $error("sram_background: BIST_EN changed with a memory enable high");
     end

@@ -5,6 +5,7 @@
 // Port A reads and port B writes. The BIST runs through port A's BIST port.
 module sram_grid (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        read_enable,
   input  logic [9:0]  read_address,
@@ -78,8 +79,20 @@ module sram_grid (
     enables_low_last <= ~read_enable & ~bist_enable;
   end
 
+  // The rule waits for a sample taken after the first core reset, because
+  // the flops above have no reset and a random start could fire it
+  bit reset_seen;
+  bit history_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    history_valid <= reset_seen;
+  end
+
   always_ff @(posedge clk) begin
-    if (bist_select != bist_select_last) begin
+    if (history_valid && bist_select != bist_select_last) begin
       assert (enables_low_last && !read_enable && !bist_enable)
         else $error("sram_grid: BIST_EN changed with a memory enable high");
     end

@@ -44,12 +44,20 @@ package occupancy_runner_pkg;
     localparam int AT_REGISTER = 5;
     localparam int AT_SCAN     = 6;
 
+    // Outcomes of a header cut by link_rst_n, and the window around an edge
+    // in which a core_clk rise can count either way
+    localparam int  CUT_LOST       = 0;
+    localparam int  CUT_COUNTED    = 1;
+    localparam int  CUT_PARSED     = 2;
+    localparam real EDGE_WINDOW_NS = 0.5;
+
     typedef struct {
       occupancy_report report;
       int              flags;
       int              extra_pixels;
       int              fewer_pixels;
       int              lossy_words;
+      int              length_slack;
     } expectation_t;
 
     // ========================================================================
@@ -69,6 +77,7 @@ package occupancy_runner_pkg;
     bit          collecting;
     int          settled;
     bit          started;
+    bit          plant_mismatch;
 
     // Frame timing for the overrun rules
     real         previous_end_ns;
@@ -84,6 +93,15 @@ package occupancy_runner_pkg;
     int          lossy_words;
     int          overflows_reported;
     int          pixels_missing;
+
+    // Edge times and held reports of a link cut
+    real          link_rises [$];
+    real          core_rises [$];
+    bit           recording;
+    bit           holding;
+    byte unsigned held_bytes [$];
+    int           held_sizes [$];
+    string        outcome_names [3] = '{"lost", "counted", "parsed"};
 
     // Throughput
     real         pixel_time_ns;
@@ -116,8 +134,17 @@ package occupancy_runner_pkg;
       failures++;
       if (failures >= 10) begin
         $display("BENCH FAIL: stopped after %0d failures", failures);
-        $finish;
+        end_run(1'b1);
       end
+    endfunction
+
+    // Every end of a run comes here, after its verdict line. A failed run
+    // ends through $fatal, so that either simulator exits with a non-zero
+    // status, and a passed one ends with $finish.
+    function void end_run(bit failed);
+      if (failed)
+        $fatal(1, "failed run of test %s, exit status non-zero", test_name);
+      $finish;
     endfunction
 
     // ========================================================================
@@ -173,6 +200,13 @@ package occupancy_runner_pkg;
       int              overflows;
       int              failures_before;
 
+      if (holding) begin
+        foreach (got[i])
+          held_bytes.push_back(got[i]);
+        held_sizes.push_back(got.size());
+        return;
+      end
+
       failures_before = failures;
       if (expected.size() == 0) begin
         fail($sformatf("report with no frame to expect: %s", report_text(got)));
@@ -180,8 +214,12 @@ package occupancy_runner_pkg;
       end
       entry = expected.pop_front();
       want  = entry.report;
-      want.bytes(want_bytes);
       reports_checked++;
+      // +plant_mismatch expects one pixel more in the first report, a planted
+      // failure that shows the verdict and the exit status of a failed run
+      if (plant_mismatch && reports_checked == 1)
+        want.pixels++;
+      want.bytes(want_bytes);
 
       // Structure
       if (got.size() < HEADER_BYTES) begin
@@ -247,6 +285,11 @@ package occupancy_runner_pkg;
         slack[1]      = 2;
         slack_reports = 2;
       end
+      if (entry.length_slack > slack[0]) begin
+        slack[0] = entry.length_slack;
+        if (slack_reports == 0)
+          slack_reports = 1;
+      end
       check_counter(0, "length_errors", got[9], want.length_errors, want.ended_by_length_error, want.frame);
       check_counter(1, "packet_errors", got[10], want.packet_errors, 1'b0, want.frame);
       check_counter(2, "fifo_overflows", overflows, want.fifo_overflows, 1'b0, want.frame);
@@ -304,6 +347,7 @@ package occupancy_runner_pkg;
         entry.extra_pixels = extra_pixels;
         entry.fewer_pixels = fewer_pixels;
         entry.lossy_words  = lossy_words;
+        entry.length_slack = 0;
         cycles = ($realtime - previous_end_ns) / core_period;
         limit  = entry.report.learning ? 4200 : 3400;
         entry.flags = next_flags;
@@ -642,7 +686,7 @@ package occupancy_runner_pkg;
         $display("test %s: %0d reports checked", test_name, reports_checked);
         $display("BENCH PASS");
       end
-      $finish;
+      end_run(failures != 0);
     endtask
 
     // ========================================================================
@@ -1586,6 +1630,238 @@ package occupancy_runner_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Link reset cutting a line 0 header
+    // ------------------------------------------------------------------------
+
+    // Time of link_clk edge n, numbered back from the fall of link_rst_n
+    function real link_edge(int edge_number, real fall_ns);
+      int count;
+      count = 0;
+      for (int i = link_rises.size() - 1; i >= 0; i--)
+        if (link_rises[i] < fall_ns) begin
+          count++;
+          if (count == edge_number)
+            return link_rises[i];
+        end
+      return -1.0;
+    endfunction
+
+    // N of a word on link_clk edge n: core_clk rises after edge n - 2 and no
+    // later than the fall. A rise within EDGE_WINDOW_NS of either end counts
+    // in high but not in low.
+    function void word_count(int edge_number, real fall_ns, output int exact, output int low,
+                             output int high);
+      real start_ns;
+      exact = 0;
+      low   = 0;
+      high  = 0;
+      if (edge_number <= 2)
+        return;
+      start_ns = link_edge(edge_number - 2, fall_ns);
+      foreach (core_rises[i]) begin
+        if (core_rises[i] > start_ns && core_rises[i] <= fall_ns)
+          exact++;
+        if (core_rises[i] > start_ns + EDGE_WINDOW_NS && core_rises[i] <= fall_ns - EDGE_WINDOW_NS)
+          low++;
+        if (core_rises[i] > start_ns - EDGE_WINDOW_NS && core_rises[i] <= fall_ns + EDGE_WINDOW_NS)
+          high++;
+      end
+    endfunction
+
+    function int cut_outcome(int count);
+      return count <= 1 ? CUT_LOST : (count == 2 ? CUT_COUNTED : CUT_PARSED);
+    endfunction
+
+    // The open frame holds lines 0 to 55 when a line 0 header is sampled on
+    // link_clk edge 'edge_number', and link_rst_n falls 1 to 9 ns after edge
+    // 1. A line 0 header is cut because its three outcomes differ in the
+    // reports (a parsed one starts a frame). Its pixel words are 0, which
+    // make no points, and the burst goes on at the pins until the fall.
+    // The chip's reports of the cut are held, so that the model can follow
+    // the outcome seen where N allows two, and checked after that.
+    task cut_line_zero(int edge_number, int gap, output string summary);
+      int unsigned words [$];
+      int unsigned parsed_words [$];
+      real         fall_offset;
+      real         fall_ns;
+      int          exact;
+      int          low;
+      int          high;
+      bit [2:0]    allowed;
+      string       allowed_names;
+      int          pixels_low;
+      int          pixels_high;
+      int          pixel_exact;
+      int          pixel_low;
+      int          pixel_high;
+      int          frame;
+      int          packet_base;
+      int          seen;
+      int          branch;
+      int          reports_before;
+      int          offset;
+      byte unsigned got [$];
+
+      recording = 1;
+      link_rises.delete();
+      core_rises.delete();
+      fork
+        while (recording) begin
+          @(posedge pins.link_clk);
+          link_rises.push_back($realtime);
+        end
+        while (recording) begin
+          @(posedge pins.core_clk);
+          core_rises.push_back($realtime);
+        end
+      join_none
+
+      // Burst up to edge 1
+      idle(gap - 1);
+      words = '{line_header(0)};
+      repeat (scene_width) words.push_back(0);
+      for (int i = 0; i < edge_number; i++)
+        drive(1'b1, 12'(words[i]));
+      @(posedge pins.link_clk);
+
+      // Fall of link_rst_n
+      fall_offset = real'($urandom_range(1000, 9000)) / 1000.0;
+      if (fall_offset > LINK_PERIOD_NS / 2.0) begin
+        @(negedge pins.link_clk);
+        pins.link_data = 12'(words[edge_number]);
+        #(fall_offset - LINK_PERIOD_NS / 2.0);
+      end else begin
+        #(fall_offset);
+      end
+      fall_ns = $realtime;
+      holding = 1;
+      pins.link_rst_n = 0;
+      pins.link_valid = 0;
+      #(2.0 * EDGE_WINDOW_NS);
+
+      // Outcomes that the header's N allows. A rise within the window of
+      // edge n - 2 or of the fall can count either way, because the chip's
+      // synchronizers resolve either way, so both outcomes pass there.
+      word_count(edge_number, fall_ns, exact, low, high);
+      allowed       = 0;
+      allowed_names = "";
+      for (int count = low; count <= high; count++)
+        allowed[cut_outcome(count)] = 1;
+      foreach (outcome_names[i])
+        if (allowed[i])
+          allowed_names = {allowed_names, allowed_names == "" ? "" : " or ", outcome_names[i]};
+      pixels_low    = 0;
+      pixels_high   = 0;
+      for (int pixel_edge = edge_number - 1; pixel_edge >= 1; pixel_edge--) begin
+        word_count(pixel_edge, fall_ns, pixel_exact, pixel_low, pixel_high);
+        if (pixel_low >= 3)
+          pixels_low++;
+        if (pixel_high >= 3)
+          pixels_high++;
+      end
+
+      #(8 * LINK_PERIOD_NS - 2.0 * EDGE_WINDOW_NS);
+      pins.link_rst_n = 1;
+      wait_link_rises(3);
+      recording = 0;
+
+      // Reports of the cut, after the scan of the frame it ends
+      repeat (4500) @(posedge pins.core_clk);
+      while (received.size() != 0)
+        @(posedge pins.core_clk);
+      holding = 0;
+
+      // Outcome seen at the pins
+      frame       = model.current_frame;
+      packet_base = model.packet_errors;
+      seen        = -1;
+      foreach (held_sizes[i])
+        if (held_sizes[i] < HEADER_BYTES)
+          held_sizes.delete();
+      if (held_sizes.size() == 1 && field(held_bytes, 0, 2) == frame) begin
+        if (held_bytes[10] == packet_base)
+          seen = CUT_LOST;
+        else if (held_bytes[10] == packet_base + 1)
+          seen = CUT_COUNTED;
+      end else if (held_sizes.size() == 2 && field(held_bytes, 0, 2) == frame
+                   && field(held_bytes, held_sizes[0], 2) == ((frame + 1) & 'hFFFF)) begin
+        seen = CUT_PARSED;
+      end
+
+      branch = seen;
+      if (seen < 0) begin
+        branch = cut_outcome(exact);
+        fail($sformatf("link cut on edge %0d: %0d reports that fit no outcome", edge_number,
+                       held_sizes.size()));
+      end else if (!allowed[seen]) begin
+        fail($sformatf("link cut on edge %0d: header %s with N %0d (%0d to %0d near edges), expected %s",
+                       edge_number, outcome_names[seen], exact, low, high, allowed_names));
+      end
+
+      // Model of that outcome
+      reports_before = expected.size();
+      if (branch == CUT_PARSED) begin
+        parsed_words = '{words[0]};
+        repeat (pixels_low) parsed_words.push_back(0);
+        model.packet(parsed_words);
+      end
+      if (branch != CUT_LOST)
+        model.dropped_packet();
+      model.link_reset();
+      take_reports();
+      for (int i = reports_before; i < expected.size(); i++)
+        expected[i].report.cut = 0;
+      // Whether a cut line also counts in length_errors is left open, so the
+      // short line that the model counts may be missing
+      if (branch == CUT_PARSED && expected.size() > reports_before) begin
+        expected[$].extra_pixels = pixels_high - pixels_low;
+        if (expected[$].report.length_errors > 0) begin
+          expected[$].report.length_errors--;
+          expected[$].length_slack = 1;
+        end
+      end
+
+      // Held reports
+      offset = 0;
+      foreach (held_sizes[i]) begin
+        got.delete();
+        for (int j = 0; j < held_sizes[i]; j++)
+          got.push_back(held_bytes[offset + j]);
+        offset += held_sizes[i];
+        check_report(got);
+      end
+      held_bytes.delete();
+      held_sizes.delete();
+
+      summary = $sformatf("N %0d (%0d to %0d), fall %0.3f ns after edge 1, expected %s, seen %s, pixels parsed %0d to %0d",
+                          exact, low, high, fall_offset, allowed_names,
+                          seen < 0 ? "none" : outcome_names[seen], pixels_low, pixels_high);
+    endtask
+
+    // Edges 5 and 6 are cut too, because a header on edge 4 reaches N of 3
+    // only with the fall within 0.6 ns of the next link_clk edge
+    task test_link_cut();
+      int    failures_before;
+      int    gap;
+      string summary;
+
+      if (!$value$plusargs("link_cut_gap=%d", gap) || gap < 1)
+        gap = 8;
+      learned_people(64, 64, 2);
+      send_scene_frame();
+      for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+        failures_before = failures;
+        send_scene_frame(0, 55);
+        wait_reports();
+        cut_line_zero(edge_number, gap, summary);
+        send_scene_frame();
+        wait_reports();
+        $display("link_cut edge %0d: %s: %s", edge_number, summary,
+                 failures == failures_before ? "pass" : "FAIL");
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Constrained-random mix
     // ------------------------------------------------------------------------
 
@@ -1700,6 +1976,7 @@ package occupancy_runner_pkg;
         test_name = "workload";
       if ($value$plusargs("seed=%d", seed))
         void'($urandom(seed));
+      plant_mismatch = $test$plusargs("plant_mismatch");
 
       case (test_name)
         "workload":  watchdog_ns = 4.0e6;
@@ -1723,6 +2000,7 @@ package occupancy_runner_pkg;
         "frame_gap":  test_frame_gap();
         "ray":        test_ray();
         "errors":     test_errors();
+        "link_cut":   test_link_cut();
         "random":     test_random();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase

@@ -175,7 +175,7 @@ module occupancy_tb;
     wait (test != null && test.watchdog_ns > 0.0);
     #(test.watchdog_ns);
     $display("BENCH FAIL: watchdog expired after %0.0f ns in test %s", test.watchdog_ns, test.test_name);
-    $finish;
+    test.end_run(1'b1);
   end
 
   initial begin
