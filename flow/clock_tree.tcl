@@ -45,7 +45,8 @@ set scenes {func_slow func_fast}
 
 # The cell library limits every net to a fanout of 8, clock nets too. The
 # skew bound keeps the tree builder from spending skew on timing.
-clock_tree_synthesis -max_skew 0.35 -sink_clustering_size 8 \
+set clock_max_skew 0.35
+clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
   -distance_between_buffers 200 -apply_ndr none
 
 # -----------------------------------------------------------------------------
@@ -93,6 +94,37 @@ proc scan_loads {net} {
   return $found
 }
 
+# Link-domain flops, behind the link clock pad
+set link_flops [dict create]
+set visited [dict create]
+set frontier [list [[[$block findInst u_pad_link_clk] findITerm p2c] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set link_flops [$inst getName] 1
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+puts "Link domain  [dict size $link_flops] flops"
+
 set restitched 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set scan_in_net  [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
@@ -115,15 +147,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set last [lindex $members end]
 
-  # Leaves by their clock net
+  # Leaves by their clock net, the link domain's apart
   array unset leaf_members
-  array unset leaf_x
-  array unset leaf_y
   foreach flop [lrange $members 0 end-1] {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     lappend leaf_members($leaf) $flop
   }
-  set keyed_leaves {}
+  set core_leaves {}
+  set link_leaves {}
   foreach leaf [array names leaf_members] {
     set sum_x 0
     set sum_y 0
@@ -133,10 +164,47 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       incr sum_y $y
     }
     set count [llength $leaf_members($leaf)]
-    lappend keyed_leaves [list $leaf {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+    set item [list $leaf {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+    if {[dict exists $link_flops [[lindex $leaf_members($leaf) 0] getName]]} {
+      lappend link_leaves $item
+    } else {
+      lappend core_leaves $item
+    }
   }
-  set keyed_leaves [lsort -integer -index 2 $keyed_leaves]
-  set keyed_leaves [lsort -integer -index 1 $keyed_leaves]
+  set core_leaves [lsort -integer -index 1 [lsort -integer -index 2 $core_leaves]]
+  set link_leaves [lsort -integer -index 1 [lsort -integer -index 2 $link_leaves]]
+
+  # The link domain's leaves stay together, after the core leaf nearest
+  # their centre, so that a chain crosses between the domains only twice
+  if {[llength $link_leaves]} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach item $link_leaves {
+      lassign $item leaf row along x y flops
+      set sum_x [expr {$sum_x + $x * $flops}]
+      set sum_y [expr {$sum_y + $y * $flops}]
+      incr count $flops
+    }
+    set mean_x [expr {$sum_x / $count}]
+    set mean_y [expr {$sum_y / $count}]
+    set best -1
+    set best_distance inf
+    set index 0
+    foreach item $core_leaves {
+      lassign $item leaf row along x y
+      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set keyed_leaves [concat [lrange $core_leaves 0 $best] $link_leaves [lrange $core_leaves [expr {$best + 1}] end]]
+  } else {
+    set keyed_leaves $core_leaves
+  }
 
   set order {}
   foreach item $keyed_leaves {
@@ -173,7 +241,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $scan_out_pin disconnect
   $scan_out_pin connect $previous
   incr restitched [llength $order]
-  puts [format "Chain %d  %5d flops on %4d leaves" $chain [llength $order] [llength $keyed_leaves]]
+  puts [format "Chain %d  %5d flops on %4d leaves, %d of the link domain" $chain [llength $order] \
+    [llength $keyed_leaves] [llength $link_leaves]]
 }
 
 # Buffers that served only old scan hops

@@ -135,7 +135,7 @@ set changed [expr {[llength [$block getInsts]] + $fill_count - $cells_before}]
 puts "ECO cells added $changed"
 
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
-  -output_drc $layout_dir/6_eco.drc -verbose 1
+  -output_drc [file rootname $output_db].drc -verbose 1
 puts "router violations [drt::detailed_route_num_drvs]"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

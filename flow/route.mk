@@ -14,7 +14,9 @@ $(eval $(call stamp,clock_tree,flow/clock_tree.tcl $(LAYOUT_DIR)/3_place.odb $(L
 $(eval $(call stamp,route,flow/route.tcl $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,route_rc,flow/extract.tcl $(LAYOUT_DIR)/5_route.def))
 $(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef $(LAYOUT_SDC_ALL)))
-$(eval $(call stamp,finish,flow/finish.tcl $(LAYOUT_DIR)/6_eco.odb))
+$(eval $(call stamp,eco_rc,flow/extract.tcl $(LAYOUT_DIR)/6_eco.def))
+$(eval $(call stamp,eco_again,flow/eco.tcl $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco_rc/slow.spef $(LAYOUT_DIR)/6_eco_rc/fast.spef $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,finish,flow/finish.tcl $(LAYOUT_DIR)/6_eco_again.odb))
 $(eval $(call stamp,gds,flow/gds.py $(LAYOUT_DIR)/final.def))
 $(eval $(call stamp,final_rc,flow/extract.tcl $(LAYOUT_DIR)/final.def))
 
@@ -42,8 +44,24 @@ $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/eco.sha256
 	$(call run_stage,eco,$(PNR))
 	@grep -E $(STAGE_FIGURES) $(LAYOUT_DIR)/eco.log
 
+# A second round on the extraction of the first, since the nets that the
+# first round changed were timed on global routes (run 13: +0.579 ns aimed,
+# +0.244 ns once routed)
+$(LAYOUT_DIR)/6_eco_rc/slow.spef $(LAYOUT_DIR)/6_eco_rc/fast.spef &: $(LAYOUT_DIR)/eco_rc.sha256
+	@echo "layout: extraction after the ECO round"
+	@EXTRACT_DEF=$(LAYOUT_DIR)/6_eco.def EXTRACT_DIR=$(LAYOUT_DIR)/6_eco_rc $(EXTRACT) flow/extract.tcl \
+	  > $(LAYOUT_DIR)/eco_rc.log 2>&1 || { tail -20 $(LAYOUT_DIR)/eco_rc.log; exit 1; }
+
+$(LAYOUT_DIR)/6_eco_again.odb: $(LAYOUT_DIR)/eco_again.sha256
+	@echo "layout: eco again"
+	@start=$$(date +%s); \
+	ECO_INPUT=$(LAYOUT_DIR)/6_eco.odb ECO_OUTPUT=$@ ECO_PARASITICS=$(LAYOUT_DIR)/6_eco_rc \
+	  $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/eco_again.log 2>&1 || { tail -40 $(LAYOUT_DIR)/eco_again.log; exit 1; }; \
+	echo "layout: eco again took $$(( $$(date +%s) - start )) s"
+	@grep -E $(STAGE_FIGURES) $(LAYOUT_DIR)/eco_again.log
+
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/finish.sha256
-	$(call run_stage,finish,$(PNR))
+	$(call run_stage,finish,FINISH_INPUT=$(LAYOUT_DIR)/6_eco_again.odb $(PNR))
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 	@echo "layout: gds"

@@ -13,6 +13,9 @@ proc setting_from_env {name default} {
   return $default
 }
 
+# Options that only the place-and-route tool in use takes
+source [setting_from_env LAYOUT_HOOKS tools/layout_hooks.tcl]
+
 set layout_dir  [setting_from_env LAYOUT_DIR  build/layout]
 set netlist     [setting_from_env NETLIST     build/synth/occupancy_chip.v]
 set sdc_file    [setting_from_env SDC         constraints/func.sdc]
@@ -188,8 +191,10 @@ set eco_hold_margin   0.06
 # Power
 # -----------------------------------------------------------------------------
 
+# The placed estimate spreads sign-off's virus window of run 10 (58.5 mW,
+# 26.9 mW of it in the SRAMs, nearly all in the four grid macros)
 set supply_voltage       1.2
 set ir_limit_pct         1.6
-set virus_power_mw       90.0
-set grid_macro_mw        11.0
-set background_macro_mw  2.0
+set virus_power_mw       58.5
+set grid_macro_mw        6.5
+set background_macro_mw  0.14
