@@ -503,9 +503,26 @@ write each cycle. The typical Liberty of
 write, so each grid macro draws 107.2 pJ a cycle, 11.0 mW at 103 MHz, and
 the four draw 429 pJ a cycle or 44 mW. The active background macro adds
 (91.8 + 110.9) / 8 x 103 MHz = 2.6 mW, from the typical Liberty of
-``RM_IHPSG13_1P_1024x64_c2_bm_bist``. With the logic the virus is an
-*estimate* of 90 mW, or 75 mA at 1.2 V, which is 12.5 mA for each of the six
-VDD pads.
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``. The measured figures of the windows
+on run 10 are listed below.
+
+========================== ============ ===============================================
+Window                     Power        Source
+========================== ============ ===============================================
+virus                      58.5 mW      run 10, sign-off
+virus                      51.3 mW      run 10, own power maps
+sustained workload         28.6 mW      run 10, own power maps
+memory BIST                37.8 mW      run 10, own power maps
+========================== ============ ===============================================
+
+Sign-off's 58.5 mW is 48.8 mA at 1.2 V, or 8.1 mA for each of the six VDD
+pads. The SRAMs draw 26.9 mW of the virus window, less than the 44 mW above,
+because only the bank being filled reads and writes in every cycle (10.0 mW
+for each of its two macros), while the bank being scanned draws 5.6 and
+1.2 mW. Both figures of the virus come from zero-delay activity without
+glitches. The 7.2 mW between them is the internal power of the scan flops,
+which the power engines of sign-off and of the router weight differently
+(Power and IR drop, section 5).
 
 The scan and clear of a bank take only 4% of a frame, and the banks swap
 each frame, so an average over frames hides the grid current. The power
@@ -639,13 +656,14 @@ the kit's Liberty limits in sign-off's electrical check alone.
 The figures below are planned and are replaced by the run that measures
 them.
 
-=========================== ================= ===========================================
+=========================== ================= ============================================================
 Figure                      Planned           Replaced by
-=========================== ================= ===========================================
+=========================== ================= ============================================================
 logic cells                 29,400 at 16      first synthesis: 27,055 at 32
 ``PEAK_COUNT``              16                first synthesis: 32
 placed cell area            0.85 mm²          run 8: 0.755 mm² (section 5.4)
 core and die side           2,400 / 3,200 µm  RTL freeze: 2,351.16 / 3,137.40 µm
-virus power                 90 mW             ``+test=virus`` on the netlist
+virus power                 90 mW             run 10: 58.5 mW in sign-off, 51.3 mW in the own power maps
+workload and BIST power     not planned       run 10, own power maps: 28.6 mW and 37.8 mW (section 6.1)
 region densities            section 5.2       first placement
-=========================== ================= ===========================================
+=========================== ================= ============================================================

@@ -123,26 +123,33 @@ def read_sources(path, net):
     return [(float(x), float(y)) for x, y in re.findall(r'\["\w+", ([-.0-9]+), ([-.0-9]+)\]', match.group(1))]
 
 
-def draw_map(arguments):
-    xs, ys, volts = read_voltages(arguments.voltages)
-    drops = arguments.supply - volts if arguments.net == "VDD" else volts
-    drops_mv = drops * 1e3
-    limit_mv = arguments.limit_pct / 100.0 * arguments.supply * 1e3
-    worst = float(drops_mv.max())
-    sources = read_sources(arguments.sources, arguments.net)
+def read_macros(path):
+    dbu, outlines, shapes = 1000, {}, []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "dbu":
+            dbu = int(words[1])
+        elif words and words[0] == "outline":
+            outlines[words[1]] = tuple(float(value) for value in words[2:6])
+        elif words and words[0] == "shape":
+            shapes.append((words[1], words[2], words[3], words[4], *(float(value) for value in words[5:9])))
+    if not outlines or not shapes:
+        raise SystemExit(f"{path}: no SRAM outlines or pin shapes")
+    return dbu, outlines, shapes
 
-    # The scale ends at the worst drop rounded up to a whole mV, so the
-    # pattern shows at any level. Pins over the limit are white.
-    scale_mv = max(1.0, float(np.ceil(worst)))
 
-    # Worst drop of each bin; bins with no pin (SRAMs, pads) stay grey
+def frame_of(xs, ys, sources):
     points_x = list(xs) + [x for x, _ in sources]
     points_y = list(ys) + [y for _, y in sources]
-    left, right = min(points_x) - 20.0, max(points_x) + 20.0
-    bottom, top = min(points_y) - 20.0, max(points_y) + 20.0
-    side = arguments.size
+    return min(points_x) - 20.0, max(points_x) + 20.0, min(points_y) - 20.0, max(points_y) + 20.0
+
+
+def bin_drops(xs, ys, drops_mv, frame, side):
+    left, right, bottom, top = frame
     scale = side / max(right - left, top - bottom)
     bins = np.full((side, side), np.nan)
+    inside = (xs >= left) & (xs <= right) & (ys >= bottom) & (ys <= top)
+    xs, ys, drops_mv = xs[inside], ys[inside], drops_mv[inside]
     columns = np.clip(((xs - left) * scale).astype(int), 0, side - 1)
     rows = np.clip(((top - ys) * scale).astype(int), 0, side - 1)
     order = np.argsort(drops_mv)
@@ -154,39 +161,242 @@ def draw_map(arguments):
     with np.errstate(all="ignore"):
         filled = np.where(np.isnan(bins), np.nanmax(np.where(np.isnan(stack), -np.inf, stack), axis=0), bins)
     filled[np.isinf(filled)] = np.nan
+    return filled
 
-    margin, title_height, bar_width = 10, 44, 90
-    image = np.full((side + title_height + 2 * margin, side + bar_width + 2 * margin, 3), 255.0)
-    plot = image[title_height + margin:title_height + margin + side, margin:margin + side]
+
+def paint(plot, filled, scale_mv, limit_mv):
     known = ~np.isnan(filled)
     plot[:] = EMPTY
     plot[known] = colour_of(filled[known] / scale_mv)
     plot[known & (filled > limit_mv)] = OVER
 
+
+def draw_outlines(image, outlines, frame, side, origin):
+    left, right, bottom, top = frame
+    scale = side / max(right - left, top - bottom)
+    row0, column0 = origin
+    for x0, y0, x1, y1 in outlines:
+        c0 = column0 + int(np.clip((x0 - left) * scale, 0, side - 1))
+        c1 = column0 + int(np.clip((x1 - left) * scale, 0, side - 1))
+        r0 = row0 + int(np.clip((top - y1) * scale, 0, side - 1))
+        r1 = row0 + int(np.clip((top - y0) * scale, 0, side - 1))
+        image[r0:r1 + 1, c0] = image[r0:r1 + 1, c1] = (0, 0, 0)
+        image[r0, c0:c1 + 1] = image[r1, c0:c1 + 1] = (0, 0, 0)
+
+
+def draw_sources(image, sources, frame, side, origin):
+    left, right, bottom, top = frame
+    scale = side / max(right - left, top - bottom)
     for x, y in sources:
-        column = int((x - left) * scale) + margin
-        row = int((top - y) * scale) + title_height + margin
+        column = int((x - left) * scale) + origin[1]
+        row = int((top - y) * scale) + origin[0]
         image[max(row - 4, 0):row + 5, max(column - 4, 0):column + 5] = (0, 0, 0)
         image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = (255, 255, 255)
+
+
+def draw_bar(image, scale_mv, left, top, height):
+    for row in range(height):
+        image[top + row, left:left + 16] = colour_of(np.array(1.0 - row / (height - 1)))
+    for step in range(5):
+        value = scale_mv * (4 - step) / 4
+        row = top + int((height - 1) * step / 4)
+        image[row, left + 16:left + 22] = (0, 0, 0)
+        draw_text(image, f"{value:.1f}", left + 24, max(row - 6, 0), 13)
+    draw_text(image, "mV", left + 24, top + height - 30, 13)
+
+
+def draw_map(arguments):
+    xs, ys, volts = read_voltages(arguments.voltages)
+    drops = arguments.supply - volts if arguments.net == "VDD" else volts
+    drops_mv = drops * 1e3
+    limit_mv = arguments.limit_pct / 100.0 * arguments.supply * 1e3
+    worst = float(drops_mv.max())
+    sources = read_sources(arguments.sources, arguments.net)
+    frame = frame_of(xs, ys, sources)
+
+    # SRAM pins take their Metal4 nodes from the grid solution, so that the
+    # macro field shows its pins where the cells leave it empty
+    outlines = []
+    if arguments.grid:
+        _, outline_map, shapes, nodes, _ = read_field(arguments.grid, arguments.net, arguments.supply)
+        pin_x, pin_y, pin_mv = pin_nodes(nodes, shapes, arguments.net)
+        xs, ys, drops_mv = np.concatenate([xs, pin_x]), np.concatenate([ys, pin_y]), np.concatenate([drops_mv, pin_mv])
+        outlines = list(outline_map.values())
+
+    # The scale ends at the worst drop rounded up to a whole mV, so the
+    # pattern shows at any level. Pins over the limit are white.
+    scale_mv = max(1.0, float(np.ceil(worst)))
+
+    side = arguments.size
+    filled = bin_drops(xs, ys, drops_mv, frame, side)
+    margin, title_height, bar_width = 10, 44, 90
+    image = np.full((side + title_height + 2 * margin, side + bar_width + 2 * margin, 3), 255.0)
+    origin = (title_height + margin, margin)
+    paint(image[origin[0]:origin[0] + side, margin:margin + side], filled, scale_mv, limit_mv)
+    draw_outlines(image, outlines, frame, side, origin)
+    draw_sources(image, sources, frame, side, origin)
 
     draw_text(image, f"{arguments.net}  {arguments.title.upper()}", margin, 4, 18)
     draw_text(image, f"WORST {worst:.2f} mV  {100.0 * worst / (arguments.supply * 1e3):.2f} %  "
               f"LIMIT {limit_mv:.1f} mV", margin, 25, 15)
-
-    # Colour bar
-    bar_left = side + 2 * margin
-    bar_top = title_height + margin
-    for row in range(side):
-        image[bar_top + row, bar_left:bar_left + 16] = colour_of(np.array(1.0 - row / (side - 1)))
-    for step in range(5):
-        value = scale_mv * (4 - step) / 4
-        row = bar_top + int((side - 1) * step / 4)
-        image[row, bar_left + 16:bar_left + 22] = (0, 0, 0)
-        draw_text(image, f"{value:.1f}", bar_left + 24, max(row - 6, 0), 13)
-    draw_text(image, "mV", bar_left + 24, bar_top + side - 30, 13)
+    draw_bar(image, scale_mv, side + 2 * margin, title_height + margin, side)
 
     write_png(arguments.output, image)
     print(f"{arguments.output}: {arguments.net} worst {worst:.3f} mV over {len(volts)} nodes")
+
+
+# -----------------------------------------------------------------------------
+# Grid solution
+# -----------------------------------------------------------------------------
+
+LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+NODE = re.compile(r"v\((itermnode|node)_([a-z0-9]+)_(-?\d+)_(-?\d+)\)")
+
+
+def write_deck(arguments):
+    # The router's deck ends with an operating point and a save card for
+    # another simulator. Both give way to a control block that writes every
+    # node voltage as text, and KLU solves the grid in seconds.
+    lines = Path(arguments.deck).read_text().splitlines()
+    kept = [line for line in lines
+            if not line.strip() or line.split()[0].lower() not in (".option", ".options", ".op", ".save", ".end")]
+    if not any(line.startswith("R") for line in kept) or not any(line.startswith("V") for line in kept):
+        raise SystemExit(f"{arguments.deck}: no resistors or no sources")
+    kept += [".options klu", ".control", "set filetype=ascii", "op", f"write {arguments.raw}", "quit",
+             ".endc", ".end"]
+    Path(arguments.output).write_text("\n".join(kept) + "\n")
+
+
+def read_solution(path, net, supply):
+    """Drops in mV of the grid nodes by layer, and voltages of the pin nodes by place."""
+    lines = Path(path).read_text().splitlines()
+    try:
+        count = next(int(line.split(":")[1]) for line in lines if line.startswith("No. Variables"))
+        names = [lines[lines.index("Variables:") + 1 + index].split()[1] for index in range(count)]
+        start = lines.index("Values:") + 1
+        values = [float(lines[start].split()[-1])] + [float(lines[start + index]) for index in range(1, count)]
+    except (StopIteration, ValueError, IndexError):
+        raise SystemExit(f"{path}: no operating point")
+    layers = {name.lower(): name for name in LAYERS}
+    found = {name: ([], [], []) for name in LAYERS}
+    pins = {}
+    for name, volts in zip(names, values):
+        match = NODE.fullmatch(name)
+        if not match or match.group(2) not in layers:
+            continue
+        if match.group(1) == "itermnode":
+            pins[(int(match.group(3)), int(match.group(4)))] = volts
+        else:
+            xs, ys, drops = found[layers[match.group(2)]]
+            xs.append(int(match.group(3)))
+            ys.append(int(match.group(4)))
+            drops.append((supply - volts if net == "VDD" else volts) * 1e3)
+    nodes = {name: tuple(np.array(values, float) for values in columns) for name, columns in found.items()}
+    if not pins or not len(nodes["Metal4"][0]):
+        raise SystemExit(f"{path}: no pin nodes or no Metal4 nodes")
+    return nodes, pins
+
+
+def read_field(directory, net, supply):
+    dbu, outlines, shapes = read_macros(Path(directory) / "macros.txt")
+    nodes, pins = read_solution(Path(directory) / f"grid_{net}.raw", net, supply)
+    nodes = {name: (xs / dbu, ys / dbu, drops) for name, (xs, ys, drops) in nodes.items()}
+    return dbu, outlines, shapes, nodes, pins
+
+
+def inside(xs, ys, box):
+    x0, y0, x1, y1 = box
+    return (xs >= x0) & (xs <= x1) & (ys >= y0) & (ys <= y1)
+
+
+def pin_nodes(nodes, shapes, net):
+    xs, ys, drops = nodes["Metal4"]
+    chosen = np.zeros(len(xs), bool)
+    for _, shape_net, _, layer, *box in shapes:
+        if shape_net == net and layer == "Metal4":
+            chosen |= inside(xs, ys, box)
+    return xs[chosen], ys[chosen], drops[chosen]
+
+
+def macro_figures(nodes, outlines, shapes, net):
+    """Worst drop on each SRAM terminal's pins and on the straps over each SRAM."""
+    terminals, straps = {}, {}
+    for name, box in outlines.items():
+        in_macro = {layer: inside(xs, ys, box) for layer, (xs, ys, _) in nodes.items()}
+        for macro, shape_net, terminal, layer, *shape in shapes:
+            if macro != name or shape_net != net or layer not in nodes:
+                continue
+            xs, ys, drops = nodes[layer]
+            chosen = in_macro[layer] & inside(xs, ys, shape)
+            if chosen.any():
+                key = (name, terminal)
+                terminals[key] = max(terminals.get(key, 0.0), float(drops[chosen].max()))
+        for group, layers in (("Metal5", ("Metal5",)), ("TopMetal", ("TopMetal1", "TopMetal2"))):
+            worst = [float(nodes[layer][2][in_macro[layer]].max()) for layer in layers if in_macro[layer].any()]
+            straps[(name, group)] = max(worst) if worst else float("nan")
+    return terminals, straps
+
+
+def compare_pins(voltage_file, pins, dbu):
+    """Largest difference between the deck's pin nodes and the router's voltage file, with the pins found."""
+    deviation, matched, total = 0.0, 0, 0
+    with open(voltage_file) as lines:
+        lines.readline()
+        for line in lines:
+            fields = line.rstrip("\n").split(",")
+            total += 1
+            place = (round(float(fields[-3]) * dbu), round(float(fields[-2]) * dbu))
+            if place in pins:
+                matched += 1
+                deviation = max(deviation, abs(pins[place] - float(fields[-1])))
+    return deviation * 1e3, matched, total
+
+
+def draw_field(arguments):
+    directory = Path(arguments.directory)
+    limit_mv = arguments.limit_pct / 100.0 * arguments.supply * 1e3
+    dbu, outlines, shapes, nodes, pins = read_field(directory, arguments.net, arguments.supply)
+    terminals, straps = macro_figures(nodes, outlines, shapes, arguments.net)
+    deviation, matched, total = compare_pins(directory / f"ir_{arguments.net}.csv", pins, dbu)
+    sources = read_sources(arguments.sources, arguments.net)
+    xs, ys, _ = read_voltages(directory / f"ir_{arguments.net}.csv")
+    frame = frame_of(xs, ys, sources)
+
+    # Metal4 holds the SRAM pins, Metal5 the macro straps and the top metals
+    # the core straps and the ring, all on one scale
+    top_metal = tuple(np.concatenate([nodes["TopMetal1"][index], nodes["TopMetal2"][index]]) for index in range(3))
+    panels = [("METAL4 SRAM PINS", pin_nodes(nodes, shapes, arguments.net)),
+              ("METAL5 STRAPS", nodes["Metal5"]),
+              ("TOPMETAL1 AND 2", top_metal)]
+    worst = max(float(drops.max()) for _, (_, _, drops) in panels if len(drops))
+    scale_mv = max(1.0, float(np.ceil(worst)))
+
+    side, margin, title_height, label_height, bar_width = arguments.size, 10, 44, 22, 90
+    image = np.full((side + title_height + label_height + 2 * margin, 3 * side + 4 * margin + bar_width, 3), 255.0)
+    top = title_height + label_height + margin
+    for index, (label, (panel_x, panel_y, panel_mv)) in enumerate(panels):
+        left = margin + index * (side + margin)
+        paint(image[top:top + side, left:left + side], bin_drops(panel_x, panel_y, panel_mv, frame, side),
+              scale_mv, limit_mv)
+        draw_outlines(image, list(outlines.values()), frame, side, (top, left))
+        draw_sources(image, sources, frame, side, (top, left))
+        panel_worst = float(panel_mv.max()) if len(panel_mv) else 0.0
+        draw_text(image, f"{label}  {panel_worst:.2f} mV", left, title_height + 4, 14)
+
+    pin_worst = max(terminals.values())
+    draw_text(image, f"{arguments.net}  {arguments.title.upper()}  SRAM FIELD", margin, 4, 18)
+    draw_text(image, f"SRAM PINS WORST {pin_worst:.2f} mV  {100.0 * pin_worst / (arguments.supply * 1e3):.2f} %  "
+              f"LIMIT {limit_mv:.1f} mV", margin, 25, 15)
+    draw_bar(image, scale_mv, 3 * side + 4 * margin, top, side)
+    write_png(arguments.output, image)
+
+    lines = [f"deck {arguments.net} matched {matched} of {total} deviation_mv {deviation:.5f}"]
+    lines += [f"terminal {arguments.net} {name} {terminal} {drop:.4f}"
+              for (name, terminal), drop in sorted(terminals.items())]
+    lines += [f"strap {arguments.net} {name} {group} {drop:.4f}" for (name, group), drop in sorted(straps.items())]
+    Path(arguments.figures).write_text("\n".join(lines) + "\n")
+    print(f"{arguments.output}: {arguments.net} SRAM pins worst {pin_worst:.3f} mV, "
+          f"deck against router {deviation:.4f} mV over {matched} of {total} pins")
 
 
 # -----------------------------------------------------------------------------
@@ -214,6 +424,8 @@ def read_result(directory):
             fields[f"ir_{words[1]}_pct"] = float(words[5])
         elif words[0] == "window_ns" and len(words) == 3:
             fields["window"] = (float(words[1]), float(words[2]))
+        elif words[0] == "pin" and len(words) == 5:
+            fields.setdefault("pins", {})[(words[2], words[3])] = float(words[4])
         elif len(words) == 2:
             fields[words[0]] = words[1]
     for key in ("window", "power_total_mw", "power_macro_mw", "annotated_pins",
@@ -230,8 +442,83 @@ def read_result(directory):
     return fields, problems
 
 
+# The deck is the router's own network, so its pin nodes and the Metal4
+# pins of each SRAM terminal agree with the router's voltages to about a
+# microvolt. A larger gap means that the deck or its solution is another grid.
+DECK_TOLERANCE_MV = 0.01
+DECK_MATCHED_SHARE = 0.99
+
+
+def read_field_figures(directory, pins, limit_mv):
+    terminals, straps, problems = {}, {}, []
+    for net in ("VDD", "VSS"):
+        path = Path(directory) / f"field_{net}.txt"
+        if not path.is_file():
+            problems.append(f"{path} is missing")
+            continue
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "deck":
+                matched, total, deviation = int(words[3]), int(words[5]), float(words[7])
+                if matched < DECK_MATCHED_SHARE * total or deviation > DECK_TOLERANCE_MV:
+                    problems.append(f"{path}: grid deck matches {matched} of {total} pins, "
+                                    f"worst {deviation:.4f} mV from the router's voltages")
+            elif words[0] == "terminal":
+                terminals[(words[2], words[3])] = float(words[4])
+            elif words[0] == "strap":
+                straps[(words[2], net, words[3])] = float(words[4])
+    for key, drop in pins.items():
+        if key not in terminals:
+            problems.append(f"{directory}: no Metal4 nodes on {key[1]} of {key[0]}")
+        elif abs(terminals[key] - drop) > DECK_TOLERANCE_MV:
+            problems.append(f"{directory}: {key[1]} of {key[0]} reads {terminals[key]:.4f} mV on its pins, "
+                            f"{drop:.4f} mV in the router")
+    for (name, terminal), drop in terminals.items():
+        if drop > limit_mv:
+            problems.append(f"{directory}: {terminal} of {name} drops {drop:.3f} mV, over {limit_mv:.1f} mV")
+    return terminals, straps, problems
+
+
+def short_name(instance):
+    parts = [part for part in instance.split(".") if part not in ("u_macro", "u_store")]
+    return parts[-1]
+
+
+GRID_ORDER = ("u_height_a", "u_count_a", "u_height_b", "u_count_b")
+
+
+def macro_order(name):
+    match = re.search(r"g_store\[(\d+)\]", name)
+    if match:
+        return 0, int(match.group(1))
+    short = short_name(name)
+    return 1, GRID_ORDER.index(short) if short in GRID_ORDER else len(GRID_ORDER)
+
+
+def field_tables(fields_by_run):
+    columns = [("VDD!", None), ("VDDARRAY!", None), ("VSS!", None),
+               ("VDD", "Metal5"), ("VDD", "TopMetal"), ("VSS", "Metal5"), ("VSS", "TopMetal")]
+    labels = ["VDD!", "VDDARRAY!", "VSS!", "VDD M5", "VDD TM", "VSS M5", "VSS TM"]
+    rows = []
+    for run, (terminals, straps) in fields_by_run.items():
+        for name in sorted({name for name, _ in terminals}, key=macro_order):
+            values = [terminals.get((name, first), float("nan")) if second is None
+                      else straps.get((name, first, second), float("nan")) for first, second in columns]
+            rows.append(f"{run:<10} {short_name(name):<12}" + "".join(f" {value:>9.2f}" for value in values))
+    return [
+        "Worst drop per SRAM (mV): its supply pins on Metal4, and the Metal5 (M5) and",
+        "TopMetal1 and 2 (TM) straps over it",
+        "",
+        f"{'run':<10} {'SRAM':<12}" + "".join(f" {label:>9}" for label in labels),
+        *rows,
+    ]
+
+
 def summarize(arguments):
-    rows, problems, results = [], [], {}
+    rows, problems, results, fields_by_run = [], [], {}, {}
+    limit_mv = arguments.limit_pct / 100.0 * arguments.supply * 1e3
     for entry in arguments.runs:
         name, _, directory = entry.partition("=")
         fields, found = read_result(directory)
@@ -241,8 +528,13 @@ def summarize(arguments):
             continue
         results[name] = fields
         worst = max(fields["ir_VDD_pct"], fields["ir_VSS_pct"])
-        verdict = "pass" if worst <= arguments.limit_pct else "FAIL"
-        if verdict == "FAIL":
+        terminals, straps, found = read_field_figures(directory, fields.get("pins", {}), limit_mv)
+        fields_by_run[name] = (terminals, straps)
+        problems += found
+        if len(fields.get("pins", {})) == 0:
+            problems.append(f"{name}: the result lists no SRAM supply pin")
+        verdict = "pass" if worst <= arguments.limit_pct and not found else "FAIL"
+        if worst > arguments.limit_pct:
             problems.append(f"{name}: IR drop {worst:.3f} % exceeds {arguments.limit_pct} %")
         start, end = fields["window"]
         rows.append(f"{name:<10} {start:>10.0f} {end:>10.0f}  {float(fields['power_total_mw']):>8.2f}"
@@ -262,7 +554,6 @@ def summarize(arguments):
         check = "virus against workload: a run is missing, FAIL"
         problems.append("virus or workload result missing")
 
-    limit_mv = arguments.limit_pct / 100.0 * arguments.supply * 1e3
     parts = [f"{name:<10}" + "".join(f"  {float(fields[key]):>9.2f}" for key in PARTS)
              for name, fields in results.items()]
     lines = [
@@ -279,12 +570,45 @@ def summarize(arguments):
         f"{'run':<10}" + "".join(f"  {label:>9}" for label in PARTS.values()),
         *parts,
         "",
+        *field_tables(fields_by_run),
+        "",
         *[f"problem: {problem}" for problem in problems],
         check,
     ]
     Path(arguments.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if problems else 0
+
+
+def compare_timed(arguments):
+    zero, problems = read_result(arguments.zero_delay)
+    timed, found = read_result(arguments.timed)
+    problems += found
+    if not problems and zero["window"] != timed["window"]:
+        problems.append(f"windows differ: {zero['window']} without delays, {timed['window']} with them")
+    if problems:
+        for problem in problems:
+            print(f"problem: {problem}")
+        return 1
+    keys = {"power_total_mw": "total", **PARTS, "ir_VDD_mv": "VDD drop", "ir_VSS_mv": "VSS drop"}
+    rows = []
+    for key, label in keys.items():
+        before, after = float(zero[key]), float(timed[key])
+        share = f"{100.0 * (after - before) / before:>+8.1f}" if before else f"{'':>8}"
+        rows.append(f"{label:<12} {before:>10.2f} {after:>10.2f} {after - before:>+9.2f} {share}")
+    start, end = zero["window"]
+    lines = [
+        "Generated by flow/ir_map.py (make power-timed) from the final layout.",
+        f"Virus window {start:.0f} to {end:.0f} ns, typical corner, activity without and with the layout's delays",
+        "",
+        f"{'figure':<12} {'zero-delay':>10} {'timed':>10} {'change':>9} {'%':>8}",
+        *rows,
+        "",
+        "Power in mW, drops in mV. The change is what glitches and delayed edges add.",
+    ]
+    Path(arguments.output).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
 
 
 # -----------------------------------------------------------------------------
@@ -305,6 +629,23 @@ def main():
     drawing.add_argument("--supply", type=float, default=1.2)
     drawing.add_argument("--limit-pct", type=float, default=1.6)
     drawing.add_argument("--size", type=int, default=480)
+    drawing.add_argument("--grid", help="run folder with the grid solution, for the SRAM pins")
+
+    deck = commands.add_parser("deck", help="circuit simulator deck of the router's grid deck")
+    deck.add_argument("deck", help="deck written by write_pg_spice")
+    deck.add_argument("output", help="deck to write")
+    deck.add_argument("raw", help="node voltage file that the deck writes")
+
+    field = commands.add_parser("field", help="pictures and figures of the SRAM pins and straps")
+    field.add_argument("directory", help="run folder with macros.txt, the voltage file and the grid solution")
+    field.add_argument("output", help="PNG to write")
+    field.add_argument("figures", help="figures to write")
+    field.add_argument("--net", choices=("VDD", "VSS"), required=True)
+    field.add_argument("--title", default="")
+    field.add_argument("--sources", help="feed point list, drawn as squares")
+    field.add_argument("--supply", type=float, default=1.2)
+    field.add_argument("--limit-pct", type=float, default=1.6)
+    field.add_argument("--size", type=int, default=400)
 
     summary = commands.add_parser("summary", help="table of all runs with verdicts")
     summary.add_argument("output", help="report to write")
@@ -312,11 +653,23 @@ def main():
     summary.add_argument("--supply", type=float, default=1.2)
     summary.add_argument("--limit-pct", type=float, default=1.6)
 
+    timed = commands.add_parser("compare", help="virus power without and with the layout's delays")
+    timed.add_argument("output", help="report to write")
+    timed.add_argument("zero_delay", help="run folder of the zero-delay virus")
+    timed.add_argument("timed", help="run folder of the timed virus")
+
     arguments = parser.parse_args()
     if arguments.command == "map":
         draw_map(arguments)
-        return 0
-    return summarize(arguments)
+    elif arguments.command == "deck":
+        write_deck(arguments)
+    elif arguments.command == "field":
+        draw_field(arguments)
+    elif arguments.command == "compare":
+        return compare_timed(arguments)
+    else:
+        return summarize(arguments)
+    return 0
 
 
 if __name__ == "__main__":

@@ -11,26 +11,19 @@ proc required_env {name} {
   return $::env($name)
 }
 
-set input_db     [setting_from_env POWER_DB $layout_dir/final.odb]
-set activity     [required_env POWER_VCD]
-set window       [required_env POWER_WINDOW]
-set sources_file [required_env POWER_SOURCES]
-set output_dir   [required_env POWER_DIR]
-set mode         [setting_from_env POWER_MODE func]
-set scope        [setting_from_env POWER_SCOPE occupancy_power_tb/bench/dut]
-
-lassign $window from_ns to_ns
-if {![string is double -strict $from_ns] || ![string is double -strict $to_ns] || $to_ns <= $from_ns} {
-  error "window '$window' is not two times in ns, the later last"
-}
-if {![file exists $activity] || [file size $activity] == 0} {
-  error "activity file $activity is missing or empty"
+set step       [setting_from_env POWER_STEP map]
+set output_dir [required_env POWER_DIR]
+if {$step ni {map sdf}} {
+  error "POWER_STEP '$step' is neither map nor sdf"
 }
 file mkdir $output_dir
 
 # -----------------------------------------------------------------------------
 # Design and parasitics
 # -----------------------------------------------------------------------------
+
+set input_db [setting_from_env POWER_DB $layout_dir/final.odb]
+set mode     [setting_from_env POWER_MODE func]
 
 # Power at the typical corner, the one the supply limit is written for
 read_libraries $typical_libs
@@ -39,18 +32,37 @@ read_db $input_db
 set ::clock_tree_built 1
 read_sdc [file dirname $sdc_file]/$mode.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Sign-off's extraction of the final layout at the typical corner
+set spef_file [setting_from_env POWER_SPEF [file dirname $input_db]/final_rc/typ.spef]
+if {![file exists $spef_file]} {
+  error "no parasitics at $spef_file"
+}
+read_spef $spef_file
+
+# Delays of the timed activity run, at the same corner and extraction
+if {$step eq "sdf"} {
+  write_sdf -divider . -include_typ [required_env POWER_SDF]
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Activity
 # -----------------------------------------------------------------------------
 
-# The dump holds the nets of the chip's level only, so -nets gives every
-# pin on a net that net's activity. Times in the dump are in ps.
-read_vcd -nets -scope $scope \
-  -begin_time [expr {round($from_ns * 1000)}] -end_time [expr {round($to_ns * 1000)}] $activity
+set activity [required_env POWER_VCD]
+set window   [required_env POWER_WINDOW]
+set scope    [setting_from_env POWER_SCOPE occupancy_power_tb/bench/dut]
+
+lassign $window from_ns to_ns
+if {![string is double -strict $from_ns] || ![string is double -strict $to_ns] || $to_ns <= $from_ns} {
+  error "window '$window' is not two times in ns, the later last"
+}
+if {![file exists $activity] || [file size $activity] == 0} {
+  error "activity file $activity is missing or empty"
+}
+
+read_window_activity $activity $scope $from_ns $to_ns
 
 sta::redirect_string_begin
 report_activity_annotation -report_unannotated
@@ -136,6 +148,7 @@ if {$total_power <= 0.0} {
 # -----------------------------------------------------------------------------
 
 # Feed points as the sign-off configuration lists them, one line a net
+set sources_file [required_env POWER_SOURCES]
 set channel [open $sources_file]
 set source_text [read $channel]
 close $channel
@@ -151,10 +164,40 @@ proc feed_points {text net} {
   return $points
 }
 
+# SRAM outlines and supply pin shapes in um, for the maps of the macro field
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set macro_names {}
+set channel [open $output_dir/macros.txt w]
+puts $channel "dbu $dbu"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $background_master $grid_master]} {
+    continue
+  }
+  lappend macro_names [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
+  set box  [$inst getBBox]
+  puts $channel [format "outline %s %.3f %.3f %.3f %.3f" $name [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      puts $channel [format "shape %s %s %s %s %.3f %.3f %.3f %.3f" $name [[$iterm getNet] getName] \
+        [[$iterm getMTerm] getName] [$layer getName] [expr {double([$rect xMin]) / $dbu}] \
+        [expr {double([$rect yMin]) / $dbu}] [expr {double([$rect xMax]) / $dbu}] [expr {double([$rect yMax]) / $dbu}]]
+    }
+  }
+}
+close $channel
+
 # A source is a square this wide, centred on the ring point
 set source_size 10.0
 
 set ir_lines {}
+set pin_lines {}
 foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
   set vsrc_file $output_dir/ir_$net.vsrc
   set channel [open $vsrc_file w]
@@ -171,6 +214,20 @@ foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
   analyze_power_grid -net $net -vsrc $vsrc_file \
     -voltage_file $voltage_file -error_file $output_dir/ir_$net.errors
 
+  # The voltage file holds the pins of cells and SRAMs alone. The grid with
+  # its loads and sources goes out as a deck, whose solution gives the
+  # nodes of the SRAM pins and straps on every layer.
+  write_pg_spice -net $net -vsrc $vsrc_file $output_dir/grid_$net.sp
+
+  set expected_pins 0
+  foreach name $macro_names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net} {
+        incr expected_pins
+      }
+    }
+  }
+
   # Worst drop and its place from the pin voltages
   if {![file exists $voltage_file]} {
     error "no voltage file written for $net"
@@ -178,6 +235,7 @@ foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
   set channel [open $voltage_file]
   gets $channel header
   set nodes 0
+  set macro_pins 0
   set worst -1.0
   set worst_place {}
   while {[gets $channel line] >= 0} {
@@ -196,11 +254,19 @@ foreach net {VDD VSS} volts [list $supply_voltage 0.0] {
       set worst $drop
       set worst_place [list $x $y [lindex $fields 0]]
     }
+    if {[lindex $fields 0] in $macro_names} {
+      lappend pin_lines [format "pin %s %s %s %.4f" $net [string map {\\ {}} [lindex $fields 0]] \
+        [lindex $fields 1] [expr {$drop * 1e3}]]
+      incr macro_pins
+    }
     incr nodes
   }
   close $channel
   if {$nodes == 0} {
     error "$voltage_file holds no node"
+  }
+  if {$macro_pins != $expected_pins} {
+    error "$voltage_file holds $macro_pins SRAM supply pins of $net, the SRAMs have $expected_pins"
   }
   set pct [expr {100.0 * $worst / $supply_voltage}]
   lappend ir_lines [format "ir %s worst_mv %.3f worst_pct %.4f nodes %d sources %d at %s %s %s" \
@@ -215,6 +281,7 @@ set channel [open $output_dir/result.txt w]
 puts $channel [format "window_ns %.0f %.0f" $from_ns $to_ns]
 puts $channel "mode $mode"
 puts $channel "corner typ_1p20V_25C"
+puts $channel "cell_library [lindex $typical_libs 0]"
 puts $channel "annotated_pins $annotated"
 puts $channel "unannotated_pins $unannotated"
 foreach field {total internal switching leakage} {
@@ -228,6 +295,9 @@ foreach line $macro_lines {
   puts $channel $line
 }
 foreach line $ir_lines {
+  puts $channel $line
+}
+foreach line $pin_lines {
   puts $channel $line
 }
 close $channel

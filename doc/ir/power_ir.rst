@@ -1,0 +1,231 @@
+.. ============================================================================
+.. power_ir.rst    power and static IR drop of the windows
+.. ============================================================================
+
+==============================================
+Occupancy processor: power and static IR drop
+==============================================
+
+The core is fed from six VDD and six VSS pads on the west, south and east
+edges. Each pad reaches the TopMetal1 and TopMetal2 ring, the TopMetal
+straps cross the core, Metal1 rails feed the standard cells, and Metal5
+straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
+and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
+the virus power, 19.2 mV at 1.2 V and the typical corner. Every figure
+below comes from the final layout of run 10 unless its row names another
+source.
+
+1 Analysis
+==========
+
+``make power-maps`` is the project's own check of the supply. It runs the
+steps below for three windows of the bench: the virus window that the
+bench prints, 2,600 cycles of the third frame of the sustained workload,
+and 2,600 cycles of the first BIST group.
+
+1. The simulator runs the final netlist to the end of the test, without
+   delays, and must pass. A second run dumps the window.
+2. The router extracts the layout at the typical corner, reads the dump
+   and reports the power of every cell and SRAM.
+3. ``analyze_power_grid`` solves each rail with a source of 10 µm square
+   at the ring point nearest each supply pad. Its voltage file holds one
+   node for each cell pin and each SRAM terminal.
+4. ``write_pg_spice`` writes the same grid with its loads and sources as
+   a deck, and ngspice solves it. The solution gives every node of the
+   grid, the SRAM pins on Metal4 and the straps on Metal5, TopMetal1 and
+   TopMetal2 included.
+5. The maps and the summary are drawn from both.
+
+The router spreads the current of each SRAM terminal evenly over the
+Metal4 nodes of its pins. The deck holds exactly that network, so its
+solution must reproduce the router's own voltages. The check fails on any
+of the conditions below.
+
+================================================ ==========================================
+Condition                                        Seen on run 10
+================================================ ==========================================
+a cell pin or SRAM pin drops more than 19.2 mV   worst 8.01 mV (BIST, VDD, a cell)
+the virus draws no more than the workload        51.31 mW against 28.63 mW
+an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
+deck and router differ by more than 0.01 mV      0.0011 mV on 113,619 common pins
+a result, a solution or a picture is missing     none missing
+================================================ ==========================================
+
+The 28 VDD and 14 VSS terminals of the SRAMs are compared through their
+Metal4 pins, because the deck holds no separate node for a terminal. The
+check was seen to fail on bad inputs. A planted limit of 0.2% (2.4 mV)
+failed every window on its cells, and the virus also on ``VDD!`` of
+``u_height_b`` and ``VDD!`` and ``VDDARRAY!`` of ``u_count_b``. A deck
+whose sources were planted 1 mV low failed the comparison with the router
+by 1.0011 mV. A map step that counted one SRAM fewer failed on 26 of 28
+VDD terminals. A layout with the Metal4 to Metal5 vias of ``g_store[9]``
+removed stopped in the router's connectivity check.
+
+2 Results per window
+====================
+
+The flow now reads the platform's copy of the cell Liberty, as sign-off
+does, and the maps of run 10 were drawn again with it. The virus reads
+51.31 mW with it against 51.30 mW with the kit's copy. The table lists the
+power of each window and its worst drop, at a cell and at an SRAM pin, on
+each rail.
+
+============ ========= ========= ============ ============ ============ ============
+Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
+============ ========= ========= ============ ============ ============ ============
+virus        51.31 mW  26.93 mW  7.61 mV      5.93 mV      2.87 mV      1.73 mV
+workload     28.63 mW  9.94 mW   7.55 mV      4.99 mV      1.25 mV      0.87 mV
+BIST         37.82 mW  24.82 mW  8.01 mV      5.13 mV      2.23 mV      1.35 mV
+============ ========= ========= ============ ============ ============ ============
+
+In every window the worst VDD cell is a hold buffer at the west edge of the
+core (394, 1788 µm) and the worst VSS cell a clock buffer at (2041, 2049 µm).
+The SRAM pins stay below 0.24% of the supply. A pin drops at most 0.01 mV
+more than the worst Metal5 strap over its macro, and up to 0.69 mV more
+than the TopMetal straps over it. At the worst pins, ``VDD!`` of
+``u_count_b`` in the virus window, 2.39 of the 2.87 mV are reached on the
+TopMetal straps.
+
+3 SRAM supply pins
+==================
+
+The table lists the worst drop at the Metal4 pins of each SRAM terminal,
+in mV. The summary report adds the worst drop on the Metal5 and TopMetal
+straps over each macro.
+
+============ ====== ========== ====== ====== ========== ====== ====== ========== ======
+SRAM         Virus                    Workload                 BIST
+------------ ------------------------ ------------------------ ------------------------
+\            VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!
+============ ====== ========== ====== ====== ========== ====== ====== ========== ======
+g_store[0]   0.91   0.83       0.69   0.69   0.61       0.52   1.60   1.29       1.02
+g_store[1]   1.28   1.19       1.03   0.78   0.74       0.66   1.11   1.04       0.83
+g_store[2]   1.18   1.36       1.01   0.84   0.89       0.70   2.23   1.59       1.25
+g_store[3]   1.61   1.80       1.38   0.95   0.98       0.80   1.33   1.38       1.07
+g_store[4]   1.65   1.61       1.24   1.10   1.06       0.87   1.51   1.48       1.18
+g_store[5]   2.07   2.04       1.53   1.09   1.06       0.86   1.46   1.43       1.13
+g_store[6]   1.70   1.68       1.28   1.12   1.06       0.87   1.55   1.56       1.25
+g_store[7]   2.15   2.17       1.57   1.09   1.06       0.86   1.50   1.51       1.18
+g_store[8]   1.59   1.61       1.19   0.90   0.93       0.73   2.02   1.72       1.35
+g_store[9]   2.17   2.16       1.54   0.97   0.97       0.75   1.56   1.55       1.19
+u_height_a   1.34   1.22       1.07   0.84   0.74       0.68   0.67   0.62       0.56
+u_count_a    1.97   1.97       1.52   1.25   1.08       0.84   0.81   0.88       0.68
+u_height_b   2.72   2.29       1.69   0.89   0.94       0.77   0.95   0.94       0.72
+u_count_b    2.87   2.53       1.73   0.85   0.84       0.64   0.99   1.03       0.75
+============ ====== ========== ====== ====== ========== ====== ====== ========== ======
+
+The background memories are ``g_store[0]`` to ``g_store[9]``, two to a
+row from the south, and the grid memories stand in the east column. The
+grid bank being filled in the virus window (``u_height_b`` and
+``u_count_b``) draws 10.0 mW in each macro and has the worst pins of the
+chip. In the BIST window the three macros of the first group
+(``g_store[0]``, ``[2]`` and ``[8]``) draw 8.27 mW each and lead.
+
+4 Maps
+======
+
+Each window has four pictures on the scale of its own worst drop, and a
+drop over the limit would show white.
+
+=========================== ================================================================
+Picture                     Content
+=========================== ================================================================
+``WINDOW_VDD.png``          VDD drop at the cell pins and at the SRAM pins on Metal4, with
+                            the SRAM outlines and the feed points
+``WINDOW_VSS.png``          the same for VSS
+``WINDOW_sram_VDD.png``     VDD drop in three panels: SRAM pins on Metal4, the Metal5
+                            straps, the TopMetal1 and TopMetal2 straps and ring
+``WINDOW_sram_VSS.png``     the same for VSS
+=========================== ================================================================
+
+``WINDOW`` is ``virus``, ``workload`` or ``bist``. The summary report
+holds the tables of sections 2 and 3 with two decimals and the verdict.
+
+5 Power against sign-off
+========================
+
+Sign-off reads 58.5 mW for the virus window of run 10, and the own maps
+read 51.3 mW. The inputs of the two analyses are listed below.
+
+==================== ============================================ ==============================================
+Input                Sign-off                                     Own maps
+==================== ============================================ ==============================================
+power engine         OpenROAD, ``sta::instance_power``            the router, ``report_power``
+activity             Verilator on a flattened netlist, zero       the simulator on the final netlist, zero
+                     delay, one transition a net and time step    delay, a VCD of the window
+window               86,157 to 110,898 ns                         86,170 to 110,911 ns
+parasitics           OpenRCX with the kit's rules, typical SPEF   the router's extraction, platform rules
+cell Liberty         platform copy, typical, revision 0.1.3       kit, revision 0.1.4, on run 10
+constraints          port loads and drivers only, no clocks       ``func`` with propagated clocks
+==================== ============================================ ==============================================
+
+Both activities leave glitches out, so glitches do not explain the gap.
+Each input was swapped in turn on the same layout, and the table gives the
+virus power after each swap.
+
+========================================================== ========== =================
+Analysis                                                   Virus      Scan flops, int.
+========================================================== ========== =================
+own maps as recorded for run 10                            51.30 mW   10.12 mW
+platform cell Liberty                                      51.31 mW   10.13 mW
+and sign-off's SPEF                                        50.65 mW   10.13 mW
+and sign-off's activity                                    50.52 mW   10.10 mW
+and sign-off's SRAM Liberty and port constraints           50.52 mW   10.10 mW
+and OpenROAD's power engine (sign-off's own analysis)      58.51 mW   18.06 mW
+OpenROAD without the unconditional internal power tables   48.50 mW   8.10 mW
+========================================================== ========== =================
+
+With every input of sign-off the router still reads 50.5 mW, and OpenROAD
+then reads sign-off's 58.51 mW exactly. The gap of 7.2 mW is thus 8.0 mW
+of power engine, less 0.65 mW of parasitics and 0.13 mW of activity.
+Of the 8.0 mW, 7.96 mW lie in the internal power of the scan flops,
+``sg13g2_sdfrbpq_1`` above all (17.40 against 9.72 mW). Their Liberty
+gives the internal power of the clock pin and of Q in tables for states of
+the inputs and, beside them, one table without a condition. OpenROAD
+weights the unconditional table in every state, beside the conditional one
+that holds. With the unconditional tables taken out of a copy of the
+Liberty, OpenROAD reads 48.5 mW, below the router, which fits a router
+that takes them only for the states that no conditional table covers.
+Which reading the Liberty means was not settled.
+
+The timed virus run takes the delays of the routed layout at the typical
+corner from an SDF written by the router's ``write_sdf`` with its own
+extraction (``make power-timed``). The bench passes with them, and the
+window is the same. The table compares the two runs.
+
+============ ============ ============ ==========
+Figure       Zero delay   Timed        Change
+============ ============ ============ ==========
+total        51.31 mW     52.29 mW     +0.98 mW
+register     11.05 mW     11.47 mW     +0.42 mW
+logic        2.58 mW      3.21 mW      +0.63 mW
+clock        8.33 mW      8.33 mW      0.00 mW
+SRAMs        26.93 mW     26.86 mW     -0.07 mW
+pads         2.43 mW      2.43 mW      0.00 mW
+VDD drop     7.61 mV      7.63 mV      +0.02 mV
+VSS drop     5.93 mV      5.95 mV      +0.02 mV
+============ ============ ============ ==========
+
+Glitches and delayed edges add 0.98 mW (1.9%) to the virus, which neither
+sign-off nor the own maps count. They are not the cause of the 7.2 mW gap.
+The timed run reported 220 timing check violations. Of these, 115 fall in
+the first 7.4 ns of the random start and 103 on the first stages of the
+two pointer synchronizers of the link FIFO. The other two are setup misses
+of 28 and 11 ps at ``read_data[10]`` of ``g_store[6]``, at 73.8 and
+117.4 µs, outside the window. These two were not investigated. Sign-off's
+timing of the same layout passes.
+
+6 Not covered
+=============
+
+The limits of the analysis are listed below.
+
+- The feed points are ideal, without pad, bond wire or package resistance.
+- The drop is static. Dynamic drop and decoupling are not analysed.
+- The router models an SRAM's own supply mesh as even loads on its pin
+  nodes. The drop inside a macro is not known.
+- Sign-off reads 3.3 mV (0.27%) at 58.5 mW where the own maps read
+  7.61 mV at 51.3 mW. Sign-off sets the kit's sheet resistance of each
+  layer and feeds the grid through pins, while the own analysis reads the
+  platform's wire resistances before it solves. The difference was not
+  traced further.
