@@ -76,3 +76,19 @@ foreach {name arguments} $classes {
     puts [format "class %s %s %s %-22s %s" $mode $corner $label "$name" $text]
   }
 }
+
+# -----------------------------------------------------------------------------
+# Slew and load limits
+# -----------------------------------------------------------------------------
+
+# The pads' board pins are left out, as sign-off holds them to their tables
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limit_report [sta::redirect_string_end]
+set over {}
+foreach line [split $limit_report \n] {
+  if {[regexp {^(\S+/\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+} $line -> pin_name] && ![string match */pad $pin_name]} {
+    lappend over $pin_name
+  }
+}
+puts [format "limits %s %s over %d %s" $mode $corner [llength $over] [join [lrange $over 0 4] " "]]

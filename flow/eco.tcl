@@ -113,6 +113,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A macro input that repair leaves over its slew limit gets a buffer at the
+# pin as well, since its edge is lost on the wire after a small driver that
+# has no larger size (run 14: a nor2b_2 at 184 um from a BIST_WEN pin gave
+# 0.684 ns against 0.595 ns)
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_pins 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
+    continue
+  }
+  set sta_pin [get_pins -quiet $pin_name]
+  if {[llength $sta_pin] != 1 || [sta::pin_direction $sta_pin] ne "input"} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$sta_pin instance]]
+  if {[[$inst getMaster] getType] ne "BLOCK" || [lsearch -index 0 $far_pins $pin_name] >= 0} {
+    continue
+  }
+  set iterm [$inst findITerm [lindex [split $pin_name /] end]]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lappend far_pins [list $pin_name [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  incr slow_pins
+}
+puts "ECO slow macro pins $slow_pins"
+
 foreach far $far_pins {
   lassign $far pin_name pin_x pin_y
   insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $pin_buffer_cell \

@@ -83,7 +83,7 @@ $(LAYOUT_DIR)/final_timing/%: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slo
 	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TIMING_DB=$(LAYOUT_DIR)/final.odb \
 	  SPEF_DIR=$(LAYOUT_DIR)/final_rc TIMING_REPORT=$@ $(PNR) flow/corner_timing.tcl > $@.log 2>&1 \
 	  || { grep -E 'FAIL|Error' $@.log || tail -5 $@.log; exit 1; }
-	@grep -E '^(timing|class)' $@.log > $@
+	@grep -E '^(timing|class|limits)' $@.log > $@
 
 $(LAYOUT_DIR)/final_timing.rpt: $(FINAL_TIMING)
 	@cat $^ > $@
