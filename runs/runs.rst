@@ -26,6 +26,11 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 8    routed, sign-off pass    d6d79e0    +0.752   0        +0.108 f   0        0         755,012
 9    bond pads, routing error 2a89e73    +0.361   0        +0.090 f   0        0         752,551
 10   bond pads, sign-off pass f56f149    +0.193   0        +0.101 f   0        0         764,028
+11   sign-off's extraction    --         +0.510   0        +0.107 f   0        0         --
+12   chains by clock leaf     f72a8aa    +0.535   0        +0.114 f   0        0         739,586
+13   link domain together     --         +0.244   0        +0.114 f   0        0         --
+14   second routed round      a531175    +0.575   0        +0.114 f   0        0         750,501
+15   buffer at slow SRAM pin  ad5c424    +0.576   0        +0.114 f   0        0         750,510
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -48,9 +53,13 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: run 5, first routed layout and whole sign-off
 - Occupancy processor: runs 7 and 8, outline at 52% and sign-off pass
 - Occupancy processor: runs 9 and 10, bond pads
+- Occupancy processor: runs 11 to 15, closure on sign-off's wires
 
 Run 7 built the working tree of run 8 with 194 um channels and was not
 committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
-runs/signoff.csv holds the main figures of run 10, written by the sign-off
-command's ``--record`` option and compared by its record check. Run 9's
+Runs 11 to 15 are timed by the flow on sign-off's extraction, which
+reads the same slack as the sign-off command (section 1 of their record);
+runs 12 and 15 give sign-off's own figures. runs/signoff.csv holds the main
+figures of the release run of run 15's layout, written by the sign-off command's ``--record`` option and compared
+by its record check. Run 9's
 whole run failed in its routing check only.
