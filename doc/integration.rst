@@ -14,10 +14,11 @@ notes give what the package, board and test engineers need beside the
 hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
-Every figure below names the layout run that produced it. All are from
-run 10 (commit ``f56f149``), the layout that passed the whole sign-off.
-Section 8 lists the report behind each group of figures, so that a later
-run can replace them.
+Every figure below names the layout run that produced it, and section 8
+gives its source. Release 1.0 is the layout of run 15, built from commit
+``a7e3ad3`` in a clean checkout. Its whole sign-off, the project's own
+checks and power maps and the hand-off views all come from that one build
+(Occupancy processor: release 1.0).
 
 1 Views
 =======
@@ -31,36 +32,46 @@ alone by naming its file, for example
 ``make build/handoff/occupancy_chip.lef``. The views are made from the
 final layout, so ``make handoff`` first brings the layout stages up to date
 when their inputs have changed, and ``make handoff-clean`` removes the
-folder. The table lists the views made from the final layout of run 10.
+folder. The table lists the views that it makes, and only the files listed in the
+manifest are views.
 
-======================================= ============================================================ ====================
-File                                    Content                                                      Covers
-======================================= ============================================================ ====================
-``occupancy_chip.gds``                  final GDS with fill, seal ring and bond pads                 whole die
-``occupancy_chip.v``                    final netlist, with the bond pads left out (they have no     every mode
-                                        logic)
-``occupancy_chip.lef``                  abstract of 3,137.4 x 3,137.4 um with 44 pins on the bond    whole die
-                                        pads (TopMetal2), every layer blocked over the die
-``occupancy_chip_<corner>.lib``         timing model of the chip, one file per corner                three corners, func
-``occupancy_chip.spef``                 parasitics of one extraction with the kit's nominal rules    three corners
-``occupancy_chip_<mode>.sdc``           flat constraints of one mode, clocks propagated              func, shift, bist
-``MANIFEST.txt``                        size and SHA-256 of every view                               --
-======================================= ============================================================ ====================
+================================ ============================================================ ====================
+File                             Content                                                      Covers
+================================ ============================================================ ====================
+``occupancy_chip.gds``           final GDS with fill, seal ring and bond pads                 whole die
+``occupancy_chip.v``             final netlist without fill, corner, pad filler and bond      every mode
+                                 pad cells, which have no logic
+``occupancy_chip.lef``           abstract of 3,137.4 x 3,137.4 um with 44 pins on the bond    whole die
+                                 pads (TopMetal2), every layer blocked over the die
+``occupancy_chip_<corner>.lib``  timing model of the chip, one file per corner                three corners, func
+``occupancy_chip_<corner>.spef`` parasitics of sign-off's extraction, one file per corner     one corner each
+``occupancy_chip_<mode>.sdc``    flat constraints of one mode, clocks propagated              func, shift, bist
+``MANIFEST.txt``                 size and SHA-256 of every view                               --
+================================ ============================================================ ====================
 
-The GDS is the file that sign-off judged (SHA-256 ``534b89f3...``), and the
-netlist is the final one without bond pads (commits ``cfb9f7e`` and
-``3774209``), which leave the layout unchanged.
+The hand-off GDS and netlist are copies of the final layout's files, and
+the netlist is written by the layout's finish step. The table gives the
+sums of the release's files, and the GDS is the one that its sign-off
+read.
+
+====================== ====================================================================
+File                   SHA-256, run 15
+====================== ====================================================================
+``occupancy_chip.gds`` ``ad4e80cfa38bc23ae316901efa6c9035053591405b71512326dc6d422857e7ff``
+``occupancy_chip.v``   ``0503b618b48578a1ad7da02618aec4e990eda01c3b175245bb1a6b7c28a1b85a``
+====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
 keep-out, from (2,444.16, 2,444.28) to (2,744.16, 2,744.28) um, in which
-the final GDS has no shape below TopMetal1 (own check, run 10).
+the GDS of run 15 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
 
-The Liberty files and sign-off use the three corners below. The SRAMs have
-no fast view at -40 C, so their -55 C view stands in at the fast corner.
+The Liberty files, the SPEF files and sign-off use the three corners
+below. The SRAMs have no fast view at -40 C, so their -55 C view stands in
+at the fast corner.
 
 =================== ========= ======== ======== =================================
 Corner              Core      I/O      Temp     Role
@@ -81,15 +92,19 @@ shift     1             free        0           40.0 ns (25 MHz)          scan s
 bist      0             0           1           9.708 ns (103 MHz)        memory BIST
 ========= ============= =========== =========== ========================= ==============================
 
+Each SPEF file is the final layout's extraction with the kit's nominal
+rules. Its nets equal those of sign-off's own extraction in runs 14 and 15,
+and only header lines differ. Sign-off scales the capacitance by 1.12 at
+the slow corner and 0.88 at the fast one, and the files carry that scaling
+in their ``*C_UNIT`` line (1.12 PF, 1.0 PF and 0.88 PF), so a reader must
+honour the unit of the header.
+
 The timing models are written in func mode only. They are made from the
 constraints without the board's driving cell, so that their input arcs are
 tables over the transition at each pin, which the integrating design sets.
-The models of run 10 read the kit's standard-cell Liberty and the one
-nominal SPEF at every corner. Sign-off reads the flow platform's Liberty
-for the kit and scales the extracted capacitance by 1.12 at the slow corner
-and 0.88 at the fast one, so the models are not sign-off's timing. Neither
-the models nor the SPEF were compared with sign-off, and the same scaling
-can be applied to the SPEF where an integrating design needs those corners.
+The models of the release read the flow platform's cell Liberty, as
+sign-off does, and the SPEF file of their own corner. They were not
+compared with sign-off's timing.
 
 2 Pad ring
 ==========
@@ -106,16 +121,16 @@ The core runs from VDD and VSS at 1.2 V and the pad ring from IOVDD and
 IOVSS, with six pads each (table of section 2.1). The current of each core
 supply pad is estimated as the core power divided by 1.2 V and shared
 equally over the six pads. The pad cells' own power is left out, as in the
-IR analysis of sign-off, and would add at most 0.34 mA to each pad. The VSS
+IR analysis of sign-off, and would add at most 0.26 mA to each pad. The VSS
 pads return the same current as the VDD pads.
 
 =================================== =============== ============== =================== ========
 Case                                Core power      Rail current   Each pad, estimate  Run
 =================================== =============== ============== =================== ========
-power virus, sign-off               56.54 mW        47.1 mA        7.85 mA             run 10
-power virus, own maps               48.87 mW        40.7 mA        6.79 mA             run 10
-sustained workload, own maps        26.16 mW        21.8 mA        3.63 mA             run 10
-memory BIST, own maps               37.79 mW        31.5 mA        5.25 mA             run 10
+power virus, sign-off               56.69 mW        47.2 mA        7.87 mA             run 15
+power virus, own maps               48.81 mW        40.7 mA        6.78 mA             run 15
+sustained workload, own maps        26.12 mW        21.8 mA        3.63 mA             run 15
+memory BIST, own maps               37.82 mW        31.5 mA        5.25 mA             run 15
 =================================== =============== ============== =================== ========
 
 The sharing is not equal in the layout. Sign-off's IR analysis of the virus
@@ -128,18 +143,18 @@ differ.
 ==== ================= ====== ====== ================ ========
 Pad  Instance          Net    Edge   Virus share      Run
 ==== ================= ====== ====== ================ ========
-2    ``u_pad_vdd_s0``  VDD    south  6.1 mA           run 10
-17   ``u_pad_vdd_s1``  VDD    south  9.3 mA           run 10
-34   ``u_pad_vdd_e0``  VDD    east   9.8 mA           run 10
-37   ``u_pad_vdd_e1``  VDD    east   7.4 mA           run 10
-44   ``u_pad_vdd_w1``  VDD    west   8.0 mA           run 10
-63   ``u_pad_vdd_w0``  VDD    west   6.6 mA           run 10
-3    ``u_pad_vss_s0``  VSS    south  4.8 mA           run 10
-20   ``u_pad_vss_s1``  VSS    south  7.9 mA           run 10
-35   ``u_pad_vss_e0``  VSS    east   9.8 mA           run 10
-38   ``u_pad_vss_e1``  VSS    east   9.7 mA           run 10
-43   ``u_pad_vss_w1``  VSS    west   6.9 mA           run 10
-62   ``u_pad_vss_w0``  VSS    west   7.9 mA           run 10
+2    ``u_pad_vdd_s0``  VDD    south  6.1 mA           run 15
+17   ``u_pad_vdd_s1``  VDD    south  9.3 mA           run 15
+34   ``u_pad_vdd_e0``  VDD    east   9.8 mA           run 15
+37   ``u_pad_vdd_e1``  VDD    east   7.4 mA           run 15
+44   ``u_pad_vdd_w1``  VDD    west   8.0 mA           run 15
+63   ``u_pad_vdd_w0``  VDD    west   6.6 mA           run 15
+3    ``u_pad_vss_s0``  VSS    south  4.8 mA           run 15
+20   ``u_pad_vss_s1``  VSS    south  7.9 mA           run 15
+35   ``u_pad_vss_e0``  VSS    east   9.9 mA           run 15
+38   ``u_pad_vss_e1``  VSS    east   9.7 mA           run 15
+43   ``u_pad_vss_w1``  VSS    west   7.0 mA           run 15
+62   ``u_pad_vss_w0``  VSS    west   8.0 mA           run 15
 ==== ================= ====== ====== ================ ========
 
 No report gives the IOVDD and IOVSS currents. Sign-off does not analyse
@@ -184,7 +199,7 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 10. Setup
+The table gives the worst slack of each interface in ns, run 15. Setup
 includes recovery at the reset pins and hold includes removal. For every
 interface setup is worst at the slow corner and hold at the fast corner,
 which are the corners given. A dash marks a check that the mode does not
@@ -194,23 +209,26 @@ make, because the path has no hold relation or its pin is held.
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +0.854   +0.898   +0.854   +0.898   +20.798  +0.289
-link reset         ``link_rst_n``             +0.193   --       +0.193   --       +17.652  +0.512
-core reset         ``core_rst_n``             +3.314   --       +3.314   --       +14.512  +0.729
-report outputs     ``out_data, out_valid``    +6.546   +0.826   +6.546   +0.826   +10.060  +4.233
-output clock       ``out_clk``                --       --       --       --       +14.691  +2.680
-scan inputs        ``scan_in``                +4.034   --       +4.034   --       +20.697  +0.357
-scan enable        ``scan_en``                --       --       --       --       +14.424  +0.694
-scan outputs       ``scan_out``               +3.661   --       +3.661   --       +14.597  +2.313
-BIST flags         ``bist_done, bist_fail``   +3.056   --       +3.056   --       +14.042  +2.709
+link inputs        ``link_data, link_valid``  +0.953   +0.881   +0.953   +0.881   +21.033  +0.265
+link reset         ``link_rst_n``             +0.812   --       +0.812   --       +18.065  +0.500
+core reset         ``core_rst_n``             +3.807   --       +3.807   --       +16.365  +0.535
+report outputs     ``out_data, out_valid``    +5.829   +0.926   +5.829   +0.926   +9.478   +4.282
+output clock       ``out_clk``                --       --       --       --       +14.856  +2.556
+scan inputs        ``scan_in``                +3.586   --       +3.586   --       +20.229  +0.256
+scan enable        ``scan_en``                --       --       --       --       +15.942  +0.417
+scan outputs       ``scan_out``               +3.981   --       +3.981   --       +14.932  +2.307
+BIST flags         ``bist_done, bist_fail``   +4.123   --       +4.123   --       +15.151  +2.511
 ================== ========================== ======== ======== ======== ======== ======== ========
 
-The smallest setup slack of func and bist, +0.193 ns, is on ``link_rst_n``.
-It runs from the pin, 4.5 ns after ``link_clk``, through the hold buffers of
-the reset path to the scan bypass multiplexer of the link reset
-synchronizer, within one core period. The board must therefore keep
-``link_rst_n`` within the link budget like the other link inputs. In func
-``out_clk`` is the clock of the report outputs and not a timed endpoint.
+The smallest setup slack at an interface in func and bist, +0.812 ns, is
+the bound from ``link_rst_n``. It runs from the pin, 4.5 ns after
+``link_clk``, to the reset of the link reset synchronizer's output flop,
+within one core period. The board must therefore keep ``link_rst_n``
+within the link budget like the other link inputs. The worst setup slack
+of func and bist, +0.576 ns, is not at an interface but on a register path
+inside the core, from ``period[1]`` to ``remainder[2]`` of the
+configuration registers. In func ``out_clk`` is the clock of the report
+outputs and not a timed endpoint.
 
 4 Clocks, output port and resets
 ================================
@@ -227,23 +245,24 @@ For hold they check data that would leave on the same core edge as the
 rising ``out_clk``, one cycle earlier than the chip sends it, which is a
 pessimistic check.
 
-The window at the pins follows from sign-off's worst report-output paths,
-with its derates and without the clock uncertainty.
+The window at the pins follows from the worst report-output paths of
+run 15 in func, with the derates of the constraints and without the clock
+uncertainty.
 
 =================================================== ============ =========== ========
 Figure                                              Value        Corner      Run
 =================================================== ============ =========== ========
-``core_clk`` pin to ``out_clk`` pin, early          8.09 ns      slow        run 10
-``core_clk`` pin to ``out_data[4]`` pin, late       13.64 ns     slow        run 10
-``core_clk`` pin to ``out_clk`` pin, late           3.51 ns      fast        run 10
-``core_clk`` pin to ``out_data[0]`` pin, early      4.28 ns      fast        run 10
-setup before the capturing ``out_clk`` edge         23.58 ns     slow        run 10
-hold after the capturing ``out_clk`` edge           10.48 ns     fast        run 10
+``core_clk`` pin to ``out_clk`` pin, early          7.94 ns      slow        run 15
+``core_clk`` pin to ``out_data[7]`` pin, late       14.22 ns     slow        run 15
+``core_clk`` pin to ``out_clk`` pin, late           3.42 ns      fast        run 15
+``core_clk`` pin to ``out_data[1]`` pin, early      4.35 ns      fast        run 15
+setup before the capturing ``out_clk`` edge         22.84 ns     slow        run 15
+hold after the capturing ``out_clk`` edge           10.64 ns     fast        run 15
 =================================================== ============ =========== ========
 
-The outputs change at the latest 9.708 + 13.64 - 8.09 = 15.26 ns after a
-rising ``out_clk``, which leaves 38.832 - 15.26 ns of setup before the next
-one. They change at the earliest 9.708 + 4.28 - 3.51 ns after a rising
+The outputs change at the latest 9.708 + 14.22 - 7.94 = 15.99 ns after a
+rising ``out_clk``, which leaves 38.832 - 15.99 ns of setup before the next
+one. They change at the earliest 9.708 + 4.35 - 3.42 ns after a rising
 ``out_clk``, and that is the hold after the edge that captured the previous
 byte. Board skew between ``out_clk`` and the data lines comes off both
 margins.
@@ -289,17 +308,17 @@ description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length. The scan flush check of run 10 shifted a pattern
-through the final netlist and found the lengths below, with all 6,796 scan
-flops on the chains and no flop left without scan.
+equal length. The scan flush check of run 15 shifted a pattern through
+the final netlist and found the lengths below, with all 6,796 scan flops
+on the chains and no flop left without scan.
 
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,699            run 10
-1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 10
-2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 10
-3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 10
+0      ``scan_in[0]``   ``scan_out[0]``   1,699            run 15
+1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 15
+2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 15
+3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 15
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -323,7 +342,7 @@ takes 1,699 cycles (67.96 us). The flush check samples ``scan_out`` on the
 falling edge. For capture ``scan_en`` goes low for one or more ``core_clk``
 cycles at the same 40 ns period, and then high again to unload while the
 next pattern is loaded. The shift constraints leave ``scan_en`` free, so
-sign-off timed the shift and capture paths alike (section 3.2).
+the shift and capture paths are timed alike (section 3.2).
 
 In scan mode both reset synchronizers are bypassed (Interface description,
 section 6.3), so a reset pin that falls clears the flops at once.
@@ -345,13 +364,13 @@ done    ``bist_done`` rises                                  ``bist_fail`` high 
 exit    ``bist_en`` falls after ``bist_done``                the chip restarts as after ``core_rst_n`` (section 4.3)
 ======= ==================================================== =========================================================
 
-The test took 51,240 core cycles in run 10, in the RTL testbench and in
-the gate-level run of the final netlist alike, which is 497.4 us at 9.708
-ns. ``bist_fail`` is set by the first miscompare and stays set until
-``bist_en`` falls, and both flags are 0 while ``bist_en`` is low. The flags
-are timed as asynchronous outputs, so the tester should read them as levels
-once ``bist_done`` is high. After BIST the memories hold the test's last
-pattern.
+The test takes 51,240 core cycles in the RTL testbench and in the
+gate-level run of run 15's final netlist, which is 497.4 us at 9.708 ns.
+``bist_fail`` is set by the first
+miscompare and stays set until ``bist_en`` falls, and both flags are 0
+while ``bist_en`` is low. The flags are timed as asynchronous outputs, so
+the tester should read them as levels once ``bist_done`` is high. After
+BIST the memories hold the test's last pattern.
 
 6 Power and IR drop
 ===================
@@ -360,52 +379,53 @@ Power and static IR drop were computed at the typical corner for three
 windows. Sign-off analyses the power-virus window only, with extracted
 parasitics and activity from a gate-level run without cell delays. The
 project's own maps add the sustained workload and the BIST, with zero-delay
-activity and feed points without pad or package resistance. The limit is
-1.6% of the supply, 19.2 mV on each 1.2 V rail.
+activity, sign-off's typical extraction and feed points without pad or
+package resistance. The limit is 1.6% of the supply, 19.2 mV on each 1.2 V
+rail.
 
 =================== ===================== ========== ========== ========= ================ ================ ========
 Case                Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
 =================== ===================== ========== ========== ========= ================ ================ ========
-virus, sign-off     86,157 to 110,898     58.51 mW   26.91 mW   1.97 mW   3.30 mV, 0.27%   2.32 mV, 0.19%   run 10
-virus, own maps     86,170 to 110,911     51.30 mW   26.93 mW   2.43 mW   7.61 mV, 0.63%   5.93 mV, 0.49%   run 10
-workload, own maps  1,547,305 to          28.62 mW   9.94 mW    2.47 mW   7.55 mV, 0.63%   4.99 mV, 0.42%   run 10
+virus, sign-off     86,157 to 110,898     58.56 mW   26.91 mW   1.87 mW   3.23 mV, 0.27%   2.72 mV, 0.23%   run 15
+virus, own maps     86,170 to 110,911     50.68 mW   26.93 mW   1.87 mW   6.49 mV, 0.54%   5.68 mV, 0.47%   run 15
+workload, own maps  1,547,305 to          28.01 mW   9.94 mW    1.89 mW   6.40 mV, 0.53%   5.01 mV, 0.42%   run 15
                     1,572,046
-BIST, own maps      137,135 to 162,376    37.82 mW   24.82 mW   0.03 mW   8.01 mV, 0.67%   5.13 mV, 0.43%   run 10
+BIST, own maps      137,135 to 162,376    37.85 mW   24.82 mW   0.03 mW   6.79 mV, 0.57%   5.50 mV, 0.46%   run 15
 =================== ===================== ========== ========== ========= ================ ================ ========
 
-The virus draws more than the workload, and the worst drop of all is that
-of the BIST on VDD.
+The virus draws more than the workload, and the worst drop of the own maps
+is that of the BIST on VDD. Every drop stays below 0.6% of the supply.
 
 7 Known limitations
 ===================
 
 The open points of the chip's status bear on integration as follows.
 
+- The whole sign-off of run 15 passed. Of the release build's own checks,
+  the floorplan check on the final layout failed on one figure alone: the
+  core utilization reads 51.5%, where the check holds it to 52% within
+  0.5 points.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
   driver, gave no result on the run 8 GDS, where its time-out stopped it in
-  its last rule. No run of it on run 10 is recorded.
-- The layout flow's own extracted timing does not track sign-off's. After
-  the ECO round of run 10 it read -0.344 ns at the slow corner where
-  sign-off reads +0.193 ns, and the cause of the fall from +0.752 ns (run 8)
-  is not known. The figures of section 3.2 use the extraction of sign-off.
+  its last rule. Its run on the run 14 GDS was stopped before the end, and
+  its run on the run 15 GDS had not ended when the figures were read.
 - After reset in func the scan outputs can be unknown, because chains end
   on flops without reset, and ``scan_out`` has no defined value outside
-  scan. The status list of the chip counts three such outputs, while the
-  gate-level check of the outputs after reset read all four unknown at the
-  end of its run on the final netlist of run 10. The other outputs were
-  known after reset in that check.
+  scan. The gate-level check of the outputs after reset read three of the
+  four unknown at the end of its run on run 15's netlist (run 10: all
+  four). The other outputs were known after reset in both runs.
 - A packet whose header entered the chip in the last four ``link_clk``
   cycles before a link reset can be lost without being counted (Interface
   description, section 6.1).
-- Hold is met against the input budgets at the pins, with 4,583 hold
-  buffers in run 10. Sign-off covers only link inputs that change at or
-  after their ``link_clk`` edge at the pins, the 0.0 ns minimum of section
-  3.1.
+- Hold is met against the input budgets at the pins, with 1,352 hold
+  cells in run 15 (4,583 in run 10). Sign-off covers only link inputs that
+  change at or after their ``link_clk`` edge at the pins, the 0.0 ns
+  minimum of section 3.1.
 - Sign-off leaves out the pad cells' own current in the IR analysis and
   does not analyse IOVDD and IOVSS. It checks no antenna rule at the inputs
-  of the bond pads and the output pads, whose LEF has no gate area. Its DRC
-  does not count 860 markers where a bond pad meets its I/O cell, both of
-  which it treats as black boxes.
+  of the bond pads and the output pads, whose LEF has no gate area. Its
+  DRC does not count 860 markers where a bond pad meets its I/O cell, both
+  of which it treats as black boxes.
 - No scan test patterns exist, and the testbench does not exercise scan
   mode. The chains were checked by the flush of section 5.1 alone, and
   capture was timed but never simulated.
@@ -413,34 +433,43 @@ The open points of the chip's status bear on integration as follows.
 8 Sources of the figures
 ========================
 
-The figures were read from the reports below. A later run replaces them by
+The figures were read from the reports below, in the build folder of the
+release checkout unless a row names the working build. A later run
+replaces them by
 reading the same reports and rebuilding the pad table with
 ``make pad-table PAD_TABLE_RUN="run N"``.
 
 =============================== =========================================================================== ========
 Figures                         Read from                                                                   Run
 =============================== =========================================================================== ========
-views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 10
-pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 10
-virus power and IR drop         build/signoff/occupancy_chip/report.json, its power and ir folders          run 10
-share of each supply pad        branch currents next to each feed point in
-                                build/signoff/occupancy_chip/ir/VDD.current.csv and VSS.current.csv         run 10
-own power maps                  the power summary in doc/ir                                                 run 10
-slack at the interfaces         worst path from or to the interface's pins (``report_checks -from`` or      run 10
-                                ``-to``) in OpenROAD sessions on sign-off's database, libraries,
-                                parasitics and constraints of each mode and corner, with propagated
+views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs of the release build      run 15
+sums of the GDS and netlist     build/layout/final.gds and final.v, equal to the release build's            run 15
+pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 15
+keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 15
+sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir    run 15
+and IR drop                     folders
+share of each supply pad        branch currents next to each feed point in VDD.current.csv and
+                                VSS.current.csv of that ir folder                                           run 15
+own power maps                  the power summary in doc/ir, from build/power of the release build          run 15
+slack at the interfaces         worst path from or to the interface's pins (``-from`` or ``-to``) in        run 15
+                                OpenROAD sessions on the database, libraries and parasitics of the
+                                release sign-off with the constraints of each mode and corner, propagated
                                 clocks, on-chip variation and recovery checks as in sign-off
-output window (section 4.1)     setup.rpt of func at the slow corner and hold.rpt of func at the fast
-                                corner in build/signoff/occupancy_chip/timing                               run 10
-scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 10
-outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 10
-BIST cycles                     build/gate/bist-gate.log and sign-off's bench figure                        run 10
-keep-out                        build/layout/keepout.rpt                                                    run 10
+output window (section 4.1)     ``report_checks`` of the worst report-output paths, full clock paths,
+                                in the sessions of func at the slow and the fast corner                     run 15
+hold cells                      build/layout/final.v, instances named ``hold``                              run 15
+scan chains                     build/gate/scan-flush.log (``make scan-flush``)               run 15
+outputs after reset             build/gate/reset-x.log (``make reset-x``)                     run 15
+BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log          run 15
 =============================== =========================================================================== ========
 
-The interface slacks agree with sign-off's setup.rpt, hold.rpt and endpoint
-tables wherever those hold the same path. The sessions were needed because
-the path reports of sign-off keep five paths a group and its endpoint
-tables only the worst path at each endpoint, which hides some interface
-paths, such as ``core_rst_n`` to the link reset's bypass
-multiplexer in func and ``link_rst_n`` to the link FIFO in shift.
+The interface slacks equal the figures of sign-off's slack check wherever
+it names the same path, for example +0.812 ns from ``link_rst_n``, +0.926
+ns of hold at ``out_data[1]`` and +3.981 ns at ``scan_out[2]``. The layout
+flow's final timing report agrees with them within 0.001 ns where one of
+its classes holds a single interface, but its classes join several
+interfaces, such as both reset pins. The sessions were needed because the
+path reports of sign-off keep five paths a group and its endpoint tables
+only the worst path at each endpoint, which hides some interface paths,
+such as ``core_rst_n`` to the link reset synchronizer in func and
+``link_rst_n`` to the link FIFO in shift.

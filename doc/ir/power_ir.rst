@@ -11,9 +11,10 @@ edges. Each pad reaches the TopMetal1 and TopMetal2 ring, the TopMetal
 straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
-the virus power, 19.2 mV at 1.2 V and the typical corner. Every figure
-below comes from the final layout of run 10 unless its row names another
-source.
+the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
+sections 1 to 4 come from the release 1.0 build of run 15's layout, and
+those of section 5 from run 10, where the comparison with sign-off was
+made.
 
 1 Analysis
 ==========
@@ -25,8 +26,9 @@ and 2,600 cycles of the first BIST group.
 
 1. The simulator runs the final netlist to the end of the test, without
    delays, and must pass. A second run dumps the window.
-2. The router extracts the layout at the typical corner, reads the dump
-   and reports the power of every cell and SRAM.
+2. The router reads sign-off's typical extraction of the final layout
+   (``build/layout/final_rc/typ.spef``) and the dump, and reports the power
+   of every cell and SRAM.
 3. ``analyze_power_grid`` solves each rail with a source of 10 µm square
    at the ring point nearest each supply pad. Its voltage file holds one
    node for each cell pin and each SRAM terminal.
@@ -36,26 +38,31 @@ and 2,600 cycles of the first BIST group.
    TopMetal2 included.
 5. The maps and the summary are drawn from both.
 
+Up to run 10 the router extracted the layout itself in step 2. The
+extraction of step 2 is now the one that the layout flow writes for its
+final timing and that equals sign-off's own, so the maps and sign-off read
+the same parasitics.
+
 The router spreads the current of each SRAM terminal evenly over the
 Metal4 nodes of its pins. The deck holds exactly that network, so its
 solution must reproduce the router's own voltages. The check fails on any
 of the conditions below.
 
 ================================================ ==========================================
-Condition                                        Seen on run 10
+Condition                                        Seen on run 15
 ================================================ ==========================================
-a cell pin or SRAM pin drops more than 19.2 mV   worst 8.01 mV (BIST, VDD, a cell)
-the virus draws no more than the workload        51.31 mW against 28.63 mW
+a cell pin or SRAM pin drops more than 19.2 mV   worst 6.79 mV (BIST, VDD, a cell)
+the virus draws no more than the workload        50.68 mW against 28.01 mW
 an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
-deck and router differ by more than 0.01 mV      0.0011 mV on 113,619 common pins
+deck and router differ by more than 0.01 mV      0.0011 mV on 112,230 common pins a rail
 a result, a solution or a picture is missing     none missing
 ================================================ ==========================================
 
 The 28 VDD and 14 VSS terminals of the SRAMs are compared through their
 Metal4 pins, because the deck holds no separate node for a terminal. The
-check was seen to fail on bad inputs. A planted limit of 0.2% (2.4 mV)
-failed every window on its cells, and the virus also on ``VDD!`` of
-``u_height_b`` and ``VDD!`` and ``VDDARRAY!`` of ``u_count_b``. A deck
+check was seen to fail on bad inputs, on run 10. A planted limit of 0.2%
+(2.4 mV) failed every window on its cells, and the virus also on ``VDD!``
+of ``u_height_b`` and ``VDD!`` and ``VDDARRAY!`` of ``u_count_b``. A deck
 whose sources were planted 1 mV low failed the comparison with the router
 by 1.0011 mV. A map step that counted one SRAM fewer failed on 26 of 28
 VDD terminals. A layout with the Metal4 to Metal5 vias of ``g_store[9]``
@@ -64,54 +71,54 @@ removed stopped in the router's connectivity check.
 2 Results per window
 ====================
 
-The flow now reads the platform's copy of the cell Liberty, as sign-off
-does, and the maps of run 10 were drawn again with it. The virus reads
-51.31 mW with it against 51.30 mW with the kit's copy. The table lists the
-power of each window and its worst drop, at a cell and at an SRAM pin, on
-each rail.
+The table lists the power of each window of run 15 and its worst drop, at
+a cell and at an SRAM pin, on each rail. The windows are those of run 10.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        51.31 mW  26.93 mW  7.61 mV      5.93 mV      2.87 mV      1.73 mV
-workload     28.63 mW  9.94 mW   7.55 mV      4.99 mV      1.25 mV      0.87 mV
-BIST         37.82 mW  24.82 mW  8.01 mV      5.13 mV      2.23 mV      1.35 mV
+virus        50.68 mW  26.93 mW  6.49 mV      5.68 mV      2.85 mV      1.72 mV
+workload     28.01 mW  9.94 mW   6.40 mV      5.01 mV      1.24 mV      0.87 mV
+BIST         37.85 mW  24.82 mW  6.79 mV      5.50 mV      2.23 mV      1.35 mV
 ============ ========= ========= ============ ============ ============ ============
 
-In every window the worst VDD cell is a hold buffer at the west edge of the
-core (394, 1788 µm) and the worst VSS cell a clock buffer at (2041, 2049 µm).
-The SRAM pins stay below 0.24% of the supply. A pin drops at most 0.01 mV
-more than the worst Metal5 strap over its macro, and up to 0.69 mV more
-than the TopMetal straps over it. At the worst pins, ``VDD!`` of
-``u_count_b`` in the virus window, 2.39 of the 2.87 mV are reached on the
-TopMetal straps.
+Run 10's maps read 51.31, 28.63 and 37.82 mW for the three windows, with
+worst cell drops of 7.61, 7.55 and 8.01 mV on VDD. In every window of
+run 15 the worst VDD cell is a flop of the link receiver at the west edge
+of the core (401, 1788 µm), next to the hold buffer that was the worst in
+run 10. The worst VSS cell is a clock buffer, at (1915, 1399 µm) in the
+virus and the workload. The SRAM pins
+stay below 0.24% of the supply. A pin drops at most 0.01 mV more than the
+worst Metal5 strap over its macro, and up to 0.69 mV more than the
+TopMetal straps over it. At the worst pins, ``VDD!`` of ``u_count_b`` in
+the virus window, 2.37 of the 2.85 mV are reached on the TopMetal straps.
 
 3 SRAM supply pins
 ==================
 
-The table lists the worst drop at the Metal4 pins of each SRAM terminal,
-in mV. The summary report adds the worst drop on the Metal5 and TopMetal
-straps over each macro.
+The table lists the worst drop at the Metal4 pins of each SRAM terminal
+of run 15, in mV. The summary report adds the worst drop on the Metal5 and
+TopMetal straps over each macro.
 
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
 SRAM         Virus                    Workload                 BIST
 ------------ ------------------------ ------------------------ ------------------------
 \            VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
-g_store[0]   0.91   0.83       0.69   0.69   0.61       0.52   1.60   1.29       1.02
-g_store[1]   1.28   1.19       1.03   0.78   0.74       0.66   1.11   1.04       0.83
-g_store[2]   1.18   1.36       1.01   0.84   0.89       0.70   2.23   1.59       1.25
-g_store[3]   1.61   1.80       1.38   0.95   0.98       0.80   1.33   1.38       1.07
-g_store[4]   1.65   1.61       1.24   1.10   1.06       0.87   1.51   1.48       1.18
-g_store[5]   2.07   2.04       1.53   1.09   1.06       0.86   1.46   1.43       1.13
-g_store[6]   1.70   1.68       1.28   1.12   1.06       0.87   1.55   1.56       1.25
-g_store[7]   2.15   2.17       1.57   1.09   1.06       0.86   1.50   1.51       1.18
-g_store[8]   1.59   1.61       1.19   0.90   0.93       0.73   2.02   1.72       1.35
-g_store[9]   2.17   2.16       1.54   0.97   0.97       0.75   1.56   1.55       1.19
-u_height_a   1.34   1.22       1.07   0.84   0.74       0.68   0.67   0.62       0.56
-u_count_a    1.97   1.97       1.52   1.25   1.08       0.84   0.81   0.88       0.68
-u_height_b   2.72   2.29       1.69   0.89   0.94       0.77   0.95   0.94       0.72
-u_count_b    2.87   2.53       1.73   0.85   0.84       0.64   0.99   1.03       0.75
+g_store[0]   0.90   0.83       0.68   0.68   0.60       0.52   1.61   1.29       1.02
+g_store[1]   1.27   1.18       1.02   0.77   0.73       0.65   1.11   1.04       0.83
+g_store[2]   1.18   1.35       1.01   0.83   0.88       0.69   2.23   1.59       1.25
+g_store[3]   1.60   1.78       1.37   0.94   0.97       0.79   1.33   1.38       1.07
+g_store[4]   1.65   1.60       1.24   1.09   1.04       0.86   1.51   1.48       1.18
+g_store[5]   2.06   2.03       1.52   1.08   1.05       0.85   1.46   1.44       1.13
+g_store[6]   1.70   1.67       1.28   1.11   1.05       0.87   1.55   1.57       1.25
+g_store[7]   2.14   2.15       1.56   1.09   1.06       0.86   1.51   1.52       1.18
+g_store[8]   1.59   1.60       1.19   0.89   0.92       0.72   2.02   1.72       1.35
+g_store[9]   2.16   2.15       1.52   0.96   0.96       0.74   1.56   1.55       1.19
+u_height_a   1.33   1.20       1.06   0.83   0.72       0.67   0.67   0.62       0.56
+u_count_a    1.95   1.95       1.51   1.24   1.07       0.83   0.81   0.88       0.68
+u_height_b   2.71   2.28       1.68   0.87   0.93       0.76   0.95   0.94       0.72
+u_count_b    2.85   2.51       1.72   0.84   0.83       0.63   0.99   1.02       0.74
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
 
 The background memories are ``g_store[0]`` to ``g_store[9]``, two to a
@@ -125,7 +132,8 @@ chip. In the BIST window the three macros of the first group
 ======
 
 Each window has four pictures on the scale of its own worst drop, and a
-drop over the limit would show white.
+drop over the limit would show white. The pictures in this folder are
+those of the release build.
 
 =========================== ================================================================
 Picture                     Content
@@ -140,12 +148,16 @@ Picture                     Content
 
 ``WINDOW`` is ``virus``, ``workload`` or ``bist``. The summary report
 holds the tables of sections 2 and 3 with two decimals and the verdict.
+The timed summary report in this folder is run 10's (section 5).
 
-5 Power against sign-off
-========================
+5 Power against sign-off (run 10)
+=================================
 
 Sign-off reads 58.5 mW for the virus window of run 10, and the own maps
-read 51.3 mW. The inputs of the two analyses are listed below.
+read 51.3 mW. The comparison below was made on run 10 and has not been
+repeated. On run 15 sign-off reads 58.56 mW for the same window, where the
+own maps of run 15 read 50.68 mW. The inputs of the two analyses on run 10
+are listed below.
 
 ==================== ============================================ ==============================================
 Input                Sign-off                                     Own maps
@@ -188,10 +200,15 @@ Liberty, OpenROAD reads 48.5 mW, below the router, which fits a router
 that takes them only for the states that no conditional table covers.
 Which reading the Liberty means was not settled.
 
+The maps of run 15 read the platform Liberty and sign-off's extraction,
+the first two swaps of the table, so the two analyses no longer differ in
+their parasitics. The part of the power engine was not measured again.
+
 The timed virus run takes the delays of the routed layout at the typical
 corner from an SDF written by the router's ``write_sdf`` with its own
 extraction (``make power-timed``). The bench passes with them, and the
-window is the same. The table compares the two runs.
+window is the same. The table compares the two runs of run 10. The timed
+run was not repeated on run 15.
 
 ============ ============ ============ ==========
 Figure       Zero delay   Timed        Change
@@ -213,7 +230,7 @@ the first 7.4 ns of the random start and 103 on the first stages of the
 two pointer synchronizers of the link FIFO. The other two are setup misses
 of 28 and 11 ps at ``read_data[10]`` of ``g_store[6]``, at 73.8 and
 117.4 µs, outside the window. These two were not investigated. Sign-off's
-timing of the same layout passes.
+timing of run 10 passes.
 
 6 Not covered
 =============
@@ -224,8 +241,9 @@ The limits of the analysis are listed below.
 - The drop is static. Dynamic drop and decoupling are not analysed.
 - The router models an SRAM's own supply mesh as even loads on its pin
   nodes. The drop inside a macro is not known.
-- Sign-off reads 3.3 mV (0.27%) at 58.5 mW where the own maps read
-  7.61 mV at 51.3 mW. Sign-off sets the kit's sheet resistance of each
+- On run 10 sign-off read 3.3 mV (0.27%) at 58.5 mW where the own maps
+  read 7.61 mV at 51.3 mW. Sign-off sets the kit's sheet resistance of each
   layer and feeds the grid through pins, while the own analysis reads the
   platform's wire resistances before it solves. The difference was not
-  traced further.
+  traced further. On run 15 sign-off reads 3.23 mV at 58.56 mW, and the
+  own maps of run 15 read 6.49 mV at 50.68 mW.
