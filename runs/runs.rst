@@ -54,6 +54,7 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: runs 7 and 8, outline at 52% and sign-off pass
 - Occupancy processor: runs 9 and 10, bond pads
 - Occupancy processor: runs 11 to 15, closure on sign-off's wires
+- Occupancy processor: release 1.0 (run 15's layout)
 
 Run 7 built the working tree of run 8 with 194 um channels and was not
 committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
