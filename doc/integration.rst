@@ -406,9 +406,7 @@ The open points of the chip's status bear on integration as follows.
   core utilization reads 51.5%, where the check holds it to 52% within
   0.5 points.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
-  driver, gave no result on the run 8 GDS, where its time-out stopped it in
-  its last rule. Its run on the run 14 GDS was stopped before the end, and
-  its run on the run 15 GDS had not ended when the figures were read.
+  driver, read no marker on the release GDS (own run, run 15).
 - After reset in func the scan outputs can be unknown, because chains end
   on flops without reset, and ``scan_out`` has no defined value outside
   scan. The gate-level check of the outputs after reset read three of the

@@ -103,5 +103,16 @@ power and IR maps               virus 50.68 mW, workload 28.01 mW, BIST 37.85 mW
 
 ``make antenna-strict`` ran the kit's antenna deck, changed at run time so
 that no driver's diffusion counts as a diode, on the release GDS
-(``ad4e80cf...``) with four threads from 07:23. It had not finished when
-this record was written.
+(``ad4e80cf...``) with four threads, from 07:22 to 09:21, and exited 0.
+Most of the time went to the cumulative ratios of Metal1 to TopMetal2. The
+report holds the 31 rules of the deck and no marker::
+
+    Ant.a               0
+    Ant.b_Metal1        0
+    ...
+    Ant.i               0
+    total               0
+    ANTENNA STRICT PASSED
+
+The earlier runs on the GDS of runs 8, 10 and 12 were stopped before the
+end (a time-out of 2 h, and two stops when the layout changed).
