@@ -489,6 +489,64 @@ core side of 2,351.16 µm. The east edge ends on the last whole site,
 52% within 0.5 points. Run 10, with bond pads, came to 764,028 µm² of
 cells and 52.4% on the same outline.
 
+5.5 Spare cells
+---------------
+
+Spare cells let a functional fix after mask cut be made in the metal layers
+alone. They are placed in groups after global placement, each group in one
+or two rows, and are held at their sites from the legal placement on, so
+that the tree, the repairs and the ECO rounds place around them. One group
+holds the cells below.
+
+======================= ====== ==========================================================
+Cell                    Count  Use
+======================= ====== ==========================================================
+``sg13g2_sdfrbpq_1``    2      a flop with reset, for a state bit or a counter stage
+``sg13g2_nand2_1``      2      any gate, with the inverters
+``sg13g2_nor2_1``       2      any gate, with the inverters
+``sg13g2_inv_1``        2      polarity
+``sg13g2_and2_1``       2      a qualifier, such as a mode pin on an output
+``sg13g2_mux2_1``       1      a select or a hold
+``sg13g2_a21oi_1``      1      an AND-OR term of a next-state function
+``sg13g2_xor2_1``       1      a compare or an incrementer bit
+``sg13g2_buf_2``        1      a short wire
+``sg13g2_buf_4``        1      a long or heavily loaded wire
+``sg13g2_tielo``        4      the inputs of the group, eight to a tie cell
+======================= ====== ==========================================================
+
+The two known candidate changes size the group. Counting the packet that a
+link reset loses (interface description, section 6.1) needs a flop in the
+link receiver and a few gates to hold it until the core counts it. Holding
+``scan_out`` low outside scan mode needs an AND gate with ``scan_mode`` in
+front of each of the four scan output pads. Both fit in one group, or in
+two where the change spreads, and the mix leaves room for the usual late
+fixes of a state machine or a counter.
+
+Every input of a spare is tied low, and its output is left open. A spare
+flop is therefore held in reset with its scan enable and scan input low. It
+takes no place in a scan chain, so the chains, their lengths and the test
+patterns do not change. Spare flops hang on the clock tree like any other
+register: a flop taken into a change then has a balanced, timed clock
+without new clock wiring, and only its data, reset and output are wired in
+metal. The clock pins cost about 2% of the tree's sinks. The flops of the
+group at the link receiver are clocked in the link domain, behind the link
+clock multiplexer, and all others by ``core_clk``.
+
+Groups are placed so that every logic cell lies within 300 µm, counted
+along x and y, of a group. A spare 300 µm from the change adds about 50 fF
+of Metal2 to Metal4 to each wire of the change, which an
+``sg13g2_nand2_1`` drives in 0.31 ns at the slow corner (its table at
+65 fF). A change of two gates in series through one group thus costs about
+0.6 ns more than the same gates placed at their loads, which the control
+and counter paths where late fixes fall can take. The placement step puts
+one group at the centre of the link receiver and one beside each scan
+output pad, covers the rest of the logic with groups at the places that
+cover the most logic not yet covered, and drops any group that other
+groups make redundant. On the netlist of RTL freeze this gives 52 groups,
+988 cells and 14,530 µm² (run 16), in every channel, the spine, the north
+band, the strips behind the background rows, east of R5 and beside the
+SRAM pins.
+
 6 Power
 =======
 

@@ -124,6 +124,8 @@ foreach row $rows {
   set free_area [expr {$free_area + [um2 [expr {double([[$row getBBox] dx]) * [[$row getBBox] dy]}]]}]
 }
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![is_standard_cell $inst]} {
@@ -133,16 +135,24 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]}]
+  set area [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 report "unplaced cells" $unplaced "== 0" [expr {$unplaced == 0}]
 report "free area (um2)" [format %.0f $free_area] "" 1
 report "cell area (um2)" [format %.0f $cell_area] "" 1
+report "spare cells" $spare_cells "" 1
+report "spare cell area (um2)" [format %.0f $spare_area] "" 1
+report "utilization without spares (%)" [format %.2f [expr {100.0 * ($cell_area - $spare_area) / $free_area}]] "" 1
 # Placement is judged against a ceiling, since the tree and the repairs
 # still add cells. The final layout must come to the target itself.
 if {$stage eq "final"} {
-  report "core utilization (%)" [format %.1f $utilization] \
+  report "core utilization (%)" [format %.2f $utilization] \
     "$utilization_target +- $utilization_tolerance" \
     [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}]
 } else {
@@ -320,15 +330,21 @@ if {$stage eq "place"} {
 
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_sdfrbpq?_} $master_name]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^sg13g2_s?dfrbpq?_} $master_name]} {
+      incr spare_flops
+    }
+  } elseif {[regexp {^sg13g2_sdfrbpq?_} $master_name]} {
     incr scan_flops
   } elseif {[regexp {^sg13g2_dfrbpq?_} $master_name]} {
     incr plain_flops
   }
 }
 report "flops without scan" $plain_flops "== 0" [expr {$plain_flops == 0}]
+report "spare flops, in no chain" $spare_flops "" 1
 
 # Scan inputs reached from a net, through the buffers and inverter pairs
 # that repair puts on the chain after the tree. The scan flush simulation

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 read_libraries $slow_libs
-read_db $layout_dir/3_stitch.odb
+read_db $layout_dir/3_spare.odb
 read_sdc $sdc_file
 
 set_wire_rc -signal -layer Metal3
@@ -26,6 +26,16 @@ foreach region [$block getRegions] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spare cells keep these sites from here on
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "Spare cells held  $spares"
 
 estimate_parasitics -placement
 report_worst_slack -max

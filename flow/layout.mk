@@ -17,7 +17,7 @@ export SDC     := $(LAYOUT_SDC)
 
 LAYOUT_COMMON := flow/settings.tcl tools/layout.mk
 
-.PHONY: floorplan scan grid place ir picture check-floorplan layout-clean FORCE
+.PHONY: floorplan scan spares grid place ir picture check-floorplan layout-clean FORCE
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -38,7 +38,8 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call stamp,power_grid,flow/power_grid.tcl $(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call stamp,global_place,flow/global_place.tcl $(LAYOUT_DIR)/2_grid.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_DIR)/3_global.odb))
-$(eval $(call stamp,detail_place,flow/detail_place.tcl $(LAYOUT_DIR)/3_stitch.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,spare_cells,flow/spare_cells.tcl $(LAYOUT_DIR)/3_stitch.odb))
+$(eval $(call stamp,detail_place,flow/detail_place.tcl $(LAYOUT_DIR)/3_spare.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,ir_estimate,flow/ir_estimate.tcl $(LAYOUT_DIR)/3_place.odb))
 $(eval $(call stamp,picture,flow/picture.tcl $(LAYOUT_DIR)/3_place.def))
 
@@ -68,6 +69,10 @@ $(LAYOUT_DIR)/3_global.odb: $(LAYOUT_DIR)/global_place.sha256
 $(LAYOUT_DIR)/3_stitch.odb: $(LAYOUT_DIR)/scan_stitch.sha256
 	$(call run_stage,scan_stitch,$(PNR))
 
+$(LAYOUT_DIR)/3_spare.odb: $(LAYOUT_DIR)/spare_cells.sha256
+	$(call run_stage,spare_cells,$(PNR))
+	@grep -E '^Spare (groups|cells)' $(LAYOUT_DIR)/spare_cells.log
+
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $(LAYOUT_DIR)/detail_place.sha256
 	$(call run_stage,detail_place,$(PNR))
 	@grep -E '^worst slack|^tns' $(LAYOUT_DIR)/detail_place.log
@@ -81,6 +86,7 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/picture.sha256
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan:      $(LAYOUT_DIR)/2_scan.odb
+spares:    $(LAYOUT_DIR)/3_spare.odb
 grid:      $(LAYOUT_DIR)/2_grid.odb
 place:     $(LAYOUT_DIR)/3_place.def
 ir:        $(LAYOUT_DIR)/ir_estimate.rpt
