@@ -284,34 +284,51 @@ drive a ``scan_out`` pad directly.
 The core clock enters at the ``core_clk`` pad on the south edge, 1,927 µm
 from the die's west edge and just west of the spine. Its sinks are 6,796
 flops, 2,455 of them on the pad net and the rest behind 99 clock gates, the
-36 macro clock pins and the link clock mux. They lie in C1, C2, the spine,
-the north band and the east end of R5. The tree is built by the tree builder
-from the placed design in the functional mode, and the routed repair may
-change its leaves a little.
+36 macro clock pins, the link clock mux and the spare flops (section 5.5).
+They lie in C1, C2, the spine, the north band and the east end of R5. The
+tree is built by the tree builder from the placed design in the functional
+mode, and the routed repair may change its leaves a little.
 
-The targets below hold at the slow corner unless named.
+A clock gate drives the registers that share its enable, wherever the
+units that read them are placed. Before the tree is built, every gate whose
+registers span more than 1,000 µm (half the perimeter of their bounding
+box) is copied by region, so that each copy drives the registers of one
+region from their centre. The regions come from clustering the registers'
+pins, with as many regions as are needed to bring each within 500 µm, and
+no more than one region for every 16 registers. The copies share the
+gate's clock, enable and test enable, so the logic is unchanged. On the
+netlist of RTL freeze this copies 16 gates into 57 cells, among them
+``u_active_gate`` (289 configuration registers over 1,473 x 2,004 µm) into
+16 and the peak list gate (928 registers) into 6.
+
+The tree keeps at most 160 µm between its cells. A longer spacing gave a
+deeper tree, with padding stages on the short branches to balance the long
+ones (run record 16). The clock nets above the leaves take the default
+routing rule. A rule of double spacing, alone or with double width on the
+trunk, and on all layers or above Metal3, lengthened these nets by 16 to
+26% through detours, doubled the router's overflow and raised the
+insertion delay by 0.4 to 1.1 ns in each of four trials. The targets below
+hold at the slow corner unless named.
 
 =============================== ================ ===========================================================
 Figure                          Target           Reason
 =============================== ================ ===========================================================
-insertion delay                 at most 2.9 ns   In scan shift every input is timed against the pin with
-                                                 0 ns minimum delay, so each input path carries delay cells
-                                                 of about the fast insertion delay. At a slow to fast ratio
-                                                 of 1.8, 2.9 ns leaves 0.5 ns of the 5.2 ns that the link
-                                                 reset bound keeps after the 4.5 ns input budget.
+insertion delay                 at most 2.4 ns   In scan shift every input is timed against the pin with
+                                                 0 ns minimum delay, so each input path carries hold delay
+                                                 of about the fast insertion delay, and every 0.1 ns of
+                                                 latency that launch and capture do not share costs 10 ps
+                                                 of setup and of hold through the 5% derates.
 skew, flops and macro pins      at most 0.35 ns  The tree builder's bound, half the specification's 0.7 ns.
 clock-pin slew                  150 ps typical   Sign-off's limit, and below 0.35 ns at the slow corner, as
                                                  the macro budget of section 4 assumes.
 =============================== ================ ===========================================================
 
-Every 0.1 ns of insertion delay that launch and capture do not share costs
-10 ps of setup and of hold through the 5% derates. The latest sinks are the
-configuration registers behind one clock gate (289 flops over 1,500 x
-2,000 µm), so the insertion delay follows the placement of the units that
-read them rather than the tree's settings. A trunk on the upper layers from
-the pad to the middle of the sink field was tried and left out (run record
-11). After the tree each scan chain is stitched again leaf by leaf, so that
-neighbours in a chain share their clock leaf and need no hold cells in shift.
+The insertion delay is sign-off's clock latency, the mean arrival of the
+core clock at the registers. The latest arrival at any register or macro
+clock pin is reported beside it by segment (pad, clock multiplexer, tree to
+the gate, gate, below the gate) by ``make clock-segments``. After the tree
+each scan chain is stitched again leaf by leaf, so that neighbours in a
+chain share their clock leaf and need no hold cells in shift.
 
 4 Timing budget
 ===============

@@ -19,7 +19,7 @@ read_db $input_db
 
 source $platform/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_dlygate*}
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 connect_supplies
 
@@ -31,6 +31,146 @@ proc report_scenes {} {
   puts [format "worst slack max %.3f" [worst_slack -max]]
   puts [format "worst slack min %.3f" [worst_slack -min]]
 }
+
+# -----------------------------------------------------------------------------
+# Clock gates by region
+# -----------------------------------------------------------------------------
+
+# A gate whose registers spread wider than the span is copied, one copy for
+# each region of its registers, and each copy drives the registers of its
+# region from their centre. Copies share the gate's clock, enable and test
+# enable.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set gate_span_dbu   [expr {int(round($clock_gate_span * $dbu))}]
+set region_span_dbu [expr {int(round($clock_region_span * $dbu))}]
+
+proc sink_spread {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+# k-means on the sinks, seeded by the farthest point from the seeds so far
+proc split_sinks {points count} {
+  set seeds [list [lrange [lindex $points 0] 1 2]]
+  while {[llength $seeds] < $count} {
+    set best {}
+    set best_distance -1
+    foreach point $points {
+      lassign $point iterm x y
+      set nearest inf
+      foreach seed $seeds {
+        set nearest [expr {min($nearest, abs([lindex $seed 0] - $x) + abs([lindex $seed 1] - $y))}]
+      }
+      if {$nearest > $best_distance} {
+        set best_distance $nearest
+        set best [list $x $y]
+      }
+    }
+    lappend seeds $best
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach seed $seeds {
+        set distance [expr {abs([lindex $seed 0] - $x) + abs([lindex $seed 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set seeds {}
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        lappend seeds {0 0}
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      lappend seeds [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  return [lmap group $groups {if {[llength $group]} {set group} else continue}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $gate && [$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+  }
+  if {[llength $points] < 2 || [sink_spread $points] <= $gate_span_dbu} {
+    continue
+  }
+  set count 2
+  while {1} {
+    set groups [split_sinks $points $count]
+    set widest [tcl::mathfunc::max {*}[lmap group $groups {sink_spread $group}]]
+    if {$widest <= $region_span_dbu || $count >= [llength $points] / $clock_region_sinks} {
+      break
+    }
+    incr count
+  }
+
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+      set net $output
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$index"]
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_region$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "Clock gate %-60s %4d sinks over %5.0f um in %d regions, widest %4.0f um" [$gate getName] \
+    [llength $points] [expr {double([sink_spread $points]) / $dbu}] [llength $groups] [expr {double($widest) / $dbu}]]
+}
+puts "Clock gate copies  $copies"
+detailed_placement
+check_placement
 
 # -----------------------------------------------------------------------------
 # Clock trees
@@ -47,7 +187,7 @@ set scenes {func_slow func_fast}
 # skew bound keeps the tree builder from spending skew on timing.
 set clock_max_skew 0.35
 clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
-  -distance_between_buffers 200 -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
 # -----------------------------------------------------------------------------
 # Chain order by clock leaf
@@ -305,6 +445,79 @@ check_placement
 estimate_parasitics -placement
 puts "After repair"
 report_scenes
+
+# -----------------------------------------------------------------------------
+# Routing rules of the clock nets
+# -----------------------------------------------------------------------------
+
+# With the rules on, nets above the leaves get double spacing, and the
+# trunk, which carries most sinks, double width as well. Leaf nets keep the
+# default rule to leave the register rows their pin access.
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master getType] eq "BLOCK"} {
+    return 1
+  }
+  expr {$pin eq "CLK" && [regexp {^sg13g2_s?df} [$master getName]]}
+}
+
+proc downstream_sinks {net} {
+  if {[info exists ::net_sinks([$net getName])]} {
+    return $::net_sinks([$net getName])
+  }
+  set sinks 0
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_clock_sink $iterm]} {
+      incr sinks
+      set leaf 1
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {!([regexp {^sg13g2_(buf|inv|mux2)_} $master] ||
+          ($master eq $::clock_gate_master && [[$iterm getMTerm] getName] eq "CLK"))} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr sinks [downstream_sinks [$output getNet]]
+      }
+    }
+  }
+  set ::net_leaf([$net getName]) $leaf
+  set ::net_sinks([$net getName]) $sinks
+  return $sinks
+}
+
+if {$clock_ndr} {
+  create_ndr -name clock_branch -spacing [list $clock_ndr_layers $clock_branch_spacing]
+  create_ndr -name clock_trunk  -spacing [list $clock_ndr_layers $clock_branch_spacing] \
+    -width [list $clock_ndr_layers $clock_trunk_width]
+}
+array unset net_sinks
+array unset net_leaf
+foreach pad {u_pad_core_clk u_pad_link_clk} {
+  downstream_sinks [[[$block findInst $pad] findITerm p2c] getNet]
+}
+set branch_nets 0
+set trunk_nets 0
+foreach name [lsort [array names net_sinks]] {
+  if {$net_leaf($name) || !$clock_ndr} {
+    continue
+  }
+  if {$net_sinks($name) >= $clock_trunk_sinks} {
+    assign_ndr -ndr clock_trunk -net $name
+    incr trunk_nets
+  } else {
+    assign_ndr -ndr clock_branch -net $name
+    incr branch_nets
+  }
+}
+puts "Clock nets  [array size net_sinks], trunk rule $trunk_nets, branch rule $branch_nets"
 
 write_db $output_db
 

@@ -42,7 +42,7 @@ set_mode func
 
 source $platform/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_dlygate*}
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc report_scenes {} {
   foreach scene $::scenes {

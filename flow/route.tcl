@@ -49,7 +49,7 @@ proc report_scenes {} {
 # Global route
 # -----------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Metal2 and Metal3 carry most pin access, so their global capacity is cut
 # hardest. This roughly halves detailed routing time on this kit.

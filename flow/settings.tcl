@@ -197,6 +197,33 @@ set spare_group {
 }
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Gates whose registers span more than the gate span (half the perimeter of
+# their box) are copied by region, each region within the region span and of
+# at least the region sinks on average (plan, section on the clock tree)
+set clock_gate_master   sg13g2_slgcp_1
+set clock_gate_span     1000.0
+set clock_region_span   500.0
+set clock_region_sinks  16
+set clock_trunk_sinks   1000
+
+# Longest wire between two cells of the tree. The tree's depth follows it
+# unevenly: 160 um gave 13 stages to the latest sink where 200 um gave 18
+# (run 16's trials, run record).
+set clock_buffer_distance 160
+
+# Clock nets above the leaves: routing layers and rules. A rule of double
+# spacing, and a range above Metal3, each lengthened the tree in run 16's
+# trials (run record), so neither is used.
+set clock_layers         Metal1-TopMetal2
+set clock_ndr            0
+set clock_ndr_layers     Metal2:TopMetal2
+set clock_branch_spacing *2
+set clock_trunk_width    *2
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
