@@ -145,6 +145,14 @@ $(LAYOUT_DIR)/skew_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.sp
 .PHONY: clock-skew
 clock-skew: $(foreach run,$(SKEW_RUNS),$(LAYOUT_DIR)/skew_$(run).rpt)
 
+$(LAYOUT_DIR)/clock_segments.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.spef flow/clock_segments.tcl
+	@SEGMENTS_DB=$(LAYOUT_DIR)/final.odb SPEF_DIR=$(LAYOUT_DIR)/final_rc LAYOUT_DIR=$(LAYOUT_DIR) \
+	  $(PNR) flow/clock_segments.tcl > $@.log 2>&1 || { grep -E '^segments|FAIL' $@.log; exit 1; }
+	@grep -E '^segments' $@.log | tee $@
+
+.PHONY: clock-segments
+clock-segments: $(LAYOUT_DIR)/clock_segments.rpt
+
 .PHONY: topmetal2-spacing
 topmetal2-spacing: $(LAYOUT_DIR)/final.gds flow/check_topmetal2.py
 	$(PYTHON_EXE) flow/check_topmetal2.py $(LAYOUT_DIR)/final.gds | tee $(LAYOUT_DIR)/topmetal2.rpt
