@@ -47,6 +47,15 @@ POWER_TITLE_virus_timed   := power virus with delays
 POWER_INPUTS_virus_timed  := $(POWER_SDF)
 POWER_SIM_virus_timed      = $(call ACTIVITY_SIM_TIMED,$(POWER_DIR)/gate.f,$(POWER_TOP),$(POWER_SDF),$(POWER_TOP).bench.dut)
 
+# The scaled run maps the virus window with every load raised by one
+# factor, to the power that the sign-off command reads for the same window
+POWER_SCALE_CSV              ?= runs/signoff.csv
+POWER_FROM_virus_scaled      := virus
+POWER_MODE_virus_scaled      := func
+POWER_TITLE_virus_scaled     := power virus at sign-off power
+POWER_SCALE_FILE_virus_scaled := $(POWER_DIR)/virus_scaled/scale.txt
+POWER_MAPS                   := $(POWER_RUNS) virus_scaled
+
 POWER_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
@@ -131,14 +140,27 @@ $(POWER_DIR)/$(1)/activity.vcd: $(POWER_DIR)/$(1)/window.txt
 	fi
 	@test -s $$@ || { echo "power: $$@ is empty"; exit 1; }
 
+endef
+
+# -----------------------------------------------------------------------------
+# Power and IR drop, per run
+# -----------------------------------------------------------------------------
+
+define power_map
+
+POWER_FROM_$(1) ?= $(1)
+
 # The map step also writes the grid of each rail as a deck and the SRAM
 # outlines and pin shapes
-$(POWER_DIR)/$(1)/result.txt: $(POWER_DIR)/$(1)/activity.vcd $(POWER_DIR)/sources.txt $(POWER_DB) $(POWER_SPEF) \
+$(POWER_DIR)/$(1)/result.txt: $(POWER_DIR)/$$(POWER_FROM_$(1))/activity.vcd $(POWER_SCALE_FILE_$(1)) \
+                               $(POWER_DIR)/sources.txt $(POWER_DB) $(POWER_SPEF) \
                                flow/power_map.tcl flow/settings.tcl constraints/$(POWER_MODE_$(1)).sdc
 	@echo "power: $(1), power and IR drop"
 	@rm -f $$@
-	LAYOUT_DIR=$(POWER_LAYOUT_DIR) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_VCD=$(POWER_DIR)/$(1)/activity.vcd \
-	  POWER_WINDOW="$$$$(cat $(POWER_DIR)/$(1)/window.txt)" POWER_SOURCES=$(POWER_DIR)/sources.txt \
+	LAYOUT_DIR=$(POWER_LAYOUT_DIR) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_VCD=$(POWER_DIR)/$$(POWER_FROM_$(1))/activity.vcd \
+	  POWER_WINDOW="$$$$(cat $(POWER_DIR)/$$(POWER_FROM_$(1))/window.txt)" POWER_SOURCES=$(POWER_DIR)/sources.txt \
+	  $(if $(POWER_SCALE_FILE_$(1)),POWER_SCALE="$$$$(cat $(POWER_SCALE_FILE_$(1)))") \
 	  POWER_DIR=$(POWER_DIR)/$(1) POWER_MODE=$(POWER_MODE_$(1)) \
 	  $(PNR) flow/power_map.tcl > $(POWER_DIR)/$(1)/power_map.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/$(1)/power_map.log; rm -f $$@; exit 1; }
@@ -179,18 +201,25 @@ $(POWER_DIR)/$(1)/field_VDD.png $(POWER_DIR)/$(1)/field_VSS.png &: $(POWER_DIR)/
 endef
 
 $(foreach run,$(POWER_RUNS) virus_timed,$(eval $(call power_run,$(run))))
+$(foreach run,$(POWER_MAPS) virus_timed,$(eval $(call power_map,$(run))))
+
+# Sign-off's power of the window over the virus's own, checked for its range
+$(POWER_DIR)/virus_scaled/scale.txt: $(POWER_DIR)/virus/result.txt $(POWER_SCALE_CSV) flow/ir_map.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(POWER_PYTHON) flow/ir_map.py scale $(POWER_SCALE_CSV) $(POWER_DIR)/virus $@
 
 # -----------------------------------------------------------------------------
 # Summaries
 # -----------------------------------------------------------------------------
 
-POWER_PICTURES := $(foreach run,$(POWER_RUNS),$(foreach kind,ir field,$(foreach net,VDD VSS, \
+POWER_PICTURES := $(foreach run,$(POWER_MAPS),$(foreach kind,ir field,$(foreach net,VDD VSS, \
                     $(POWER_DIR)/$(run)/$(kind)_$(net).png)))
 
 # Always rewritten, so a failing verdict is never left as an up-to-date report
 power-maps: $(POWER_PICTURES)
 	$(POWER_PYTHON) flow/ir_map.py summary $(POWER_DIR)/power_summary.rpt \
-	  $(foreach run,$(POWER_RUNS),$(run)=$(POWER_DIR)/$(run)) \
+	  $(foreach run,$(POWER_MAPS),$(run)=$(POWER_DIR)/$(run)) \
 	  --supply $(POWER_SUPPLY) --limit-pct $(POWER_LIMIT_PCT)
 
 # Power of the virus window with and without the layout's delays
@@ -201,7 +230,7 @@ power-timed: $(POWER_DIR)/virus/result.txt $(POWER_DIR)/virus_timed/result.txt
 # Maps and summaries for the documents, copied from the last run and committed
 doc-power-maps: power-maps power-timed
 	mkdir -p doc/ir
-	for run in $(POWER_RUNS); do \
+	for run in $(POWER_MAPS); do \
 	  for net in VDD VSS; do \
 	    cp $(POWER_DIR)/$$run/ir_$$net.png doc/ir/$${run}_$$net.png; \
 	    cp $(POWER_DIR)/$$run/field_$$net.png doc/ir/$${run}_sram_$$net.png; \

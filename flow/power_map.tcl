@@ -98,6 +98,13 @@ puts "unannotated pins of modelled cells $unannotated"
 report_power > $output_dir/power.rpt
 report_power
 
+# The scaled case multiplies every power below, and every current on the grid
+set scaled [expr {[setting_from_env POWER_SCALE ""] ne ""}]
+set scale  [setting_from_env POWER_SCALE 1]
+if {![string is double -strict $scale] || $scale <= 0.0} {
+  error "POWER_SCALE '$scale' is not a positive factor"
+}
+
 sta::redirect_string_begin
 report_power -format json -digits 4
 set groups [sta::redirect_string_end]
@@ -126,7 +133,8 @@ set macro_lines {}
 set idle_macros 0
 foreach {match name internal switching leakage total} $macro_rows {
   set macro_power [expr {$macro_power + $total}]
-  lappend macro_lines [format "macro %-60s %8.3f mW  internal %8.3f mW" $name [expr {$total * 1e3}] [expr {$internal * 1e3}]]
+  lappend macro_lines [format "macro %-60s %8.3f mW  internal %8.3f mW" $name [expr {$total * $scale * 1e3}] \
+    [expr {$internal * $scale * 1e3}]]
   if {$internal <= 0.0} {
     incr idle_macros
   }
@@ -141,6 +149,33 @@ if {$idle_macros == [llength $macros]} {
 set total_power [json_value $groups Total total]
 if {$total_power <= 0.0} {
   error "total power is zero"
+}
+
+# -----------------------------------------------------------------------------
+# Scaled currents
+# -----------------------------------------------------------------------------
+
+# The grid analysis takes the power of an instance set here in place of its
+# own, so each one with power is set to its own times the factor. Their sum
+# must then be the scaled total, else some load kept its own current.
+if {$scaled} {
+  set corner [sta::cmd_corner]
+  set scaled_power 0.0
+  set scaled_count 0
+  foreach cell [get_cells *] {
+    set power [lindex [sta::instance_power $cell $corner] 3]
+    if {$power <= 0.0} {
+      continue
+    }
+    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power [expr {$power * $scale}]
+    set scaled_power [expr {$scaled_power + $power * $scale}]
+    incr scaled_count
+  }
+  if {abs($scaled_power - $total_power * $scale) > 1e-3 * $total_power * $scale} {
+    error [format "instances scaled to %.4f mW, the total scaled is %.4f mW" \
+      [expr {$scaled_power * 1e3}] [expr {$total_power * $scale * 1e3}]]
+  }
+  puts [format "scaled %d instances by %s to %.4f mW" $scaled_count $scale [expr {$scaled_power * 1e3}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -284,13 +319,18 @@ puts $channel "corner typ_1p20V_25C"
 puts $channel "cell_library [lindex $typical_libs 0]"
 puts $channel "annotated_pins $annotated"
 puts $channel "unannotated_pins $unannotated"
+if {$scaled} {
+  puts $channel "power_scale $scale"
+  puts $channel [format "power_unscaled_mw %.4f" [expr {$total_power * 1e3}]]
+}
 foreach field {total internal switching leakage} {
-  puts $channel [format "power_%s_mw %.4f" $field [expr {[json_value $groups Total $field] * 1e3}]]
+  puts $channel [format "power_%s_mw %.4f" $field [expr {[json_value $groups Total $field] * $scale * 1e3}]]
 }
 foreach group {Sequential Combinational Clock Macro Pad} {
-  puts $channel [format "group_%s_mw %.4f" [string tolower $group] [expr {[json_value $groups $group total] * 1e3}]]
+  puts $channel [format "group_%s_mw %.4f" [string tolower $group] \
+    [expr {[json_value $groups $group total] * $scale * 1e3}]]
 }
-puts $channel [format "power_macro_mw %.4f" [expr {$macro_power * 1e3}]]
+puts $channel [format "power_macro_mw %.4f" [expr {$macro_power * $scale * 1e3}]]
 foreach line $macro_lines {
   puts $channel $line
 }
@@ -305,4 +345,5 @@ close $channel
 foreach line $ir_lines {
   puts $line
 }
-puts [format "power total %.3f mW, SRAMs %.3f mW" [expr {$total_power * 1e3}] [expr {$macro_power * 1e3}]]
+puts [format "power total %.3f mW, SRAMs %.3f mW" [expr {$total_power * $scale * 1e3}] \
+  [expr {$macro_power * $scale * 1e3}]]

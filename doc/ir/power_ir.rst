@@ -12,9 +12,9 @@ straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
 the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
-sections 1 to 4 come from the release 1.0 build of run 15's layout, and
+sections 1 to 4 come from the release 1.0 build of run 15's layout,
 those of section 5 from run 10, where the comparison with sign-off was
-made.
+made, and those of section 6 from a later map of the release 1.0 layout.
 
 1 Analysis
 ==========
@@ -146,8 +146,9 @@ Picture                     Content
 ``WINDOW_sram_VSS.png``     the same for VSS
 =========================== ================================================================
 
-``WINDOW`` is ``virus``, ``workload`` or ``bist``. The summary report
-holds the tables of sections 2 and 3 with two decimals and the verdict.
+``WINDOW`` is ``virus``, ``workload``, ``bist`` or ``virus_scaled``
+(section 6). The summary report holds the tables of sections 2 and 3 with
+two decimals and the verdict.
 The timed summary report in this folder is run 10's (section 5).
 
 5 Power against sign-off (run 10)
@@ -232,7 +233,55 @@ of 28 and 11 ps at ``read_data[10]`` of ``g_store[6]``, at 73.8 and
 117.4 µs, outside the window. These two were not investigated. Sign-off's
 timing of run 10 passes.
 
-6 Not covered
+6 Virus at the sign-off power
+=============================
+
+Until the two power engines of section 5 agree, the grid must also hold
+the sign-off reading of the virus window. The ``virus_scaled`` run of
+``make power-maps`` maps the virus window with the power of every
+instance multiplied by one factor, standard cells, SRAMs and pads alike,
+so that the currents on the grid add up to sign-off's total. It reads the
+activity dump and the window of the virus run and simulates nothing of
+its own.
+
+The factor is ``power_mw`` of ``occupancy_chip`` in ``runs/signoff.csv``
+over ``power_total_mw`` of the virus run. Another file can be named with
+``POWER_SCALE_CSV``. The step stops with an error if the row is missing,
+repeated or no number, or if the factor lies outside 1.0 to 2.0. It was
+seen to stop on a copy of the file without the row, on a value of
+``58.5x``, on a repeated row and on totals of 45 and 120 mW (factors 0.89
+and 2.37). The result file of the run holds the factor (``power_scale``),
+the total before scaling (``power_unscaled_mw``) and the scaled powers.
+
+The table compares the two runs on release 1.0's layout
+(``build/release_build/layout/final.odb``, the clean-checkout build of
+commit a7e3ad3), mapped in ``build/h_irscale`` from the release build's
+own activity dumps. The factor is 1.155472, from 58.5593 mW over
+50.6800 mW.
+
+============ ========= ========= ============ ============ ============ ============
+Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
+============ ========= ========= ============ ============ ============ ============
+virus        50.68 mW  26.93 mW  6.49 mV      5.68 mV      2.85 mV      1.72 mV
+virus_scaled 58.56 mW  31.11 mW  7.50 mV      6.56 mV      3.29 mV      1.99 mV
+============ ========= ========= ============ ============ ============ ============
+
+The grid is a linear network, so every drop grows by the factor and the
+worst places stay those of section 2. The worst cell drop is 0.63% of the
+supply against the limit of 1.6%, 11.7 mV below it, and the worst SRAM
+pin is ``VDD!`` of ``u_count_b`` at 0.27%. The current sources of the
+scaled decks add up to 58.56 mW at 1.2 V on each rail, and the decks agree
+with the router's voltages to 0.0012 mV.
+
+Note that the scaling spreads the difference over all loads in proportion
+to their own power. Section 5 places it in the internal power of the scan
+flops, so the scaled case overstates the SRAM currents and may understate
+the drop where scan flops are dense. The figures will be refreshed with
+the next release build, which also copies the pictures of the run to this
+folder (``virus_scaled_VDD.png`` and the others of section 4) and lists it
+in the summary report. Until then the folder holds neither.
+
+7 Not covered
 =============
 
 The limits of the analysis are listed below.
