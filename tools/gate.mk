@@ -73,14 +73,16 @@ endef
 # ----------------------------------------------------------------------------
 
 # The testbench compares the flush with the count of scan flops here, and a
-# plain flop would be on no chain.
+# plain flop would be on no chain. Spare flops take no place in a chain and
+# are left out of the count.
 scan-flush:
-	@scan_cells=$$(grep -c -E '^\s*sg13g2_sdf[a-z0-9_]* ' $(GATE_NETLIST) 2>/dev/null || true); \
+	@scan_cells=$$(grep -E '^\s*sg13g2_sdf[a-z0-9_]* ' $(GATE_NETLIST) 2>/dev/null | grep -c -v -E '^\s*\S+ spare_' || true); \
+	spare_flops=$$(grep -c -E '^\s*sg13g2_sdf[a-z0-9_]* spare_' $(GATE_NETLIST) 2>/dev/null || true); \
 	plain_flops=$$(grep -c -E '^\s*sg13g2_dfrbpq?_[0-9]+ ' $(GATE_NETLIST) 2>/dev/null || true); \
 	$(call gate_run,scan-flush,scan_flush_tb,tb/gate/scan_flush_tb.sv,+scan_cells=$${scan_cells:-0}); \
 	$(call gate_verdict,scan-flush,^FLUSH ,^FLUSH PASS chains [0-9]+/[0-9]+/[0-9]+/[0-9]+$$,^FLUSH FAIL); \
 	[ "$${plain_flops:-0}" -eq 0 ] || { echo "scan-flush FAIL $$plain_flops flops without scan ($$log)"; exit 1; }; \
-	echo "scan-flush PASS $${result#FLUSH PASS }, $$scan_cells scan flops"
+	echo "scan-flush PASS $${result#FLUSH PASS }, $$scan_cells scan flops, $${spare_flops:-0} spare flops left out"
 
 # ----------------------------------------------------------------------------
 # Outputs after reset
