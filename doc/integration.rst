@@ -15,10 +15,12 @@ hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
 Every figure below names the layout run that produced it, and section 8
-gives its source. Release 1.0 is the layout of run 15, built from commit
-``a7e3ad3`` in a clean checkout. Its whole sign-off, the project's own
+gives its source. Release 1.1 is the layout of run 16, built from commit
+``73cf1b5`` in a clean checkout. Its whole sign-off, the project's own
 checks and power maps and the hand-off views all come from that one build
-(Occupancy processor: release 1.0).
+(Occupancy processor: run 16, spare cells and the clock tree). Release 1.1
+has the RTL, outline and pads of release 1.0 (run 15) and adds spare cells
+and a clock tree built for its sinks.
 
 1 Views
 =======
@@ -55,16 +57,16 @@ sums of the release's files, and the GDS is the one that its sign-off
 read.
 
 ====================== ====================================================================
-File                   SHA-256, run 15
+File                   SHA-256, run 16
 ====================== ====================================================================
-``occupancy_chip.gds`` ``ad4e80cfa38bc23ae316901efa6c9035053591405b71512326dc6d422857e7ff``
-``occupancy_chip.v``   ``0503b618b48578a1ad7da02618aec4e990eda01c3b175245bb1a6b7c28a1b85a``
+``occupancy_chip.gds`` ``2b87d9a87aed2aae40dd9b5b2061b412f7e0f24f7d19998d481b36395eea2b19``
+``occupancy_chip.v``   ``8f97a49d8827aec1b7003c2b7453c22102bf7f13157b610b76ce332a5a32f0b2``
 ====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
 keep-out, from (2,444.16, 2,444.28) to (2,744.16, 2,744.28) um, in which
-the GDS of run 15 has no shape below TopMetal1 (own check).
+the GDS of run 16 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
@@ -93,7 +95,7 @@ bist      0             0           1           9.708 ns (103 MHz)        memory
 ========= ============= =========== =========== ========================= ==============================
 
 Each SPEF file is the final layout's extraction with the kit's nominal
-rules. Its nets equal those of sign-off's own extraction in runs 14 and 15,
+rules. Its nets equal those of sign-off's own extraction in runs 14 to 16,
 and only header lines differ. Sign-off scales the capacitance by 1.12 at
 the slow corner and 0.88 at the fast one, and the files carry that scaling
 in their ``*C_UNIT`` line (1.12 PF, 1.0 PF and 0.88 PF), so a reader must
@@ -127,10 +129,10 @@ pads return the same current as the VDD pads.
 =================================== =============== ============== =================== ========
 Case                                Core power      Rail current   Each pad, estimate  Run
 =================================== =============== ============== =================== ========
-power virus, sign-off               56.69 mW        47.2 mA        7.87 mA             run 15
-power virus, own maps               48.81 mW        40.7 mA        6.78 mA             run 15
-sustained workload, own maps        26.12 mW        21.8 mA        3.63 mA             run 15
-memory BIST, own maps               37.82 mW        31.5 mA        5.25 mA             run 15
+power virus, sign-off               57.62 mW        48.0 mA        8.00 mA             run 16
+power virus, own maps               49.51 mW        41.3 mA        6.88 mA             run 16
+sustained workload, own maps        26.80 mW        22.3 mA        3.72 mA             run 16
+memory BIST, own maps               38.41 mW        32.0 mA        5.33 mA             run 16
 =================================== =============== ============== =================== ========
 
 The sharing is not equal in the layout. Sign-off's IR analysis of the virus
@@ -143,18 +145,18 @@ differ.
 ==== ================= ====== ====== ================ ========
 Pad  Instance          Net    Edge   Virus share      Run
 ==== ================= ====== ====== ================ ========
-2    ``u_pad_vdd_s0``  VDD    south  6.1 mA           run 15
-17   ``u_pad_vdd_s1``  VDD    south  9.3 mA           run 15
-34   ``u_pad_vdd_e0``  VDD    east   9.8 mA           run 15
-37   ``u_pad_vdd_e1``  VDD    east   7.4 mA           run 15
-44   ``u_pad_vdd_w1``  VDD    west   8.0 mA           run 15
-63   ``u_pad_vdd_w0``  VDD    west   6.6 mA           run 15
-3    ``u_pad_vss_s0``  VSS    south  4.8 mA           run 15
-20   ``u_pad_vss_s1``  VSS    south  7.9 mA           run 15
-35   ``u_pad_vss_e0``  VSS    east   9.9 mA           run 15
-38   ``u_pad_vss_e1``  VSS    east   9.7 mA           run 15
-43   ``u_pad_vss_w1``  VSS    west   7.0 mA           run 15
-62   ``u_pad_vss_w0``  VSS    west   8.0 mA           run 15
+2    ``u_pad_vdd_s0``  VDD    south  6.2 mA           run 16
+17   ``u_pad_vdd_s1``  VDD    south  9.4 mA           run 16
+34   ``u_pad_vdd_e0``  VDD    east   9.9 mA           run 16
+37   ``u_pad_vdd_e1``  VDD    east   7.5 mA           run 16
+44   ``u_pad_vdd_w1``  VDD    west   8.2 mA           run 16
+63   ``u_pad_vdd_w0``  VDD    west   6.8 mA           run 16
+3    ``u_pad_vss_s0``  VSS    south  5.0 mA           run 16
+20   ``u_pad_vss_s1``  VSS    south  8.0 mA           run 16
+35   ``u_pad_vss_e0``  VSS    east   10.0 mA          run 16
+38   ``u_pad_vss_e1``  VSS    east   9.8 mA           run 16
+43   ``u_pad_vss_w1``  VSS    west   7.1 mA           run 16
+62   ``u_pad_vss_w0``  VSS    west   8.1 mA           run 16
 ==== ================= ====== ====== ================ ========
 
 No report gives the IOVDD and IOVSS currents. Sign-off does not analyse
@@ -199,7 +201,7 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 15. Setup
+The table gives the worst slack of each interface in ns, run 16. Setup
 includes recovery at the reset pins and hold includes removal. For every
 interface setup is worst at the slow corner and hold at the fast corner,
 which are the corners given. A dash marks a check that the mode does not
@@ -209,26 +211,28 @@ make, because the path has no hold relation or its pin is held.
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +0.953   +0.881   +0.953   +0.881   +21.033  +0.265
-link reset         ``link_rst_n``             +0.812   --       +0.812   --       +18.065  +0.500
-core reset         ``core_rst_n``             +3.807   --       +3.807   --       +16.365  +0.535
-report outputs     ``out_data, out_valid``    +5.829   +0.926   +5.829   +0.926   +9.478   +4.282
-output clock       ``out_clk``                --       --       --       --       +14.856  +2.556
-scan inputs        ``scan_in``                +3.586   --       +3.586   --       +20.229  +0.256
-scan enable        ``scan_en``                --       --       --       --       +15.942  +0.417
-scan outputs       ``scan_out``               +3.981   --       +3.981   --       +14.932  +2.307
-BIST flags         ``bist_done, bist_fail``   +4.123   --       +4.123   --       +15.151  +2.511
+link inputs        ``link_data, link_valid``  +1.635   +0.579   +1.635   +0.579   +20.845  +0.262
+link reset         ``link_rst_n``             +1.319   --       +1.319   --       +18.768  +0.455
+core reset         ``core_rst_n``             +4.776   --       +4.776   --       +15.693  +0.527
+report outputs     ``out_data, out_valid``    +6.084   +0.885   +6.084   +0.885   +10.596  +4.051
+output clock       ``out_clk``                --       --       --       --       +15.569  +2.359
+scan inputs        ``scan_in``                +4.573   --       +4.573   --       +20.418  +0.441
+scan enable        ``scan_en``                --       --       --       --       +13.961  +0.362
+scan outputs       ``scan_out``               +3.391   --       +3.391   --       +15.355  +2.038
+BIST flags         ``bist_done, bist_fail``   +3.347   --       +3.347   --       +15.264  +2.540
 ================== ========================== ======== ======== ======== ======== ======== ========
 
-The smallest setup slack at an interface in func and bist, +0.812 ns, is
+The smallest setup slack at an interface in func and bist, +1.319 ns, is
 the bound from ``link_rst_n``. It runs from the pin, 4.5 ns after
-``link_clk``, to the reset of the link reset synchronizer's output flop,
-within one core period. The board must therefore keep ``link_rst_n``
-within the link budget like the other link inputs. The worst setup slack
-of func and bist, +0.576 ns, is not at an interface but on a register path
-inside the core, from ``period[1]`` to ``remainder[2]`` of the
-configuration registers. In func ``out_clk`` is the clock of the report
-outputs and not a timed endpoint.
+``link_clk``, through three hold cells to the scan bypass multiplexer of
+the link reset synchronizer (``u_link_reset_bypass``), within one core
+period. The recovery check at the synchronizer's flops follows with
++1.542 ns. The board must therefore keep ``link_rst_n`` within the link
+budget like the other link inputs. The worst setup slack of func and
+bist, +0.836 ns, is not at an interface but on a register path inside the
+core, from ``bist_address[3]`` to ``bist_background_enable[2]`` of the
+memory BIST. In func ``out_clk`` is the clock of the report outputs and
+not a timed endpoint.
 
 4 Clocks, output port and resets
 ================================
@@ -246,23 +250,23 @@ rising ``out_clk``, one cycle earlier than the chip sends it, which is a
 pessimistic check.
 
 The window at the pins follows from the worst report-output paths of
-run 15 in func, with the derates of the constraints and without the clock
+run 16 in func, with the derates of the constraints and without the clock
 uncertainty.
 
 =================================================== ============ =========== ========
 Figure                                              Value        Corner      Run
 =================================================== ============ =========== ========
-``core_clk`` pin to ``out_clk`` pin, early          7.94 ns      slow        run 15
-``core_clk`` pin to ``out_data[7]`` pin, late       14.22 ns     slow        run 15
-``core_clk`` pin to ``out_clk`` pin, late           3.42 ns      fast        run 15
-``core_clk`` pin to ``out_data[1]`` pin, early      4.35 ns      fast        run 15
-setup before the capturing ``out_clk`` edge         22.84 ns     slow        run 15
-hold after the capturing ``out_clk`` edge           10.64 ns     fast        run 15
+``core_clk`` pin to ``out_clk`` pin, early          7.30 ns      slow        run 16
+``core_clk`` pin to ``out_data[3]`` pin, late       13.10 ns     slow        run 16
+``core_clk`` pin to ``out_clk`` pin, late           3.21 ns      fast        run 16
+``core_clk`` pin to ``out_valid`` pin, early        4.10 ns      fast        run 16
+setup before the capturing ``out_clk`` edge         23.32 ns     slow        run 16
+hold after the capturing ``out_clk`` edge           10.60 ns     fast        run 16
 =================================================== ============ =========== ========
 
-The outputs change at the latest 9.708 + 14.22 - 7.94 = 15.99 ns after a
-rising ``out_clk``, which leaves 38.832 - 15.99 ns of setup before the next
-one. They change at the earliest 9.708 + 4.35 - 3.42 ns after a rising
+The outputs change at the latest 9.708 + 13.10 - 7.30 = 15.51 ns after a
+rising ``out_clk``, which leaves 38.832 - 15.51 ns of setup before the next
+one. They change at the earliest 9.708 + 4.10 - 3.21 ns after a rising
 ``out_clk``, and that is the hold after the edge that captured the previous
 byte. Board skew between ``out_clk`` and the data lines comes off both
 margins.
@@ -308,17 +312,18 @@ description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length. The scan flush check of run 15 shifted a pattern through
-the final netlist and found the lengths below, with all 6,796 scan flops
-on the chains and no flop left without scan.
+equal length. The scan flush check of run 16 shifted a pattern through
+the final netlist and found the lengths below, with all 6,796 flops of the
+design on the chains and no flop left without scan. The 104 spare flops
+are scan cells as well but take no chain (section 5.3).
 
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,699            run 15
-1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 15
-2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 15
-3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 15
+0      ``scan_in[0]``   ``scan_out[0]``   1,699            run 16
+1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 16
+2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 16
+3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 16
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -365,12 +370,29 @@ exit    ``bist_en`` falls after ``bist_done``                the chip restarts a
 ======= ==================================================== =========================================================
 
 The test takes 51,240 core cycles in the RTL testbench and in the
-gate-level run of run 15's final netlist, which is 497.4 us at 9.708 ns.
+gate-level run of run 16's final netlist, which is 497.4 us at 9.708 ns.
 ``bist_fail`` is set by the first
 miscompare and stays set until ``bist_en`` falls, and both flags are 0
 while ``bist_en`` is low. The flags are timed as asynchronous outputs, so
 the tester should read them as levels once ``bist_done`` is high. After
 BIST the memories hold the test's last pattern.
+
+5.3 Spare cells
+---------------
+
+The netlist and the GDS hold 52 groups of spare cells for metal-only
+changes (plan, section 5.5), 988 cells and 14,530 um2 in all. Their
+instances are named ``spare_*``, for example ``spare_0_sdfrbpq_1_1``, and
+each group holds two flops, thirteen gates and buffers and four tie cells.
+Every input of a spare is tied low and every output is left open, so no
+spare drives a net of the design. The 104 spare flops are held in reset
+with their scan enable and scan input low. They take no place in a scan
+chain, so the chains of section 5.1 and any test patterns stay as they
+are. They hang on the clock tree like any other register, 2 of them in
+the link domain and the rest on ``core_clk``, and their clock pins are
+counted in the power of section 6. The spare cells change nothing at the
+pins, and the timing models and constraints of the hand-off carry no
+entry for them.
 
 6 Power and IR drop
 ===================
@@ -380,45 +402,49 @@ windows. Sign-off analyses the power-virus window only, with extracted
 parasitics and activity from a gate-level run without cell delays. The
 project's own maps add the sustained workload and the BIST, with zero-delay
 activity, sign-off's typical extraction and feed points without pad or
-package resistance. The limit is 1.6% of the supply, 19.2 mV on each 1.2 V
-rail.
+package resistance. A fourth case of the own maps takes the virus window
+with every load scaled to sign-off's power reading (doc/ir, section 6). The
+limit is 1.6% of the supply, 19.2 mV on each 1.2 V rail.
 
-=================== ===================== ========== ========== ========= ================ ================ ========
-Case                Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
-=================== ===================== ========== ========== ========= ================ ================ ========
-virus, sign-off     86,157 to 110,898     58.56 mW   26.91 mW   1.87 mW   3.23 mV, 0.27%   2.72 mV, 0.23%   run 15
-virus, own maps     86,170 to 110,911     50.68 mW   26.93 mW   1.87 mW   6.49 mV, 0.54%   5.68 mV, 0.47%   run 15
-workload, own maps  1,547,305 to          28.01 mW   9.94 mW    1.89 mW   6.40 mV, 0.53%   5.01 mV, 0.42%   run 15
-                    1,572,046
-BIST, own maps      137,135 to 162,376    37.85 mW   24.82 mW   0.03 mW   6.79 mV, 0.57%   5.50 mV, 0.46%   run 15
-=================== ===================== ========== ========== ========= ================ ================ ========
+====================== ===================== ========== ========== ========= ================ ================ ========
+Case                   Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
+====================== ===================== ========== ========== ========= ================ ================ ========
+virus, sign-off        86,157 to 110,898     59.49 mW   26.91 mW   1.87 mW   3.35 mV, 0.28%   2.31 mV, 0.19%   run 16
+virus, own maps        86,170 to 110,911     51.38 mW   26.93 mW   1.87 mW   6.28 mV, 0.52%   6.25 mV, 0.52%   run 16
+workload, own maps     1,547,305 to          28.69 mW   9.94 mW    1.89 mW   6.70 mV, 0.56%   5.51 mV, 0.46%   run 16
+                       1,572,046
+BIST, own maps         137,135 to 162,376    38.44 mW   24.82 mW   0.03 mW   7.20 mV, 0.60%   7.25 mV, 0.60%   run 16
+virus scaled, own maps 86,170 to 110,911     59.49 mW   31.18 mW   2.17 mW   7.27 mV, 0.61%   7.24 mV, 0.60%   run 16
+====================== ===================== ========== ========== ========= ================ ================ ========
 
-The virus draws more than the workload, and the worst drop of the own maps
-is that of the BIST on VDD. Every drop stays below 0.6% of the supply.
+The virus draws more than the workload. Of the three windows the BIST has
+the worst drop of the own maps, on VSS, and the scaled virus reaches
+0.61% of the supply on VDD, well below the limit.
 
 7 Known limitations
 ===================
 
 The open points of the chip's status bear on integration as follows.
 
-- The whole sign-off of run 15 passed. Of the release build's own checks,
+- The whole sign-off of run 16 passed. Of the release build's own checks,
   the floorplan check on the final layout failed on one figure alone: the
-  core utilization reads 51.5%, where the check holds it to 52% within
-  0.5 points.
+  core utilization reads 51.08% with the spare cells (50.08% without),
+  where the check holds it to 52% within 0.5 points.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
-  driver, read no marker on the release GDS (own run, run 15).
+  driver, read no marker in any of its 31 rules on the GDS of release 1.1
+  (own run, run 16).
 - After reset in func the scan outputs can be unknown, because chains end
   on flops without reset, and ``scan_out`` has no defined value outside
   scan. The gate-level check of the outputs after reset read three of the
-  four unknown at the end of its run on run 15's netlist (run 10: all
+  four unknown at the end of its run on run 16's netlist (run 10: all
   four). The other outputs were known after reset in both runs.
 - A packet whose header entered the chip in the last four ``link_clk``
   cycles before a link reset can be lost without being counted (Interface
   description, section 6.1).
-- Hold is met against the input budgets at the pins, with 1,352 hold
-  cells in run 15 (4,583 in run 10). Sign-off covers only link inputs that
-  change at or after their ``link_clk`` edge at the pins, the 0.0 ns
-  minimum of section 3.1.
+- Hold is met against the input budgets at the pins, with 879 hold cells
+  in run 16 (1,352 in run 15, 4,583 in run 10). Sign-off covers only link
+  inputs that change at or after their ``link_clk`` edge at the pins, the
+  0.0 ns minimum of section 3.1.
 - Sign-off leaves out the pad cells' own current in the IR analysis and
   does not analyse IOVDD and IOVSS. It checks no antenna rule at the inputs
   of the bond pads and the output pads, whose LEF has no gate area. Its
@@ -440,34 +466,35 @@ reading the same reports and rebuilding the pad table with
 =============================== =========================================================================== ========
 Figures                         Read from                                                                   Run
 =============================== =========================================================================== ========
-views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs of the release build      run 15
-sums of the GDS and netlist     build/layout/final.gds and final.v, equal to the release build's            run 15
-pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 15
-keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 15
-sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir    run 15
+views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs of the release build      run 16
+sums of the GDS and netlist     build/layout/final.gds and final.v, equal to the release build's            run 16
+pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 16
+keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 16
+sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 16
 and IR drop                     folders
 share of each supply pad        branch currents next to each feed point in VDD.current.csv and
-                                VSS.current.csv of that ir folder                                           run 15
-own power maps                  the power summary in doc/ir, from build/power of the release build          run 15
-slack at the interfaces         worst path from or to the interface's pins (``-from`` or ``-to``) in        run 15
+                                VSS.current.csv of that ir folder                                           run 16
+own power maps                  the power summary in doc/ir, from build/power of the release build          run 16
+slack at the interfaces         worst path from or to the interface's pins (``-from`` or ``-to``) in        run 16
                                 OpenROAD sessions on the database, libraries and parasitics of the
                                 release sign-off with the constraints of each mode and corner, propagated
                                 clocks, on-chip variation and recovery checks as in sign-off
 output window (section 4.1)     ``report_checks`` of the worst report-output paths, full clock paths,
-                                in the sessions of func at the slow and the fast corner                     run 15
-hold cells                      build/layout/final.v, instances named ``hold``                              run 15
-scan chains                     build/gate/scan-flush.log (``make scan-flush``)               run 15
-outputs after reset             build/gate/reset-x.log (``make reset-x``)                     run 15
-BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log          run 15
+                                in the sessions of func at the slow and the fast corner                     run 16
+hold cells                      build/layout/final.v, instances named ``hold``                              run 16
+spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 16
+scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 16
+outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 16
+BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 16
 =============================== =========================================================================== ========
 
 The interface slacks equal the figures of sign-off's slack check wherever
-it names the same path, for example +0.812 ns from ``link_rst_n``, +0.926
-ns of hold at ``out_data[1]`` and +3.981 ns at ``scan_out[2]``. The layout
-flow's final timing report agrees with them within 0.001 ns where one of
+it names the same path, for example +1.319 ns from ``link_rst_n``, +0.885
+ns of hold at ``out_valid`` and +3.391 ns at ``scan_out[3]``. The layout
+flow's final timing report agrees with them within 0.004 ns where one of
 its classes holds a single interface, but its classes join several
 interfaces, such as both reset pins. The sessions were needed because the
 path reports of sign-off keep five paths a group and its endpoint tables
 only the worst path at each endpoint, which hides some interface paths,
-such as ``core_rst_n`` to the link reset synchronizer in func and
-``link_rst_n`` to the link FIFO in shift.
+such as ``core_rst_n`` to the bypass of the link reset synchronizer in
+func and ``link_rst_n`` to the link FIFO in shift.

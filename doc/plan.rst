@@ -301,14 +301,14 @@ netlist of RTL freeze this copies 16 gates into 57 cells, among them
 ``u_active_gate`` (289 configuration registers over 1,473 x 2,004 µm) into
 16 and the peak list gate (928 registers) into 6.
 
-The tree keeps at most 160 µm between its cells. A longer spacing gave a
-deeper tree, with padding stages on the short branches to balance the long
-ones (run record 16). The clock nets above the leaves take the default
-routing rule. A rule of double spacing, alone or with double width on the
-trunk, and on all layers or above Metal3, lengthened these nets by 16 to
-26% through detours, doubled the router's overflow and raised the
-insertion delay by 0.4 to 1.1 ns in each of four trials. The targets below
-hold at the slow corner unless named.
+The tree keeps at most 160 µm between its cells. Six other spacings from
+152 to 400 µm gave deeper trees, with padding stages on the short branches
+to balance the long ones (run record 16). The clock nets above the leaves
+take the default routing rule. A rule of double spacing, alone or with
+double width on the trunk, and on all layers or above Metal3, lengthened
+these nets by 16 to 31% through detours, raised the router's overflow by
+34 to 113% and made the tree later by 0.4 to 1.1 ns in each of five
+trials. The targets below hold at the slow corner unless named.
 
 =============================== ================ ===========================================================
 Figure                          Target           Reason

@@ -3,17 +3,17 @@ occupancy_chip,bench_bist_cycles,51240
 occupancy_chip,bench_pixels_per_us,100
 occupancy_chip,bench_virus_from_ns,86157
 occupancy_chip,bench_virus_to_ns,110898
-occupancy_chip,cell_area_um2,750510
+occupancy_chip,cell_area_um2,744401
 occupancy_chip,core_area_um2,5.52767e+06
 occupancy_chip,die_area_um2,9.84328e+06
-occupancy_chip,excepted_endpoints,300
+occupancy_chip,excepted_endpoints,276
 occupancy_chip,exceptions,22
-occupancy_chip,hold_slack_ns,0.114488
+occupancy_chip,hold_slack_ns,0.110357
 occupancy_chip,max_delays_ns,9.708
 occupancy_chip,multicycles,5
 occupancy_chip,period_ns,9.708
-occupancy_chip,power_mw,58.5593
-occupancy_chip,setup_slack_ns,0.575767
+occupancy_chip,power_mw,59.4897
+occupancy_chip,setup_slack_ns,0.83599
 occupancy_chip,synth_cells,28662
-occupancy_chip,timed_endpoints,60658
-occupancy_chip,wire_length_um,4.78475e+06
+occupancy_chip,timed_endpoints,60814
+occupancy_chip,wire_length_um,4.59792e+06

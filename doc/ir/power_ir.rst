@@ -12,9 +12,9 @@ straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
 the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
-sections 1 to 4 come from the release 1.0 build of run 15's layout,
-those of section 5 from run 10, where the comparison with sign-off was
-made, and those of section 6 from a later map of the release 1.0 layout.
+sections 1 to 4 and 6 come from the release 1.1 build of run 16's layout,
+and those of section 5 from run 10, where the comparison with sign-off was
+made.
 
 1 Analysis
 ==========
@@ -49,12 +49,12 @@ solution must reproduce the router's own voltages. The check fails on any
 of the conditions below.
 
 ================================================ ==========================================
-Condition                                        Seen on run 15
+Condition                                        Seen on run 16
 ================================================ ==========================================
-a cell pin or SRAM pin drops more than 19.2 mV   worst 6.79 mV (BIST, VDD, a cell)
-the virus draws no more than the workload        50.68 mW against 28.01 mW
+a cell pin or SRAM pin drops more than 19.2 mV   worst 7.27 mV (virus_scaled, VDD, a cell)
+the virus draws no more than the workload        51.38 mW against 28.69 mW
 an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
-deck and router differ by more than 0.01 mV      0.0011 mV on 112,230 common pins a rail
+deck and router differ by more than 0.01 mV      0.0011 mV on 111,033 common pins a rail
 a result, a solution or a picture is missing     none missing
 ================================================ ==========================================
 
@@ -71,33 +71,33 @@ removed stopped in the router's connectivity check.
 2 Results per window
 ====================
 
-The table lists the power of each window of run 15 and its worst drop, at
+The table lists the power of each window of run 16 and its worst drop, at
 a cell and at an SRAM pin, on each rail. The windows are those of run 10.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        50.68 mW  26.93 mW  6.49 mV      5.68 mV      2.85 mV      1.72 mV
-workload     28.01 mW  9.94 mW   6.40 mV      5.01 mV      1.24 mV      0.87 mV
-BIST         37.85 mW  24.82 mW  6.79 mV      5.50 mV      2.23 mV      1.35 mV
+virus        51.38 mW  26.93 mW  6.28 mV      6.25 mV      2.87 mV      1.74 mV
+workload     28.69 mW  9.94 mW   6.70 mV      5.51 mV      1.25 mV      0.88 mV
+BIST         38.44 mW  24.82 mW  7.20 mV      7.25 mV      2.25 mV      1.37 mV
 ============ ========= ========= ============ ============ ============ ============
 
 Run 10's maps read 51.31, 28.63 and 37.82 mW for the three windows, with
 worst cell drops of 7.61, 7.55 and 8.01 mV on VDD. In every window of
-run 15 the worst VDD cell is a flop of the link receiver at the west edge
+run 16 the worst VDD cell is a flop of the link receiver at the west edge
 of the core (401, 1788 µm), next to the hold buffer that was the worst in
-run 10. The worst VSS cell is a clock buffer, at (1915, 1399 µm) in the
-virus and the workload. The SRAM pins
-stay below 0.24% of the supply. A pin drops at most 0.01 mV more than the
-worst Metal5 strap over its macro, and up to 0.69 mV more than the
-TopMetal straps over it. At the worst pins, ``VDD!`` of ``u_count_b`` in
-the virus window, 2.37 of the 2.85 mV are reached on the TopMetal straps.
+run 10. The worst VSS cell is a clock buffer at (1680, 2321 µm), in every
+window. The SRAM pins stay within 0.24% of the supply. A pin drops at most
+0.01 mV more than the worst Metal5 strap over its macro, and up to 0.69 mV
+more than the TopMetal straps over it. At the worst pins, ``VDD!`` of
+``u_count_b`` in the virus window, 2.40 of the 2.87 mV are reached on the
+TopMetal straps.
 
 3 SRAM supply pins
 ==================
 
 The table lists the worst drop at the Metal4 pins of each SRAM terminal
-of run 15, in mV. The summary report adds the worst drop on the Metal5 and
+of run 16, in mV. The summary report adds the worst drop on the Metal5 and
 TopMetal straps over each macro.
 
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
@@ -105,20 +105,20 @@ SRAM         Virus                    Workload                 BIST
 ------------ ------------------------ ------------------------ ------------------------
 \            VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
-g_store[0]   0.90   0.83       0.68   0.68   0.60       0.52   1.61   1.29       1.02
-g_store[1]   1.27   1.18       1.02   0.77   0.73       0.65   1.11   1.04       0.83
-g_store[2]   1.18   1.35       1.01   0.83   0.88       0.69   2.23   1.59       1.25
-g_store[3]   1.60   1.78       1.37   0.94   0.97       0.79   1.33   1.38       1.07
-g_store[4]   1.65   1.60       1.24   1.09   1.04       0.86   1.51   1.48       1.18
-g_store[5]   2.06   2.03       1.52   1.08   1.05       0.85   1.46   1.44       1.13
-g_store[6]   1.70   1.67       1.28   1.11   1.05       0.87   1.55   1.57       1.25
-g_store[7]   2.14   2.15       1.56   1.09   1.06       0.86   1.51   1.52       1.18
-g_store[8]   1.59   1.60       1.19   0.89   0.92       0.72   2.02   1.72       1.35
-g_store[9]   2.16   2.15       1.52   0.96   0.96       0.74   1.56   1.55       1.19
-u_height_a   1.33   1.20       1.06   0.83   0.72       0.67   0.67   0.62       0.56
-u_count_a    1.95   1.95       1.51   1.24   1.07       0.83   0.81   0.88       0.68
-u_height_b   2.71   2.28       1.68   0.87   0.93       0.76   0.95   0.94       0.72
-u_count_b    2.85   2.51       1.72   0.84   0.83       0.63   0.99   1.02       0.74
+g_store[0]   0.92   0.84       0.70   0.70   0.62       0.53   1.62   1.31       1.03
+g_store[1]   1.28   1.20       1.03   0.79   0.74       0.66   1.13   1.06       0.84
+g_store[2]   1.19   1.36       1.02   0.85   0.90       0.71   2.25   1.60       1.25
+g_store[3]   1.62   1.80       1.38   0.96   0.98       0.81   1.34   1.39       1.08
+g_store[4]   1.67   1.62       1.25   1.10   1.06       0.87   1.52   1.49       1.19
+g_store[5]   2.08   2.05       1.54   1.09   1.06       0.86   1.47   1.45       1.14
+g_store[6]   1.71   1.69       1.29   1.13   1.07       0.88   1.57   1.58       1.26
+g_store[7]   2.16   2.18       1.58   1.11   1.07       0.87   1.52   1.54       1.19
+g_store[8]   1.61   1.62       1.21   0.91   0.94       0.74   2.04   1.74       1.37
+g_store[9]   2.18   2.18       1.55   0.98   0.99       0.76   1.57   1.57       1.21
+u_height_a   1.34   1.21       1.07   0.84   0.73       0.68   0.68   0.63       0.57
+u_count_a    1.96   1.97       1.52   1.25   1.08       0.84   0.82   0.89       0.69
+u_height_b   2.73   2.30       1.69   0.90   0.95       0.77   0.97   0.95       0.73
+u_count_b    2.87   2.54       1.74   0.87   0.86       0.66   1.01   1.05       0.76
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
 
 The background memories are ``g_store[0]`` to ``g_store[9]``, two to a
@@ -133,7 +133,7 @@ chip. In the BIST window the three macros of the first group
 
 Each window has four pictures on the scale of its own worst drop, and a
 drop over the limit would show white. The pictures in this folder are
-those of the release build.
+those of the release 1.1 build.
 
 =========================== ================================================================
 Picture                     Content
@@ -253,33 +253,31 @@ seen to stop on a copy of the file without the row, on a value of
 and 2.37). The result file of the run holds the factor (``power_scale``),
 the total before scaling (``power_unscaled_mw``) and the scaled powers.
 
-The table compares the two runs on release 1.0's layout
-(``build/release_build/layout/final.odb``, the clean-checkout build of
-commit a7e3ad3), mapped in ``build/h_irscale`` from the release build's
-own activity dumps. The factor is 1.155472, from 58.5593 mW over
-50.6800 mW.
+The table compares the two runs of ``make power-maps`` in the release
+1.1 build (run 16's layout, ``build/layout/final.odb`` of the clean
+checkout of commit 73cf1b5). The factor is 1.157883, from 59.4897 mW over
+51.3780 mW.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        50.68 mW  26.93 mW  6.49 mV      5.68 mV      2.85 mV      1.72 mV
-virus_scaled 58.56 mW  31.11 mW  7.50 mV      6.56 mV      3.29 mV      1.99 mV
+virus        51.38 mW  26.93 mW  6.28 mV      6.25 mV      2.87 mV      1.74 mV
+virus_scaled 59.49 mW  31.18 mW  7.27 mV      7.24 mV      3.33 mV      2.02 mV
 ============ ========= ========= ============ ============ ============ ============
 
 The grid is a linear network, so every drop grows by the factor and the
-worst places stay those of section 2. The worst cell drop is 0.63% of the
-supply against the limit of 1.6%, 11.7 mV below it, and the worst SRAM
-pin is ``VDD!`` of ``u_count_b`` at 0.27%. The current sources of the
-scaled decks add up to 58.56 mW at 1.2 V on each rail, and the decks agree
-with the router's voltages to 0.0012 mV.
+worst places stay those of section 2. The worst cell drop is 0.61% of the
+supply against the limit of 1.6%, 11.9 mV below it, and the worst SRAM
+pin is ``VDD!`` of ``u_count_b`` at 0.28%. The current sources of the
+scaled decks add up to 59.49 mW at 1.2 V on each rail, and the decks agree
+with the router's voltages to 0.0011 mV.
 
 Note that the scaling spreads the difference over all loads in proportion
 to their own power. Section 5 places it in the internal power of the scan
 flops, so the scaled case overstates the SRAM currents and may understate
-the drop where scan flops are dense. The figures will be refreshed with
-the next release build, which also copies the pictures of the run to this
-folder (``virus_scaled_VDD.png`` and the others of section 4) and lists it
-in the summary report. Until then the folder holds neither.
+the drop where scan flops are dense. The pictures of the case are
+``virus_scaled_VDD.png`` and the others of section 4, and the summary
+report lists it beside the three windows.
 
 7 Not covered
 =============
@@ -294,5 +292,5 @@ The limits of the analysis are listed below.
   read 7.61 mV at 51.3 mW. Sign-off sets the kit's sheet resistance of each
   layer and feeds the grid through pins, while the own analysis reads the
   platform's wire resistances before it solves. The difference was not
-  traced further. On run 15 sign-off reads 3.23 mV at 58.56 mW, and the
-  own maps of run 15 read 6.49 mV at 50.68 mW.
+  traced further. On run 16 sign-off reads 3.35 mV at 59.49 mW, and the
+  own maps of run 16 read 6.28 mV at 51.38 mW.
