@@ -36,7 +36,7 @@ Pin            Dir   Bits Edge  Function
 ``scan_mode``  in    1    S     test mode
 ``scan_en``    in    1    S     scan shift enable
 ``scan_in``    in    4    S     scan chain inputs
-``scan_out``   out   4    S     scan chain outputs
+``scan_out``   out   4    S     scan chain outputs in scan mode, low in func and bist
 ``bist_en``    in    1    S     run the memory BIST while high
 ``bist_done``  out   1    S     BIST finished
 ``bist_fail``  out   1    S     BIST found a fault, sticky
@@ -57,6 +57,11 @@ Mode        ``scan_mode`` ``scan_en`` ``bist_en`` Use
 capture     1             0           0           scan capture, all flops on ``core_clk``
 ``bist``    0             0           1           memory self-test
 =========== ============= =========== =========== ======================================
+
+The four ``scan_out`` pins carry the last flop of each scan chain only
+while ``scan_mode`` is high, in shift and capture. In ``func`` and ``bist``
+they are held low, whatever the chains' last flops hold. Release 1.1 drove
+them from the chains in every mode.
 
 2 Link
 ======
@@ -345,20 +350,41 @@ to a packet, by the N of its header.
 ============== ================ =====================================================
 N of header    Header on edge   Packet
 ============== ================ =====================================================
-0 or 1         1 to 4           lost
+0 or 1         1 to 4           discarded, and counted once in ``packet_errors``
 2              3 to 5           counted once in ``packet_errors``, otherwise ignored
 3 or more      4 or higher      parsed, and counted once in ``packet_errors`` if cut
 ============== ================ =====================================================
 
-A lost packet moves no counter, writes no register, delivers no pixel and
-starts no frame. A header with N of 2 has no effect beyond the count, so a line
-0 header starts no frame, and a line packet of one word is counted in
+A discarded packet writes no register, delivers no pixel and starts no
+frame. A header with N of 2 has no effect beyond the count, so a line 0
+header starts no frame, and a line packet of one word is counted in
 ``packet_errors`` instead of ``length_errors``. From N of 3 the header is
 parsed, and each later word of the packet is parsed when its own N is 3 or
-more. The packet in flight is the one whose header has an N of 2 or more and
-whose last word was not parsed, even where it ended at the pins before the
-fall. At most one packet is counted in a reset, because a header reaches the
-parser only after the last word of the packet before it.
+more. The packet in flight is the one whose header was parsed and whose
+last word was not, even where it ended at the pins before the fall.
+
+A reset counts at most one packet in ``packet_errors``, and never one that
+``packet_errors`` counts already:
+
+- With a packet in flight, the reset counts it once, unless its header had
+  already counted it (an unknown type). A line packet that its header
+  counted in ``length_errors`` is counted here too. Where a FIFO overflow
+  has lost the last word of the packet in flight, a header waiting behind
+  it counts the one packet, even with the packet in flight counted already.
+- With no packet in flight, the reset counts one packet if it discards any
+  word that the parser has not taken: a word of a packet in the capture
+  stages (sampled on edge 1 or 2), the word written into the link FIFO on edge 1 (sampled on
+  edge 3), a word waiting in the FIFO or at the parser's head, or the marker
+  of a burst in progress at the end of an earlier reset (section 2.3)
+  written on edge 1 or waiting.
+
+So every packet that a reset loses is counted where it is the only one, as
+in normal operation, where the shortest packet takes two ``link_clk``
+cycles with the gap. Where the reset discards a second packet, behind the
+packet in flight or behind another discarded packet, one packet is counted
+for both. Release 1.1 of the chip counted no packet whose header had N of
+0 or 1, and none that waited behind a stalled header when the packet in
+flight was not cut.
 
 The count is reported with the frame that the reset ends. Where no frame is
 open the reset ends none, and the count is reported with the next frame that
@@ -367,7 +393,7 @@ reset then ends, so the report of that frame carries the count, the
 incomplete bit and the pixels already parsed. With a lower N the reset ends
 the frame that was open before the header, if any.
 
-The rule holds while no earlier word waits in the link FIFO, as in normal
+The table holds while no earlier word waits in the link FIFO, as in normal
 operation. Each word that still waits ahead of the header, as behind a held
 line 0 header (section 2.3), raises both limits on N by one. A ``core_clk``
 edge that nearly coincides with ``link_clk`` edge n - 2 or with the fall can
