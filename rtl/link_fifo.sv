@@ -18,6 +18,7 @@ module link_fifo #(
   output logic             read_ready,
   output logic [WIDTH-1:0] read_entry,
   output logic             read_blocked,
+  output logic             read_waiting,
   output logic [3:0]       read_overflows
 );
 
@@ -147,8 +148,11 @@ module link_fifo #(
     end
   end
 
+  // A word waits while the pointers differ. The parser reads this also in
+  // the first blocked cycle, when the read pointer is not yet cleared.
+  assign read_waiting = (read_gray != write_gray_core);
   assign read_blocked = blocked_sync;
-  assign read_ready   = ~blocked_sync & (read_gray != write_gray_core);
+  assign read_ready   = ~blocked_sync & read_waiting;
   assign read_entry   = storage[read_binary[3:0]];
 
   // Gray to binary

@@ -66,6 +66,7 @@ module link_receiver #(
   logic        hold_last;
   logic        fifo_write;
   logic [14:0] fifo_write_entry;
+  logic        capture_pending;
 
   // Both valid flops reset to 1, so a burst running at the end of a reset
   // shows no rising edge and is never taken.
@@ -104,6 +105,18 @@ module link_receiver #(
   assign fifo_write       = hold_valid | (skipped & ~skipped_last);
   assign fifo_write_entry = hold_valid ? {1'b0, hold_first, hold_last, hold_data} : {1'b1, 14'd0};
 
+  // Set on a link edge that leaves a word of a packet in the capture stages
+  // or writes an entry into the FIFO, and held while the link domain is in
+  // reset. A link reset clears the capture stages and the write pointer, so
+  // this flag is what tells the parser that the reset discarded such words.
+  // The parser reads it only in the first cycle that it sees the reset,
+  // behind the FIFO's reset synchronizer, while it holds still.
+  always_ff @(posedge link_clk) begin
+    if (link_rst_n) begin
+      capture_pending <= word_take | fifo_write | (link_valid & ~sample_valid);
+    end
+  end
+
   // ==========================================================================
   // FIFO
   // ==========================================================================
@@ -112,6 +125,7 @@ module link_receiver #(
   logic        fifo_ready;
   logic [14:0] fifo_read_entry;
   logic        blocked;
+  logic        fifo_waiting;
   logic [3:0]  fifo_overflow_step;
 
   link_fifo #(
@@ -128,6 +142,7 @@ module link_receiver #(
     .read_ready     (fifo_ready),
     .read_entry     (fifo_read_entry),
     .read_blocked   (blocked),
+    .read_waiting   (fifo_waiting),
     .read_overflows (fifo_overflow_step)
   );
 
@@ -275,9 +290,12 @@ module link_receiver #(
     if (blocked_start) begin
       // write side was reset: the frame ends and the packet in flight is lost
       close_now        = in_frame;
-      // a waiting word counts only when it starts a packet of its own, since
-      // the words of the packet in flight are already counted with it
-      packet_increment = (in_packet & ~packet_counted) | (head_valid & head_first);
+      // One packet at most: the packet in flight if it is not counted yet,
+      // else, with none in flight, any discarded word, whether at the head,
+      // waiting in the FIFO or in the capture stages and the last write of
+      // the link side. A waiting header never follows a packet in flight.
+      packet_increment = (in_packet & ~packet_counted) | (head_valid & head_first)
+                       | (~in_packet & (head_valid | fifo_waiting | capture_pending));
       in_packet_next   = 1'b0;
       in_frame_next    = 1'b0;
     end else if (consume && head_skipped) begin

@@ -37,6 +37,7 @@ module occupancy_chip (
   wire        scan_en_p2c;
   wire [3:0]  scan_in_p2c;
   wire [3:0]  scan_out_c2p;
+  wire [3:0]  scan_out_core;
   wire        bist_en_p2c;
   wire        bist_done_c2p;
   wire        bist_fail_c2p;
@@ -148,10 +149,15 @@ module occupancy_chip (
     .scan_mode  (scan_mode_p2c),
     .scan_en    (scan_en_p2c),
     .scan_in    (scan_in_p2c),
-    .scan_out   (scan_out_c2p),
+    .scan_out   (scan_out_core),
     .bist_en    (bist_en_p2c),
     .bist_done  (bist_done_c2p),
     .bist_fail  (bist_fail_c2p)
   );
+
+  // The scan chains are stitched in the layout and end at the core's scan
+  // outputs. The pads carry them only in scan mode and are held low in the
+  // functional and BIST modes (Interface description, section 1.2).
+  assign scan_out_c2p = scan_out_core & {4{scan_mode_p2c}};
 
 endmodule
