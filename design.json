@@ -70,6 +70,7 @@
       "+test=frame_gap",
       "+test=ray",
       "+test=errors",
+      "+test=link_reset",
       "+test=random +seed=1"
     ]
   },

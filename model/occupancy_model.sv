@@ -143,7 +143,8 @@ package occupancy_model_pkg;
     // can count with this frame or with the next.
     bit ended_by_length_error;
 
-    // Ended by link_rst_n, so the cut packet's share is not known
+    // Ended by link_rst_n, so the cut line's pixels and length error are
+    // not known
     bit cut;
 
     function automatic byte unsigned status();
@@ -232,8 +233,12 @@ package occupancy_model_pkg;
       fifo_overflows  = 0;
     endfunction
 
-    // link_rst_n: the frame ends at once
-    function void link_reset();
+    // link_rst_n: lost is set where the reset loses a packet that is not
+    // counted yet. That one packet is counted with the frame that the reset
+    // ends, or with the next frame where none is open.
+    function void link_reset(bit lost);
+      if (lost)
+        count(packet_errors);
       if (in_frame) begin
         complete = 0;
         end_frame();

@@ -58,6 +58,7 @@ package occupancy_runner_pkg;
       int              fewer_pixels;
       int              lossy_words;
       int              length_slack;
+      int              packet_slack;
     } expectation_t;
 
     // ========================================================================
@@ -73,6 +74,7 @@ package occupancy_runner_pkg;
     real         core_period;
     real         watchdog_ns;
     int          failures;
+    int          max_failures;
     int          reports_checked;
     bit          collecting;
     int          settled;
@@ -89,6 +91,9 @@ package occupancy_runner_pkg;
     int          slack [3];
     int          slack_reports;
 
+    // Packets that the next report may count or not
+    int          packet_slack_next;
+
     // Words that the link FIFO may lose, and the losses reported
     int          lossy_words;
     int          overflows_reported;
@@ -102,6 +107,9 @@ package occupancy_runner_pkg;
     byte unsigned held_bytes [$];
     int           held_sizes [$];
     string        outcome_names [3] = '{"lost", "counted", "parsed"};
+
+    // packet_errors of each report checked, for the link reset summaries
+    string        packet_log;
 
     // Throughput
     real         pixel_time_ns;
@@ -132,7 +140,7 @@ package occupancy_runner_pkg;
     function void fail(string message);
       $display("BENCH FAIL: %s (at %0.1f ns)", message, $realtime);
       failures++;
-      if (failures >= 10) begin
+      if (failures >= max_failures) begin
         $display("BENCH FAIL: stopped after %0d failures", failures);
         end_run(1'b1);
       end
@@ -279,10 +287,10 @@ package occupancy_runner_pkg;
                        want.cut ? $sformatf(" (%0d to %0d allowed)", int'(want.pixels) - entry.fewer_pixels,
                                             int'(want.pixels) + entry.extra_pixels) : ""));
 
-      // Error counters
+      // Error counters. A link reset counts the packets that it loses
+      // exactly, so only the cut line's length error is left open.
       if (want.cut) begin
         slack[0]      = 1;
-        slack[1]      = 2;
         slack_reports = 2;
       end
       if (entry.length_slack > slack[0]) begin
@@ -290,8 +298,15 @@ package occupancy_runner_pkg;
         if (slack_reports == 0)
           slack_reports = 1;
       end
+      if (entry.packet_slack > slack[1]) begin
+        slack[1] = entry.packet_slack;
+        if (slack_reports == 0)
+          slack_reports = 1;
+      end
       check_counter(0, "length_errors", got[9], want.length_errors, want.ended_by_length_error, want.frame);
       check_counter(1, "packet_errors", got[10], want.packet_errors, 1'b0, want.frame);
+      packet_log = {packet_log, $sformatf(" frame %0d %0d (expected %0d)", want.frame, got[10],
+                                          want.packet_errors)};
       check_counter(2, "fifo_overflows", overflows, want.fifo_overflows, 1'b0, want.frame);
       if (slack_reports > 0) begin
         slack_reports--;
@@ -348,6 +363,8 @@ package occupancy_runner_pkg;
         entry.fewer_pixels = fewer_pixels;
         entry.lossy_words  = lossy_words;
         entry.length_slack = 0;
+        entry.packet_slack = packet_slack_next;
+        packet_slack_next  = 0;
         cycles = ($realtime - previous_end_ns) / core_period;
         limit  = entry.report.learning ? 4200 : 3400;
         entry.flags = next_flags;
@@ -422,9 +439,10 @@ package occupancy_runner_pkg;
                        expected.size() != 0 ? expected[0].report.frame : -1));
       expected.delete();
       received.delete();
-      carry = '{0, 0, 0};
-      slack = '{0, 0, 0};
-      slack_reports = 0;
+      carry             = '{0, 0, 0};
+      slack             = '{0, 0, 0};
+      slack_reports     = 0;
+      packet_slack_next = 0;
       model.reset();
     endtask
 
@@ -1077,8 +1095,10 @@ package occupancy_runner_pkg;
         pins.link_rst_n = 0;
         pins.link_valid = 0;
       end
+      // The packet's last word was sampled at most two link edges before the
+      // fall, so a link reset always loses it
       if (kind == 1) begin
-        model.link_reset();
+        model.link_reset(1'b1);
         take_reports(position == AT_REGISTER ? 0 : (sampled > 1 ? sampled - 1 : 0), scene_width);
       end
 
@@ -1110,7 +1130,10 @@ package occupancy_runner_pkg;
       wait (pins.core_rst_n === 1'b1 && pins.link_rst_n === 1'b1);
       pins.link_valid = 0;
 
+      // A word that comes before the rule allows may meet the receiver still
+      // in reset, and its packet is then a dropped burst, counted once
       if (early < 3) begin
+        packet_slack_next = 1;
         wait_link_rises(early);
         words = '{(PACKET_REGISTER << 8) | FG_THRESHOLD, model.shadow[FG_THRESHOLD], 0};
         for (int i = 0; i < words.size(); i++)
@@ -1210,11 +1233,13 @@ package occupancy_runner_pkg;
       write_register(HEIGHT, 72);
       scene_height = 72;
       send_scene_frame(0, 39);
+      // The write before it was parsed in the eight idle cycles, so the
+      // reset loses no packet
       write_register(PEAK_THRESHOLD, 3, 8);
       pins.link_rst_n = 0;
       #(8 * LINK_PERIOD_NS);
       pins.link_rst_n = 1;
-      model.link_reset();
+      model.link_reset(1'b0);
       take_reports(0, scene_width);
       wait_link_rises(3);
       send_scene_frame();
@@ -1622,7 +1647,7 @@ package occupancy_runner_pkg;
       pins.link_rst_n = 0;
       pins.link_valid = 0;
       feed(words);
-      model.link_reset();
+      model.link_reset(1'b0);
       take_reports();
       #(8 * LINK_PERIOD_NS);
       pins.link_rst_n = 1;
@@ -1668,14 +1693,17 @@ package occupancy_runner_pkg;
       end
     endfunction
 
+    // A header with N of 0 to 2 is counted, and one with N of 3 or more is
+    // parsed. None is lost.
     function int cut_outcome(int count);
-      return count <= 1 ? CUT_LOST : (count == 2 ? CUT_COUNTED : CUT_PARSED);
+      return count <= 2 ? CUT_COUNTED : CUT_PARSED;
     endfunction
 
     // The open frame holds lines 0 to 55 when a line 0 header is sampled on
     // link_clk edge 'edge_number', and link_rst_n falls 1 to 9 ns after edge
-    // 1. A line 0 header is cut because its three outcomes differ in the
-    // reports (a parsed one starts a frame). Its pixel words are 0, which
+    // 1. A line 0 header is cut because its outcomes differ in the reports.
+    // A counted one moves packet_errors of the open frame, a parsed one
+    // starts a frame, and a lost one moves neither. Its pixel words are 0, which
     // make no points, and the burst goes on at the pins until the fall.
     // The chip's reports of the cut are held, so that the model can follow
     // the outcome seen where N allows two, and checked after that.
@@ -1805,9 +1833,7 @@ package occupancy_runner_pkg;
         repeat (pixels_low) parsed_words.push_back(0);
         model.packet(parsed_words);
       end
-      if (branch != CUT_LOST)
-        model.dropped_packet();
-      model.link_reset();
+      model.link_reset(branch != CUT_LOST);
       take_reports();
       for (int i = reports_before; i < expected.size(); i++)
         expected[i].report.cut = 0;
@@ -1862,6 +1888,375 @@ package occupancy_runner_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Link reset counts
+    // ------------------------------------------------------------------------
+
+    localparam int UNKNOWN_TYPE = 'h7;
+
+    function int unsigned valid_word(int unsigned data);
+      return 'h1000 | (data & 'hFFF);
+    endfunction
+
+    // Link words of a packet whose header is sampled on edge 'edge_number',
+    // idle cycles after it, and the pins between edge 1 and the fall
+    function void packet_on_edge(int unsigned words [$], int edge_number, ref int unsigned stream [$],
+                                 ref int unsigned after);
+      stream.delete();
+      for (int i = 0; i < edge_number; i++)
+        stream.push_back(i < words.size() ? valid_word(words[i]) : 0);
+      after = edge_number < words.size() ? valid_word(words[edge_number]) : 0;
+    endfunction
+
+    function int unsigned unknown_header(int field_value);
+      return (UNKNOWN_TYPE << 8) | (field_value & 'hFF);
+    endfunction
+
+    // Fall of link_rst_n fall_offset after the link_clk edge that has just
+    // passed, which is edge 1, or 1 to 9 ns after it where fall_offset is
+    // negative. Where the fall comes after the falling edge, 'after' goes to
+    // the pins there.
+    task link_reset_fall(int unsigned after, real fall_offset = -1.0);
+      if (fall_offset < 0.0)
+        fall_offset = real'($urandom_range(1000, 9000)) / 1000.0;
+      if (fall_offset > LINK_PERIOD_NS / 2.0) begin
+        @(negedge pins.link_clk);
+        pins.link_valid = after[12];
+        pins.link_data  = after[11:0];
+        #(fall_offset - LINK_PERIOD_NS / 2.0);
+      end else begin
+        #(fall_offset);
+      end
+      pins.link_rst_n = 0;
+      pins.link_valid = 0;
+    endtask
+
+    // Minimum low time, then the idle link cycles after the rise. The
+    // caller is left on a rising edge, where a second fall can follow.
+    task link_reset_release(int idle_cycles = 3);
+      #(8 * LINK_PERIOD_NS);
+      pins.link_rst_n = 1;
+      wait_link_rises(idle_cycles);
+    endtask
+
+    // Link reset after 'stream', one entry a link cycle ({valid, data}), the
+    // last one sampled on edge 1. lost is set where the reset loses a packet
+    // that is not counted yet.
+    task reset_after_stream(int unsigned stream [$], int unsigned after, bit lost,
+                            real fall_offset = -1.0);
+      foreach (stream[i])
+        drive(stream[i][12], stream[i][11:0]);
+      @(posedge pins.link_clk);
+      link_reset_fall(after, fall_offset);
+      model.link_reset(lost);
+      take_reports();
+      link_reset_release();
+    endtask
+
+    task reset_at_header(int unsigned words [$], int edge_number, bit lost,
+                         real fall_offset = -1.0);
+      int unsigned stream [$];
+      int unsigned after;
+      packet_on_edge(words, edge_number, stream, after);
+      reset_after_stream(stream, after, lost, fall_offset);
+    endtask
+
+    // Link reset ten idle cycles after the last packet, which is parsed by then
+    task reset_when_idle();
+      int unsigned stream [$];
+      repeat (10) stream.push_back(0);
+      reset_after_stream(stream, 0, 1'b0);
+    endtask
+
+    // Lines 0 to 3 of a frame and eight idle cycles
+    task open_short_frame();
+      send_scene_frame(0, 3);
+      idle(7);
+    endtask
+
+    task begin_reset_case(output int failures_before);
+      wait_reports();
+      packet_log      = "";
+      failures_before = failures;
+    endtask
+
+    task end_reset_case(string name, int failures_before);
+      wait_reports();
+      $display("link_reset %s: packet_errors%s: %s", name, packet_log,
+               failures == failures_before ? "pass" : "FAIL");
+    endtask
+
+    // Header on link edges 1 to 5 before the fall, nothing else in flight.
+    // Each packet is counted once whatever the header's N, by the reset where
+    // it is discarded or cut, else by its own parse (a header alone of a bad
+    // type or length), so the model counts one packet for the reset.
+    task reset_header_cases();
+      int unsigned words [$];
+      int          earlier_failures;
+
+      for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+        // Line 4 of the open frame, the burst going on up to the fall
+        begin_reset_case(earlier_failures);
+        open_short_frame();
+        words = '{line_header(4)};
+        repeat (20) words.push_back(0);
+        reset_at_header(words, edge_number, 1'b1);
+        end_reset_case($sformatf("line header on edge %0d, frame open", edge_number), earlier_failures);
+
+        // Register write of a new WIDTH, which must not take effect
+        begin_reset_case(earlier_failures);
+        open_short_frame();
+        reset_at_header('{(PACKET_REGISTER << 8) | WIDTH, 128, 0}, edge_number, 1'b1);
+        end_reset_case($sformatf("register write on edge %0d, frame open", edge_number), earlier_failures);
+
+        // Unknown type, the burst going on up to the fall
+        begin_reset_case(earlier_failures);
+        open_short_frame();
+        words = '{unknown_header(edge_number)};
+        repeat (20) words.push_back($urandom_range(0, 'hFFF));
+        reset_at_header(words, edge_number, 1'b1);
+        end_reset_case($sformatf("unknown header on edge %0d, frame open", edge_number), earlier_failures);
+
+        // Unknown header alone
+        begin_reset_case(earlier_failures);
+        open_short_frame();
+        reset_at_header('{unknown_header(edge_number)}, edge_number, 1'b1);
+        end_reset_case($sformatf("unknown header alone on edge %0d, frame open", edge_number),
+                       earlier_failures);
+
+        // A register header alone with no frame open, counted with the next frame
+        begin_reset_case(earlier_failures);
+        reset_at_header('{(PACKET_REGISTER << 8) | FG_THRESHOLD}, edge_number, 1'b1);
+        open_short_frame();
+        reset_when_idle();
+        end_reset_case($sformatf("register header alone on edge %0d, no frame", edge_number),
+                       earlier_failures);
+      end
+    endtask
+
+    // A header alone on one edge, with the fall stepped over the link cycle
+    // and no frame open, so that the word meets the reset in each place on
+    // its way to the parser. The next frame carries one count for each reset.
+    task reset_sweep_cases();
+      int earlier_failures;
+
+      for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+        begin_reset_case(earlier_failures);
+        for (int step = 0; step < 9; step++) begin
+          idle(8);
+          reset_at_header('{unknown_header(step)}, edge_number, 1'b1, 1.0 + step);
+        end
+        open_short_frame();
+        reset_when_idle();
+        end_reset_case($sformatf("nine headers alone on edge %0d, fall 1 to 9 ns after edge 1",
+                                 edge_number), earlier_failures);
+      end
+    endtask
+
+    // Nothing in flight and nothing discarded
+    task reset_idle_cases();
+      int earlier_failures;
+
+      begin_reset_case(earlier_failures);
+      open_short_frame();
+      reset_when_idle();
+      end_reset_case("idle link, frame open", earlier_failures);
+
+      begin_reset_case(earlier_failures);
+      reset_when_idle();
+      open_short_frame();
+      reset_when_idle();
+      end_reset_case("idle link, no frame", earlier_failures);
+    endtask
+
+    // Two pulses of the minimum low time with a short high time between.
+    // Every frame after a cut one waits for the cut one's report, because a
+    // short frame that ends during the scan before it is an overrun, and the
+    // full clear that follows can make the next frame one too.
+    task reset_pulse_cases();
+      int unsigned stream [$];
+      int unsigned after;
+      int          earlier_failures;
+
+      // Nothing sent: neither counts
+      begin_reset_case(earlier_failures);
+      open_short_frame();
+      reset_when_idle();
+      link_reset_fall(0);
+      model.link_reset(1'b0);
+      link_reset_release();
+      wait_reports();
+      open_short_frame();
+      reset_when_idle();
+      end_reset_case("two pulses, idle link", earlier_failures);
+
+      // A header discarded by the first pulse is counted once
+      begin_reset_case(earlier_failures);
+      open_short_frame();
+      packet_on_edge('{(PACKET_REGISTER << 8) | FG_THRESHOLD, 4, 0}, 1, stream, after);
+      reset_after_stream(stream, after, 1'b1);
+      link_reset_fall(0);
+      model.link_reset(1'b0);
+      link_reset_release();
+      wait_reports();
+      open_short_frame();
+      reset_when_idle();
+      end_reset_case("two pulses, header discarded by the first", earlier_failures);
+
+      // A header sent in the high time, three idle cycles after the rise,
+      // is discarded by the second pulse and counted with the next frame
+      begin_reset_case(earlier_failures);
+      open_short_frame();
+      reset_when_idle();
+      packet_on_edge('{unknown_header(1), 1, 2}, 1, stream, after);
+      reset_after_stream(stream, after, 1'b1);
+      wait_reports();
+      open_short_frame();
+      reset_when_idle();
+      end_reset_case("two pulses, header between them", earlier_failures);
+    endtask
+
+    // packet_errors at 255 when the reset discards a header: the count
+    // stays at 255, and the next frame counts from 0
+    task reset_saturation_cases();
+      int bad_packets [2] = '{256, 254};
+      int earlier_failures;
+
+      foreach (bad_packets[i]) begin
+        begin_reset_case(earlier_failures);
+        open_short_frame();
+        for (int packet = 0; packet < bad_packets[i]; packet++)
+          send('{unknown_header(packet)});
+        idle(7);
+        reset_at_header('{(PACKET_REGISTER << 8) | FG_THRESHOLD}, 1 + i, 1'b1);
+        wait_reports();
+        open_short_frame();
+        if (i == 0) begin
+          send('{unknown_header(0)});
+          idle(7);
+        end
+        reset_when_idle();
+        end_reset_case($sformatf("%0d bad packets and a discarded header", bad_packets[i]), earlier_failures);
+      end
+    endtask
+
+    // Words that wait in the receiver, and packets in flight
+    task reset_waiting_cases();
+      int unsigned words [$];
+      int unsigned stream [$];
+      int unsigned after;
+      int          earlier_failures;
+
+      // A line 0 header right after a frame start is held, and its pixels
+      // wait behind it
+      begin_reset_case(earlier_failures);
+      send('{line_header(0), 0, 0});
+      words = '{line_header(0)};
+      repeat (12) words.push_back(0);
+      reset_at_header(words, 8, 1'b1);
+      end_reset_case("held line 0 header with its pixels behind it", earlier_failures);
+
+      // The held header's packet ended, and a packet of its own waits behind it
+      begin_reset_case(earlier_failures);
+      send('{line_header(0), 0, 0});
+      stream = '{valid_word(line_header(0)), valid_word(0), valid_word(0), 0,
+                 valid_word(unknown_header(1)), 0, 0, 0};
+      reset_after_stream(stream, 0, 1'b1);
+      end_reset_case("held line 0 header and a packet behind it", earlier_failures);
+
+      // Unknown packet in flight, counted by its header alone
+      begin_reset_case(earlier_failures);
+      open_short_frame();
+      words = '{unknown_header(2)};
+      repeat (20) words.push_back($urandom_range(0, 'hFFF));
+      feed(words);
+      reset_at_header(words, 10, 1'b0);
+      end_reset_case("unknown packet in flight", earlier_failures);
+
+      // Unknown packet in flight that ended at the pins, with a header
+      // discarded behind it: its header's count is the one for both
+      begin_reset_case(earlier_failures);
+      open_short_frame();
+      words = '{unknown_header(3)};
+      repeat (7) words.push_back($urandom_range(0, 'hFFF));
+      feed(words);
+      stream.delete();
+      foreach (words[i])
+        stream.push_back(valid_word(words[i]));
+      stream.push_back(0);
+      stream.push_back(valid_word((PACKET_REGISTER << 8) | FG_THRESHOLD));
+      reset_after_stream(stream, 0, 1'b0);
+      end_reset_case("unknown packet in flight and a header behind it", earlier_failures);
+
+      // Register write in flight that ended at the pins, with a header
+      // discarded behind it: one packet is counted for both
+      begin_reset_case(earlier_failures);
+      open_short_frame();
+      stream = '{valid_word((PACKET_REGISTER << 8) | FG_THRESHOLD), valid_word(4), valid_word(0),
+                 valid_word(0), 0, valid_word(unknown_header(4))};
+      reset_after_stream(stream, 0, 1'b1);
+      end_reset_case("register write in flight and a header behind it", earlier_failures);
+    endtask
+
+    // A burst that outlasts a core reset is dropped and counted once. A link
+    // reset that falls while it still runs must leave it counted once in all,
+    // whether the receiver's mark of the burst was parsed before the fall or
+    // is discarded by it. 'rises' is the number of link_clk rising edges from
+    // the core reset's release to edge 1 of the link reset.
+    task reset_after_dropped_burst(int rises);
+      int earlier_failures;
+
+      begin_reset_case(earlier_failures);
+      drive(1'b1, 12'(line_header(9)));
+      repeat (5) drive(1'b1, 12'($urandom));
+      #2.0;
+      restart_model(0);
+      collecting      = 0;
+      pins.core_rst_n = 0;
+      repeat (8) drive(1'b1, 12'($urandom));
+      #2.0;
+      pins.core_rst_n      = 1;
+      previous_end_ns      = $realtime;
+      previous_may_overrun = 0;
+      collecting           = 1;
+      model.dropped_packet();
+
+      repeat (rises - 1) drive(1'b1, 12'($urandom));
+      @(posedge pins.link_clk);
+      link_reset_fall(valid_word($urandom));
+      model.link_reset(1'b0);
+      take_reports();
+      link_reset_release();
+
+      // Frames of the core's reset values would take too long
+      write_register(WIDTH, 64);
+      write_register(HEIGHT, 64);
+      open_short_frame();
+      reset_when_idle();
+      end_reset_case($sformatf("burst dropped after a core reset, link reset %0d edges after it", rises),
+                     earlier_failures);
+    endtask
+
+    task test_link_reset();
+      int first_rises;
+
+      learned_people(64, 64, 2);
+      send_scene_frame();
+      reset_header_cases();
+      reset_sweep_cases();
+      reset_idle_cases();
+      reset_pulse_cases();
+      reset_saturation_cases();
+      reset_waiting_cases();
+      // +burst_rises starts the sweep earlier than 4 edges after the release
+      if (!$value$plusargs("burst_rises=%d", first_rises) || first_rises < 1)
+        first_rises = 4;
+      for (int rises = first_rises; rises <= 9; rises++)
+        reset_after_dropped_burst(rises);
+      wait_reports();
+      send_scene_frame();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Constrained-random mix
     // ------------------------------------------------------------------------
 
@@ -1913,10 +2308,11 @@ package occupancy_runner_pkg;
 
           if (event_kind < 10 && line == 58 && !model.learning
               && (period == 0 || model.current_frame % period != 0)) begin
-            // Link reset on an idle cycle of a normal frame
+            // Link reset on an idle cycle of a normal frame. The last word of
+            // the packet before it was sampled on edge 1, so it is lost.
             pins.link_rst_n = 0;
             pins.link_valid = 0;
-            model.link_reset();
+            model.link_reset(1'b1);
             take_reports(0, scene_width);
             #(8 * LINK_PERIOD_NS);
             pins.link_rst_n = 1;
@@ -1977,6 +2373,8 @@ package occupancy_runner_pkg;
       if ($value$plusargs("seed=%d", seed))
         void'($urandom(seed));
       plant_mismatch = $test$plusargs("plant_mismatch");
+      if (!$value$plusargs("max_failures=%d", max_failures) || max_failures < 1)
+        max_failures = 10;
 
       case (test_name)
         "workload":  watchdog_ns = 4.0e6;
@@ -1984,6 +2382,7 @@ package occupancy_runner_pkg;
         "resets":    watchdog_ns = 3.0e6;
         "ray":       watchdog_ns = 3.0e6;
         "frame_gap": watchdog_ns = 4.0e6;
+        "link_reset": watchdog_ns = 3.0e6;
         default:     watchdog_ns = 2.0e6;
       endcase
 
@@ -2001,6 +2400,7 @@ package occupancy_runner_pkg;
         "ray":        test_ray();
         "errors":     test_errors();
         "link_cut":   test_link_cut();
+        "link_reset": test_link_reset();
         "random":     test_random();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
