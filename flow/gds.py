@@ -242,6 +242,70 @@ def instance_count(cell_index):
     return count
 
 
+# A patched layout keeps the fill of the GDS given in FILL_FROM and takes out
+# only the tiles that its own shapes now block, so unchanged layers keep
+# every fill shape
+fill_from = os.environ.get("FILL_FROM", "")
+if fill_from:
+    kept = db.Layout()
+    kept.read(fill_from)
+    kept_top = kept.top_cell()
+    if abs(kept.dbu - dbu) > 1e-12:
+        sys.exit(f"{fill_from}: database unit {kept.dbu}, expected {dbu}")
+    note(f"fill kept from {fill_from}")
+
+
+def keep_fill(fill_cell, blocked):
+    """Copies the kept layout's instances of fill_cell, without the tiles
+    that meet blocked, and returns the number of tiles left out."""
+    source = kept.cell(fill_cell.name)
+    if source is None:
+        sys.exit(f"{fill_from} has no cell {fill_cell.name}")
+    tile = source.bbox()
+    arrays = [instance.cell_inst for instance in kept_top.each_inst()
+              if instance.cell_index == source.cell_index()]
+    if not arrays:
+        sys.exit(f"{fill_from} places no {fill_cell.name}")
+
+    def elements(array):
+        if not array.is_regular_array():
+            return [array.trans.disp]
+        return [array.trans.disp + array.a * i + array.b * j
+                for i in range(array.na) for j in range(array.nb)]
+
+    tiles = db.Region()
+    for array in arrays:
+        for vector in elements(array):
+            tiles.insert(tile.moved(vector))
+    blocked_tiles = {(box.left, box.bottom) for box in
+                     (polygon.bbox() for polygon in tiles.interacting(blocked).each())}
+
+    removed = 0
+    for array in arrays:
+        vectors = elements(array)
+        left_out = [vector for vector in vectors
+                    if (tile.left + vector.x, tile.bottom + vector.y) in blocked_tiles]
+        if not left_out:
+            copy = array.dup()
+            copy.cell_index = fill_cell.cell_index()
+            top.insert(copy)
+            continue
+        for vector in vectors:
+            if vector in left_out:
+                removed += 1
+                continue
+            top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans(vector)))
+    return removed
+
+
+def place_fill(free, blocked, fill_cell, pitch):
+    if fill_from:
+        removed = keep_fill(fill_cell, blocked)
+        note(f"fill {fill_cell.name} kept, {removed} tiles taken out")
+    else:
+        fill_on_grid(free, fill_cell, pitch)
+
+
 # -----------------------------------------------------------------------------
 # Activ and GatPoly fill
 # -----------------------------------------------------------------------------
@@ -259,7 +323,7 @@ device_free = fill_area - blocked
 device_cell = layout.create_cell("fill_Activ_GatPoly")
 device_cell.shapes(layout.layer(1, 22)).insert(db.Box(um(0.5), um(0.55), um(4.5), um(4.55)))
 device_cell.shapes(layout.layer(5, 22)).insert(db.Box(um(0.5), um(5.65), um(4.5), um(9.05)))
-fill_on_grid(device_free, device_cell, db.Box(0, 0, um(5.0), um(9.6)))
+place_fill(device_free, blocked, device_cell, db.Box(0, 0, um(5.0), um(9.6)))
 count = instance_count(device_cell.cell_index())
 note(f"fill Activ and GatPoly {count} tiles, "
      f"{count * 16.0 / 1e6:.3f} mm2 Activ, {count * 13.6 / 1e6:.3f} mm2 GatPoly")
@@ -286,7 +350,7 @@ for name, number, (width, height), space, clearance in fill_rules:
     fill_cell.shapes(fill_layer).insert(
         db.Box(half_space, half_space, half_space + um(width), half_space + um(height)))
     pitch = db.Box(0, 0, um(width) + 2 * half_space, um(height) + 2 * half_space)
-    fill_on_grid(free, fill_cell, pitch)
+    place_fill(free, blocked, fill_cell, pitch)
     count = instance_count(fill_cell.cell_index())
     note(f"fill {name} {count} shapes of {width} x {height} um, "
          f"{count * width * height / 1e6:.3f} mm2")
