@@ -53,11 +53,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # No hold relation while the scan inputs are unread
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
-# Scan outputs show the last flop of each chain and are read only in shift.
-# They get the bound of an asynchronous output.
-set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# No hold relation while the scan outputs are unread
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The scan outputs are held low outside scan mode, and scan_mode is held at
+# 0 here, so they carry no path and take no exception.
 
 # The BIST flags change once a test and are polled by the tester, so they
 # get the bound of an asynchronous output.

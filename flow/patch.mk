@@ -3,13 +3,17 @@
 # =============================================================================
 
 BASE_DIR     := build/base
-BASE_SOURCE  := eco/release_1_1.v.gz
-BASE_DIGESTS := eco/release_1_1.sha256
+BASE_SOURCES := eco/release_1_1
+BASE_SOURCE  := $(BASE_SOURCES)/occupancy_chip.v.gz
+BASE_DIGESTS := $(BASE_SOURCES)/digests.sha256
+BASE_SDC     := $(BASE_SOURCES)/constraints/func.sdc
 BASE_NETLIST := $(BASE_DIR)/netlist/occupancy_chip.v
 
-# The base's own stages run in a make of their own, with the base netlist and
-# without the patch, so they are exactly those of release 1.1
-BASE_MAKE := $(MAKE) --no-print-directory LAYOUT_DIR=$(BASE_DIR) LAYOUT_NETLIST=$(BASE_NETLIST) PATCH_FILE=
+# The base's own stages run in a make of their own, with the base netlist,
+# release 1.1's constraints and no patch, so they are exactly those of
+# release 1.1
+BASE_MAKE := $(MAKE) --no-print-directory LAYOUT_DIR=$(BASE_DIR) LAYOUT_NETLIST=$(BASE_NETLIST) \
+             LAYOUT_SDC=$(BASE_SDC) PATCH_FILE=
 
 .PHONY: base base-check base-place masks
 
@@ -79,22 +83,23 @@ $(LAYOUT_DIR)/masks.rpt: $(BASE_DIR)/final.gds $(LAYOUT_DIR)/final.gds flow/base
 masks: $(LAYOUT_DIR)/masks.rpt
 
 # -----------------------------------------------------------------------------
-# Base netlist, made again
+# Base sources, made again
 # -----------------------------------------------------------------------------
 
-# The committed base netlist is synthesis's output for the commit of release
-# 1.1. This target synthesizes that commit again from the history and
-# compares the result with the digest.
+# The base's netlist and constraints come from the commit of release 1.1.
+# This target synthesizes that commit again from the history and compares
+# the result with the digest, and the constraints with the commit's.
 BASE_COMMIT := 73cf1b5
 
-.PHONY: base-netlist-check
-base-netlist-check:
+.PHONY: base-sources-check
+base-sources-check:
 	rm -rf $(BASE_DIR)/fresh
 	mkdir -p $(BASE_DIR)/fresh
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/fresh
 	$(MAKE) --no-print-directory -C $(BASE_DIR)/fresh synth > $(BASE_DIR)/fresh.log 2>&1 || { tail -20 $(BASE_DIR)/fresh.log; exit 1; }
 	@$(call digest_check,$(BASE_DIR)/fresh/build/synth/occupancy_chip.v,netlist)
-	@echo "base: synthesis of $(BASE_COMMIT) gives the committed base netlist"
+	diff -r $(BASE_DIR)/fresh/constraints $(BASE_SOURCES)/constraints
+	@echo "base: synthesis of $(BASE_COMMIT) gives the committed base netlist, and its constraints are the committed ones"
 
 # -----------------------------------------------------------------------------
 # Timing of the patched paths
