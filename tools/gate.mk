@@ -28,9 +28,9 @@ GATE_BIST_CYCLES ?= 51240
 GATE_BENCH := rtl/occupancy_pkg.sv model/occupancy_model.sv tb/occupancy_pins.sv \
               tb/occupancy_runner.sv tb/occupancy_tb.sv
 
-.PHONY: gate scan-flush reset-x bist-gate
+.PHONY: gate scan-flush scan-out reset-x bist-gate link-reset-gate
 
-gate: scan-flush reset-x bist-gate
+gate: scan-flush scan-out reset-x bist-gate link-reset-gate
 
 # ----------------------------------------------------------------------------
 # Run and verdict
@@ -74,15 +74,38 @@ endef
 
 # The testbench compares the flush with the count of scan flops here, and a
 # plain flop would be on no chain. Spare flops take no place in a chain and
-# are left out of the count.
+# are left out of the count, also one that an ECO has put to use. Such a
+# flop keeps its spare name and is told apart by its connected Q.
 scan-flush:
 	@scan_cells=$$(grep -E '^\s*sg13g2_sdf[a-z0-9_]* ' $(GATE_NETLIST) 2>/dev/null | grep -c -v -E '^\s*\S+ spare_' || true); \
 	spare_flops=$$(grep -c -E '^\s*sg13g2_sdf[a-z0-9_]* spare_' $(GATE_NETLIST) 2>/dev/null || true); \
+	spare_used=$$(awk '/^[ \t]*sg13g2_sdf[a-z0-9_]* spare_/ { spare = 1; text = "" } \
+	  spare { text = text $$0 } spare && /\);/ { used += text ~ /\.Q\(/; spare = 0 } \
+	  END { print used + 0 }' $(GATE_NETLIST) 2>/dev/null || true); \
 	plain_flops=$$(grep -c -E '^\s*sg13g2_dfrbpq?_[0-9]+ ' $(GATE_NETLIST) 2>/dev/null || true); \
 	$(call gate_run,scan-flush,scan_flush_tb,tb/gate/scan_flush_tb.sv,+scan_cells=$${scan_cells:-0}); \
 	$(call gate_verdict,scan-flush,^FLUSH ,^FLUSH PASS chains [0-9]+/[0-9]+/[0-9]+/[0-9]+$$,^FLUSH FAIL); \
 	[ "$${plain_flops:-0}" -eq 0 ] || { echo "scan-flush FAIL $$plain_flops flops without scan ($$log)"; exit 1; }; \
-	echo "scan-flush PASS $${result#FLUSH PASS }, $$scan_cells scan flops, $${spare_flops:-0} spare flops left out"
+	echo "scan-flush PASS $${result#FLUSH PASS }, $$scan_cells scan flops, $${spare_flops:-0} spare flops left out, $${spare_used:-0} of them in use"
+
+# ----------------------------------------------------------------------------
+# Scan outputs by mode
+# ----------------------------------------------------------------------------
+
+# The chains' last flops are traced back from the scan output pads of the
+# netlist under test, so that the testbench holds no instance names
+SCAN_TAILS := $(GATE_DIR)/scan_out_tails.sv
+
+scan-out:
+	@mkdir -p $(GATE_DIR); \
+	[ -s $(GATE_NETLIST) ] || { echo "scan-out FAIL missing $(GATE_NETLIST)"; exit 1; }; \
+	python3 tb/gate/scan_tails.py $(GATE_NETLIST) $(SCAN_TAILS) $(GATE_LIBRARY) > $(GATE_DIR)/scan-out-tails.log 2>&1 || \
+	  { echo "scan-out FAIL $$(tail -n 1 $(GATE_DIR)/scan-out-tails.log | sed -E 's/^TAILS FAIL //') ($(GATE_DIR)/scan-out-tails.log)"; exit 1; }; \
+	$(call gate_run,scan-out,scan_out_tb,$(SCAN_TAILS) tb/gate/scan_out_tb.sv,); \
+	grep -E '^SCANOUT (FAIL )?[a-z]+( pass)?: ' $$log || true; \
+	$(call gate_verdict,scan-out,^SCANOUT ,^SCANOUT PASS func [0-9]+ bist [0-9]+ shift [0-9]+ capture [0-9]+ cycles$$,^SCANOUT FAIL); \
+	chains=$$(sed -n 's/^SCANOUT shift pass: .*, chains \([0-9/]*\)$$/\1/p' $$log); \
+	echo "scan-out PASS low in func and bist, last flops seen in shift and capture, chains $$chains, $${result#SCANOUT PASS }"
 
 # ----------------------------------------------------------------------------
 # Outputs after reset
@@ -105,3 +128,17 @@ bist-gate:
 	[ "$$cycles" = "$(GATE_BIST_CYCLES)" ] || \
 	  { echo "bist-gate FAIL $${cycles:-no} BIST cycles, the RTL takes $(GATE_BIST_CYCLES) ($$log)"; exit 1; }; \
 	echo "bist-gate PASS BENCH PASS, $$cycles BIST cycles"
+
+# ----------------------------------------------------------------------------
+# Packets lost in a link reset
+# ----------------------------------------------------------------------------
+
+# The RTL testbench's link reset test on the netlist, where the reset
+# synchronizers and the link FIFO of the layout decide which packets a reset
+# loses. A run that checks no report fails.
+link-reset-gate:
+	@$(call gate_run,link-reset-gate,occupancy_tb,$(GATE_BENCH),+test=link_reset +period_ns=$(GATE_PERIOD)); \
+	$(call gate_verdict,link-reset-gate,^(FIGURE [a-z_]+ [0-9.]+|link_reset [^:]*: .*: pass|test link_reset: .*|BENCH PASS)$$,^BENCH PASS$$,BENCH FAIL|^link_reset .*: FAIL$$); \
+	reports=$$(sed -n 's/^test link_reset: \([0-9][0-9]*\) reports checked$$/\1/p' $$log); \
+	[ "$${reports:-0}" -gt 0 ] || { echo "link-reset-gate FAIL no reports checked ($$log)"; exit 1; }; \
+	echo "link-reset-gate PASS BENCH PASS, $$(grep -c '^link_reset .*: pass$$' $$log || true) reset cases, $$reports reports checked"

@@ -19,6 +19,7 @@ BENCH_RUNS := test=workload      \
               test=ray           \
               test=errors        \
               test=link_cut      \
+              test=link_reset    \
               test=random+seed=1
 
 # Kit cells that the RTL instantiates, by the project's own models
