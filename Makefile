@@ -68,7 +68,7 @@ check-design:
 
 # The project's own checks of what the sign-off command leaves out
 OWN_CHECKS := check-final keepout-check clock-skew clock-segments topmetal2-spacing \
-              scan-flush reset-x bist-gate power-maps
+              scan-flush scan-out reset-x bist-gate link-reset-gate power-maps
 
 # A patched release adds its mask comparison with the base and the timing of
 # the patched paths

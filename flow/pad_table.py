@@ -240,5 +240,8 @@ for edge in edge_order + ["total"]:
     io = sum(supply_nets.get(pad["net"]) == "I/O supply" for pad in chosen)
     rows.append([edge, signal, core, io, len(chosen)])
 out += rst_table(["Edge", "Signal", "Core supply", "I/O supply", "Total"], rows)
+out += ["", "The four ``scan_out`` pads carry the scan chains only while ``scan_mode``",
+        "is high, and are held low in the functional and BIST modes (Interface",
+        "description, section 1.2)."]
 
 print("\n".join(out))
