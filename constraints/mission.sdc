@@ -54,7 +54,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # The scan outputs are held low outside scan mode, and scan_mode is held at
-# 0 here, so they carry no path and take no exception.
+# 0 here, so they carry no path and take no exception. The output delay
+# only marks them as constrained.
+set_output_delay 0.0 -clock core_clk [get_ports {scan_out[*]}]
 
 # The BIST flags change once a test and are polled by the tester, so they
 # get the bound of an asynchronous output.

@@ -141,6 +141,18 @@ modes  = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, so the tester drives every reset from the pins"
 
 # -----------------------------------------------------------------------------
+# Scan outputs outside scan mode
+# -----------------------------------------------------------------------------
+
+# Held low in func and bist, where scan_mode is held at 0, so they carry no
+# path. The zero output delay of the constraints only marks them as
+# constrained.
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+# -----------------------------------------------------------------------------
 # Board drivers
 # -----------------------------------------------------------------------------
 
