@@ -347,8 +347,11 @@ report "flops without scan" $plain_flops "== 0" [expr {$plain_flops == 0}]
 report "spare flops, in no chain" $spare_flops "" 1
 
 # Scan inputs reached from a net, through the buffers and inverter pairs
-# that repair puts on the chain after the tree. The scan flush simulation
-# judges the polarity. Returns the flops and the output net if reached.
+# that repair puts on the chain after the tree, and through the spare AND
+# gates and multiplexers that a metal-only patch puts in front of the scan
+# output pads. The scan flush simulation judges the polarity, and the scan
+# output check what qualifies the gates. Returns the flops and the output
+# net if reached.
 proc next_in_chain {net out_net} {
   set flops {}
   set nets [list $net]
@@ -367,6 +370,10 @@ proc next_in_chain {net out_net} {
           lappend ahead [[$inst findITerm X] getNet]
         } elseif {$pin_name eq "A" && [regexp {^sg13g2_inv} [[$inst getMaster] getName]]} {
           lappend ahead [[$inst findITerm Y] getNet]
+        } elseif {[string match spare_* [$inst getName]] \
+                    && (([regexp {^sg13g2_and2_} [[$inst getMaster] getName]] && $pin_name in {A B}) \
+                        || ([regexp {^sg13g2_mux2_} [[$inst getMaster] getName]] && $pin_name eq "A1"))} {
+          lappend ahead [[$inst findITerm X] getNet]
         }
       }
     }
