@@ -76,8 +76,10 @@ ifneq ($(PATCH_FILE),)
 OWN_CHECKS += masks patch-timing
 endif
 
-# The sign-off command, then every own check, each run even after a failure
-signoff: layout
+# The sign-off command, then every own check, each run even after a failure.
+# The synthesized netlist is sign-off's reference, which a patched layout
+# does not build on its way.
+signoff: layout $(SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \

@@ -132,11 +132,11 @@ changed_counts, changed_texts = flat_counts(changed, changed_top)
 # -----------------------------------------------------------------------------
 
 # The flat layers run to tens of millions of shapes (Cont about 32 million,
-# most of it in the SRAM arrays), so the XOR runs in tiles on two threads
+# most of it in the SRAM arrays), so the XOR runs in tiles on four threads
 # over both layouts at once, each tile's result clipped to the tile
 processor = db.TilingProcessor()
 processor.dbu = dbu
-processor.threads = 2
+processor.threads = 4
 processor.tile_size(250.0, 250.0)
 differences = {}
 for position, key in enumerate(present):
