@@ -15,11 +15,16 @@ hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
 Every figure below names the layout run that produced it, and section 8
-gives its source. Release 1.1 is the layout of run 16, built from commit
-``73cf1b5`` in a clean checkout. Its whole sign-off, the project's own
-checks and power maps and the hand-off views all come from that one build
-(Occupancy processor: run 16, spare cells and the clock tree). Release 1.1
-has the RTL, outline and pads of release 1.0 (run 15) and adds spare cells
+gives its source. Release 1.2 is run 17: release 1.1's layout (run 16)
+with a patch in metal alone on its spare cells, built from commit
+``ef084e4`` in a clean checkout. Its whole sign-off, the project's own
+checks and the hand-off views come from that one build (Occupancy
+processor: run 17, a metal-only patch). The patch counts the packets that
+a link reset loses and holds ``scan_out`` low outside scan mode
+(Interface description, sections 1.2 and 6.1). It keeps every cell, place,
+pad and pin of release 1.1, so figures of run 16 that the patch does not
+touch still hold, and the tables say which run gave each. Release 1.1 has
+the RTL, outline and pads of release 1.0 (run 15) and adds spare cells
 and a clock tree built for its sinks.
 
 1 Views
@@ -52,21 +57,21 @@ File                             Content                                        
 ================================ ============================================================ ====================
 
 The hand-off GDS and netlist are copies of the final layout's files, and
-the netlist is written by the layout's finish step. The table gives the
+the netlist is written by the layout's patch stage. The table gives the
 sums of the release's files, and the GDS is the one that its sign-off
 read.
 
 ====================== ====================================================================
-File                   SHA-256, run 16
+File                   SHA-256, run 17
 ====================== ====================================================================
-``occupancy_chip.gds`` ``2b87d9a87aed2aae40dd9b5b2061b412f7e0f24f7d19998d481b36395eea2b19``
-``occupancy_chip.v``   ``8f97a49d8827aec1b7003c2b7453c22102bf7f13157b610b76ce332a5a32f0b2``
+``occupancy_chip.gds`` ``62428458f70c820869879ab69de0a882f754f574cdf7077974a36a0081c05d6c``
+``occupancy_chip.v``   ``826d53bd3c30a6a7309a7d1868babcf879220314c1622b2456ed0660271d1506``
 ====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
 keep-out, from (2,444.16, 2,444.28) to (2,744.16, 2,744.28) um, in which
-the GDS of run 16 has no shape below TopMetal1 (own check).
+the GDS of run 17 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
@@ -201,7 +206,11 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 16. Setup
+The table gives the worst slack of each interface in ns, run 16, with the
+rows of the link inputs and the scan outputs from run 17, whose patch
+changed them. In func and bist the scan outputs are held low and carry no
+path, and the link inputs' hold is that of ``link_valid`` into the
+patch's link flag. Setup
 includes recovery at the reset pins and hold includes removal. For every
 interface setup is worst at the slow corner and hold at the fast corner,
 which are the corners given. A dash marks a check that the mode does not
@@ -211,14 +220,14 @@ make, because the path has no hold relation or its pin is held.
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +1.635   +0.579   +1.635   +0.579   +20.845  +0.262
+link inputs        ``link_data, link_valid``  +1.635   +0.404   +1.635   +0.404   +20.845  +0.087
 link reset         ``link_rst_n``             +1.319   --       +1.319   --       +18.768  +0.455
 core reset         ``core_rst_n``             +4.776   --       +4.776   --       +15.693  +0.527
 report outputs     ``out_data, out_valid``    +6.084   +0.885   +6.084   +0.885   +10.596  +4.051
 output clock       ``out_clk``                --       --       --       --       +15.569  +2.359
 scan inputs        ``scan_in``                +4.573   --       +4.573   --       +20.418  +0.441
 scan enable        ``scan_en``                --       --       --       --       +13.961  +0.362
-scan outputs       ``scan_out``               +3.391   --       +3.391   --       +15.355  +2.038
+scan outputs       ``scan_out``               --       --       --       --       +15.037  +2.151
 BIST flags         ``bist_done, bist_fail``   +3.347   --       +3.347   --       +15.264  +2.540
 ================== ========================== ======== ======== ======== ======== ======== ========
 
@@ -312,18 +321,19 @@ description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length. The scan flush check of run 16 shifted a pattern through
+equal length. The scan flush check of run 17 shifted a pattern through
 the final netlist and found the lengths below, with all 6,796 flops of the
 design on the chains and no flop left without scan. The 104 spare flops
-are scan cells as well but take no chain (section 5.3).
+are scan cells as well but take no chain (section 5.3), also the one that
+the patch of release 1.2 uses, which scan patterns therefore do not reach.
 
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,699            run 16
-1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 16
-2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 16
-3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 16
+0      ``scan_in[0]``   ``scan_out[0]``   1,699            run 17
+1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 17
+2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 17
+3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 17
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -351,6 +361,11 @@ the shift and capture paths are timed alike (section 3.2).
 
 In scan mode both reset synchronizers are bypassed (Interface description,
 section 6.3), so a reset pin that falls clears the flops at once.
+
+The ``scan_out`` pins follow the chains only while ``scan_mode`` is high.
+In func and bist they are held low, so a board may leave them unconnected
+or tie them to a shared net (Interface description, section 1.2). In
+release 1.1 they carried the chains' last flops in every mode.
 
 5.2 Memory BIST
 ---------------
@@ -385,14 +400,16 @@ changes (plan, section 5.5), 988 cells and 14,530 um2 in all. Their
 instances are named ``spare_*``, for example ``spare_0_sdfrbpq_1_1``, and
 each group holds two flops, thirteen gates and buffers and four tie cells.
 Every input of a spare is tied low and every output is left open, so no
-spare drives a net of the design. The 104 spare flops are held in reset
-with their scan enable and scan input low. They take no place in a scan
+spare drives a net of the design, except the 18 that the patch of release
+1.2 wires in (Occupancy processor: run 17, section 2): one flop, 16 gates
+and a buffer in groups 0, 1, 17, 19, 39 and 49. The other 103 spare flops
+are held in reset with their scan enable and scan input low. They take no place in a scan
 chain, so the chains of section 5.1 and any test patterns stay as they
 are. They hang on the clock tree like any other register, 2 of them in
 the link domain and the rest on ``core_clk``, and their clock pins are
-counted in the power of section 6. The spare cells change nothing at the
-pins, and the timing models and constraints of the hand-off carry no
-entry for them.
+counted in the power of section 6. The unused spare cells change nothing
+at the pins, and the timing models and constraints of the hand-off carry
+no entry for them.
 
 6 Power and IR drop
 ===================
@@ -433,14 +450,9 @@ The open points of the chip's status bear on integration as follows.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
   driver, read no marker in any of its 31 rules on the GDS of release 1.1
   (own run, run 16).
-- After reset in func the scan outputs can be unknown, because chains end
-  on flops without reset, and ``scan_out`` has no defined value outside
-  scan. The gate-level check of the outputs after reset read three of the
-  four unknown at the end of its run on run 16's netlist (run 10: all
-  four). The other outputs were known after reset in both runs.
-- A packet whose header entered the chip in the last four ``link_clk``
-  cycles before a link reset can be lost without being counted (Interface
-  description, section 6.1).
+- A link reset counts one packet in ``packet_errors`` where it loses
+  several: a packet behind the packet in flight, or a second packet in the
+  last link cycles before the fall (Interface description, section 6.1).
 - Hold is met against the input budgets at the pins, with 879 hold cells
   in run 16 (1,352 in run 15, 4,583 in run 10). Sign-off covers only link
   inputs that change at or after their ``link_clk`` edge at the pins, the

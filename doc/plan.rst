@@ -537,7 +537,8 @@ link receiver and a few gates to hold it until the core counts it. Holding
 ``scan_out`` low outside scan mode needs an AND gate with ``scan_mode`` in
 front of each of the four scan output pads. Both fit in one group, or in
 two where the change spreads, and the mix leaves room for the usual late
-fixes of a state machine or a counter.
+fixes of a state machine or a counter. Release 1.2 makes both changes, on
+18 spares in six groups (section 5.6).
 
 Every input of a spare is tied low, and its output is left open. A spare
 flop is therefore held in reset with its scan enable and scan input low. It
@@ -563,6 +564,34 @@ groups make redundant. On the netlist of RTL freeze this gives 52 groups,
 988 cells and 14,530 µm² (run 16), in every channel, the spine, the north
 band, the strips behind the background rows, east of R5 and beside the
 SRAM pins.
+
+5.6 Metal-only patch
+--------------------
+
+Release 1.2 is release 1.1's layout with a patch on its spare cells. The
+base is rebuilt from release 1.1's synthesized netlist, which is committed
+in compressed form with its SHA-256 and that of release 1.1's final DEF and
+GDS. The flow's own stages, unchanged since release 1.1, then give the same
+layout byte for byte, and the build stops if the DEF or the GDS differs.
+The netlist is committed, rather than synthesized from the history, because
+a clean checkout builds from its own files, and because main's RTL is that
+of release 1.2. Synthesis of the release 1.1 commit gives the same netlist
+again (``make base-netlist-check``).
+
+The patch is a list of instance, pin and net, read by one stage on the
+routed base. Each pin leaves its net and joins the one named, new nets are
+made, and only the nets whose pins changed are routed again, on Metal1 to
+Metal4, with every other wire fixed. The stage stops if any other wire,
+cell or place differs afterwards. The GDS keeps the base's fill and takes
+out the tiles that the new wires block, so a layer that no wire of the
+patch reaches keeps every shape.
+
+The patch gates each scan chain on its way to the pad after its last
+functional load. Three of the chains reach their pads through buffers on
+Metal5 and the top metals, and the gate goes in front of the first net that
+lies on Metal4 and below, where one exists. Chains 2 and 3 have none, so the
+patch takes away three Metal5 segments with their Via4s and leaves TopVia1,
+TopMetal1, TopVia2 and TopMetal2 as they were.
 
 6 Power
 =======
@@ -679,8 +708,17 @@ Run                        Checks
 ``+test=frame_gap``        minimum frame gap, frames cut short, overrun
 ``+test=ray``              worst-case ray at the last pixel with rounded steps
 ``+test=errors``           each packet error and counter, saturation at 255
+``+test=link_cut``         a line 0 header cut by a link reset on each of the last six link edges,
+                           counted or parsed by its N
+``+test=link_reset``       link resets with a header on each of the last five link edges, with an
+                           idle link, in two close pulses, at a count of 255, behind a held line 0
+                           header, with packets in flight and after a burst dropped by a core reset
 ``+test=random +seed=1``   random traffic and settings against the model
 ========================== ========================================================================
+
+The sign-off command's bench check takes twelve runs at most, so it takes
+every run above except ``+test=link_cut``, which only ``make bench`` and
+``make bench-verilator`` run.
 
 RTL assertions in the scatter accumulator check that no point is written to
 the bank the peak finder owns, and those in the peak finder check that the

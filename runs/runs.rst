@@ -32,6 +32,7 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 14   second routed round      a531175    +0.575   0        +0.114 f   0        0         750,501
 15   buffer at slow SRAM pin  ad5c424    +0.576   0        +0.114 f   0        0         750,510
 16   spares, gate copies      73cf1b5    +0.836   0        +0.110 f   0        0         744,401
+17   metal-only patch         ef084e4    +0.836   0        +0.086 f   0        0         744,401
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -57,9 +58,11 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: runs 11 to 15, closure on sign-off's wires
 - Occupancy processor: release 1.0 (run 15's layout)
 - Occupancy processor: run 16, spare cells and the clock tree (release 1.1)
+- Occupancy processor: run 17, a metal-only patch (release 1.2)
 
 Run 16's area includes 14,530 um2 of spare cells, and its trials are
-listed in its own record. Run 7 built the working tree of run 8 with 194 um channels and was not
+listed in its own record. Run 17 is run 16's layout rebuilt and patched in
+metal on 18 of those spares, so its cells and area are run 16's. Run 7 built the working tree of run 8 with 194 um channels and was not
 committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
 Runs 11 to 15 are timed by the flow on sign-off's extraction, which
 reads the same slack as the sign-off command (section 1 of their record);

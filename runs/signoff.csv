@@ -6,14 +6,14 @@ occupancy_chip,bench_virus_to_ns,110898
 occupancy_chip,cell_area_um2,744401
 occupancy_chip,core_area_um2,5.52767e+06
 occupancy_chip,die_area_um2,9.84328e+06
-occupancy_chip,excepted_endpoints,276
-occupancy_chip,exceptions,22
-occupancy_chip,hold_slack_ns,0.110357
+occupancy_chip,excepted_endpoints,356
+occupancy_chip,exceptions,20
+occupancy_chip,hold_slack_ns,0.086142
 occupancy_chip,max_delays_ns,9.708
 occupancy_chip,multicycles,5
 occupancy_chip,period_ns,9.708
-occupancy_chip,power_mw,59.4897
-occupancy_chip,setup_slack_ns,0.83599
-occupancy_chip,synth_cells,28662
-occupancy_chip,timed_endpoints,60814
-occupancy_chip,wire_length_um,4.59792e+06
+occupancy_chip,power_mw,59.4874
+occupancy_chip,setup_slack_ns,0.835974
+occupancy_chip,synth_cells,28682
+occupancy_chip,timed_endpoints,60809
+occupancy_chip,wire_length_um,4.60259e+06
