@@ -347,11 +347,11 @@ report "flops without scan" $plain_flops "== 0" [expr {$plain_flops == 0}]
 report "spare flops, in no chain" $spare_flops "" 1
 
 # Scan inputs reached from a net, through the buffers and inverter pairs
-# that repair puts on the chain after the tree, and through the spare AND
-# gates and multiplexers that a metal-only patch puts in front of the scan
-# output pads. The scan flush simulation judges the polarity, and the scan
-# output check what qualifies the gates. Returns the flops and the output
-# net if reached.
+# that repair puts on the chain after the tree, through the scan_mode gates
+# in front of the scan output pads, and through the spare AND gates and
+# multiplexers that a metal-only patch may use. The scan flush simulation
+# judges the polarity, and the scan output check what qualifies the gates.
+# Returns the flops and the output net if reached.
 proc next_in_chain {net out_net} {
   set flops {}
   set nets [list $net]
@@ -370,6 +370,9 @@ proc next_in_chain {net out_net} {
           lappend ahead [[$inst findITerm X] getNet]
         } elseif {$pin_name eq "A" && [regexp {^sg13g2_inv} [[$inst getMaster] getName]]} {
           lappend ahead [[$inst findITerm Y] getNet]
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin_name eq "A" \
+                    && [regexp {^sg13g2_and2_} [[$inst getMaster] getName]]} {
+          lappend ahead [[$inst findITerm X] getNet]
         } elseif {[string match spare_* [$inst getName]] \
                     && (([regexp {^sg13g2_and2_} [[$inst getMaster] getName]] && $pin_name in {A B}) \
                         || ([regexp {^sg13g2_mux2_} [[$inst getMaster] getName]] && $pin_name eq "A1"))} {

@@ -188,6 +188,12 @@ if {$tie_net ne "NULL"} {
 set scan_en_net [pad_net u_pad_scan_en p2c]
 $scan_en_net setDoNotTouch 0
 
+# Synthesis ties the core's scan outputs low and so folds away the AND with
+# scan_mode that holds each pad low outside scan mode. The gate is put back
+# beside the chain's last flop.
+set scan_mode_net [pad_net u_pad_scan_mode p2c]
+set gate_master   [$db findMaster sg13g2_and2_1]
+
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous [pad_net u_pad_scan_in_$chain p2c]
   set link_count 0
@@ -221,7 +227,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  $out_pin connect $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm X] connect $gated
+  $out_pin connect $gated
+  $gate setLocation {*}[[lindex $chains($chain) end] getLocation]
+  $gate setPlacementStatus PLACED
   puts [format "Chain %d  %5d flops  %4d link  ends on %s" $chain \
     [llength $chains($chain)] $link_count [[lindex $chains($chain) end] getName]]
 }
