@@ -15,10 +15,6 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CORES  := 8
 SIGNOFF_FLAGS  ?=
 
-# Release 1.2 is the layout of release 1.1 with a metal-only patch. An empty
-# PATCH_FILE runs the flow's own stages to the final layout.
-PATCH_FILE ?= eco/release_1_2.patch
-
 # Layout results and targets of the flow under flow/
 PLACED_DEF          ?= build/layout/3_place.def
 PLACED_NETLIST      ?= build/layout/3_place.v
@@ -30,9 +26,6 @@ include tools/synthesis.mk
 -include tools/gate.mk
 -include tools/layout.mk
 -include flow/layout.mk
-ifneq ($(PATCH_FILE),)
-include flow/patch.mk
-endif
 -include tools/activity.mk
 -include flow/power.mk
 -include flow/handoff.mk
@@ -70,15 +63,8 @@ check-design:
 OWN_CHECKS := check-final keepout-check clock-skew clock-segments topmetal2-spacing \
               scan-flush scan-out reset-x bist-gate link-reset-gate power-maps
 
-# A patched release adds its mask comparison with the base and the timing of
-# the patched paths
-ifneq ($(PATCH_FILE),)
-OWN_CHECKS += masks patch-timing
-endif
-
 # The sign-off command, then every own check, each run even after a failure.
-# The synthesized netlist is sign-off's reference, which a patched layout
-# does not build on its way.
+# The synthesized netlist is sign-off's reference.
 signoff: layout $(SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	for check in $(OWN_CHECKS); do \
@@ -91,21 +77,13 @@ signoff: layout $(SYNTH_NETLIST)
 # -----------------------------------------------------------------------------
 
 # Each step is its own make call, so the first failure stops the run and a
-# missing layout target is an error rather than a skip. A patched release
-# checks the synthesized netlist of its RTL and the base through placement,
-# since the base's netlist is that of the RTL before the patch.
+# missing layout target is an error rather than a skip.
 ci:
 	$(MAKE) check-design
-ifeq ($(PATCH_FILE),)
+	$(MAKE) outline-check
 	$(MAKE) $(LAYOUT_PLACE_TARGET)
 	test -s $(PLACED_DEF) && test -s $(PLACED_NETLIST)
 	$(MAKE) mode-timing ir
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 	$(MAKE) early EARLY_INPUT=$(PLACED_DEF)
 	$(MAKE) $(LAYOUT_CHECK_TARGET)
-else
-	$(MAKE) equivalence
-	$(MAKE) base-place
-	test -s $(BASE_DIR)/3_place.def && test -s $(BASE_DIR)/3_place.v
-	$(MAKE) early EARLY_INPUT=$(BASE_DIR)/3_place.def
-endif

@@ -242,68 +242,8 @@ def instance_count(cell_index):
     return count
 
 
-# A patched layout keeps the fill of the GDS given in FILL_FROM and takes out
-# only the tiles that its own shapes now block, so unchanged layers keep
-# every fill shape
-fill_from = os.environ.get("FILL_FROM", "")
-if fill_from:
-    kept = db.Layout()
-    kept.read(fill_from)
-    kept_top = kept.top_cell()
-    if abs(kept.dbu - dbu) > 1e-12:
-        sys.exit(f"{fill_from}: database unit {kept.dbu}, expected {dbu}")
-    note(f"fill kept from {fill_from}")
-
-
-def keep_fill(fill_cell, blocked):
-    """Copies the kept layout's instances of fill_cell, without the tiles
-    that meet blocked, and returns the number of tiles left out."""
-    source = kept.cell(fill_cell.name)
-    if source is None:
-        sys.exit(f"{fill_from} has no cell {fill_cell.name}")
-    tile = source.bbox()
-    arrays = [instance.cell_inst for instance in kept_top.each_inst()
-              if instance.cell_index == source.cell_index()]
-    if not arrays:
-        sys.exit(f"{fill_from} places no {fill_cell.name}")
-
-    def elements(array):
-        if not array.is_regular_array():
-            return [array.trans.disp]
-        return [array.trans.disp + array.a * i + array.b * j
-                for i in range(array.na) for j in range(array.nb)]
-
-    tiles = db.Region()
-    for array in arrays:
-        for vector in elements(array):
-            tiles.insert(tile.moved(vector))
-    blocked_tiles = {(box.left, box.bottom) for box in
-                     (polygon.bbox() for polygon in tiles.interacting(blocked).each())}
-
-    removed = 0
-    for array in arrays:
-        vectors = elements(array)
-        left_out = [vector for vector in vectors
-                    if (tile.left + vector.x, tile.bottom + vector.y) in blocked_tiles]
-        if not left_out:
-            copy = array.dup()
-            copy.cell_index = fill_cell.cell_index()
-            top.insert(copy)
-            continue
-        for vector in vectors:
-            if vector in left_out:
-                removed += 1
-                continue
-            top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans(vector)))
-    return removed
-
-
 def place_fill(free, blocked, fill_cell, pitch):
-    if fill_from:
-        removed = keep_fill(fill_cell, blocked)
-        note(f"fill {fill_cell.name} kept, {removed} tiles taken out")
-    else:
-        fill_on_grid(free, fill_cell, pitch)
+    fill_on_grid(free, fill_cell, pitch)
 
 
 # -----------------------------------------------------------------------------

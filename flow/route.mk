@@ -60,9 +60,6 @@ $(LAYOUT_DIR)/6_eco_again.odb: $(LAYOUT_DIR)/eco_again.sha256
 	echo "layout: eco again took $$(( $$(date +%s) - start )) s"
 	@grep -E $(STAGE_FIGURES) $(LAYOUT_DIR)/eco_again.log
 
-# A patched release takes its final layout from the patch stage instead
-# (flow/patch.mk)
-ifeq ($(PATCH_FILE),)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/finish.sha256
 	$(call run_stage,finish,FINISH_INPUT=$(LAYOUT_DIR)/6_eco_again.odb $(PNR))
 
@@ -72,7 +69,6 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/gds.py $(LAYOUT_DIR) > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -40 $(LAYOUT_DIR)/gds.log; exit 1; }; \
 	echo "layout: gds took $$(( $$(date +%s) - start )) s"
 	@grep -E '^(fill|seal|density)' $(LAYOUT_DIR)/gds.log
-endif
 
 # Sign-off's extraction of the final layout, and its timing by mode and corner
 $(LAYOUT_DIR)/final_rc/slow.spef $(LAYOUT_DIR)/final_rc/typ.spef $(LAYOUT_DIR)/final_rc/fast.spef &: $(LAYOUT_DIR)/final_rc.sha256

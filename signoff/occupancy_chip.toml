@@ -8,25 +8,11 @@ design  = "design.json"
 # A layout of the flow's own stages can stand in with -D layout=PATH
 [vars]
 layout = "build/layout/final.def"
-base   = "build/base/final.def"
 
 [files]
 synth = "build/synth/occupancy_chip.v"
 def   = "$layout"
 gds   = "build/layout/final.gds"
-
-# -----------------------------------------------------------------------------
-# Metal-only patch on the layout of release 1.1
-# -----------------------------------------------------------------------------
-
-# Release 1.2 is release 1.1's final layout, rebuilt, with a patch on spare
-# cells. The check compares the layers listed here with the start, so they
-# are the ones that the patch must leave alone: the patch reroutes Metal1 to
-# Metal5 with their vias, and every layer above stays.
-[frozen]
-start  = "$base"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # -----------------------------------------------------------------------------
 # Views: the LEFs that the layout is built from, pads included
@@ -115,10 +101,10 @@ from   = ["*.u_fifo.g_entry*.entry_data"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
 # Link reset flag, read by the parser in the first cycle that shows the
-# reset. The patch builds it on a spare flop, named here by its output net.
+# reset
 [[crossing]]
 scheme = "qualified"
-from   = ["eco_capture_pending"]
+from   = ["*.u_link_receiver.capture_pending"]
 reason = "held while the link domain is in reset, and read only in the cycle that the FIFO's reset synchronizer first shows the reset"
 
 # Link FIFO, core to link
