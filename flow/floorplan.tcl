@@ -70,14 +70,14 @@ lassign [master_size $grid_master] grid_width grid_height
 
 # Row bottoms from the south, grid macros set the row pitch
 set row_bottom(1) 0.0
-set row_bottom(2) [expr {$row_bottom(1) + $grid_height + $channel_width}]
+set row_bottom(2) [expr {$row_bottom(1) + $grid_height + $channel_south}]
 set row_bottom(3) [expr {$row_bottom(2) + $grid_height + $halo}]
-set row_bottom(4) [expr {$row_bottom(3) + $grid_height + $channel_width}]
+set row_bottom(4) [expr {$row_bottom(3) + $grid_height + $channel_north}]
 set row_bottom(5) [expr {$row_bottom(4) + $grid_height + $halo}]
 
 set stack_height [expr {$row_bottom(5) + $background_height + $band_height}]
-set core_side    [expr {ceil($stack_height / $row_height) * $row_height}]
-set spine_width  [expr {$core_side - 2 * $background_width - $halo - $grid_width}]
+set core_height  [expr {ceil(round($stack_height / $row_height * 1e6) / 1e6) * $row_height}]
+set core_width   [expr {2 * $background_width + $halo + $spine_width + $grid_width}]
 
 # Core corner on the site grid, counted from the die corner
 proc gcd {a b} {
@@ -90,20 +90,23 @@ set site_x      [dbu $site_width]
 set site_y      [dbu $row_height]
 set grid_step   [um [expr {$site_x * $site_y / [gcd $site_x $site_y]}]]
 set core_origin [expr {ceil(($ring_margin + $pad_length + $seal_and_bond) / $grid_step) * $grid_step}]
-set die_side    [expr {$core_side + 2 * $core_origin}]
+set die_side    [expr {max($core_width, $core_height) + 2 * $core_origin}]
 
-puts [format "Core side     %8.2f um" $core_side]
+puts [format "Core width    %8.2f um" $core_width]
+puts [format "Core height   %8.2f um" $core_height]
 puts [format "Die side      %8.2f um" $die_side]
 puts [format "Spine width   %8.2f um (macro to macro)" $spine_width]
+puts [format "Channels      %8.2f / %.2f um (south / north)" $channel_south $channel_north]
 
 # =============================================================================
 # Die and rows
 # =============================================================================
 
-set core_far [expr {$core_origin + $core_side}]
+set core_east_edge [expr {$core_origin + $core_width}]
+set core_far       [expr {$core_origin + $core_height}]
 initialize_floorplan \
   -die_area  [list 0 0 $die_side $die_side] \
-  -core_area [list $core_origin $core_origin $core_far $core_far] \
+  -core_area [list $core_origin $core_origin $core_east_edge $core_far] \
   -site      $site_name
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -228,8 +231,8 @@ puts "Signal pads   [llength $signal_pads]"
 puts "Supply pads   [llength $supply_pads]"
 
 # Wanted pad centres along each edge (die coordinates)
-set c1_centre [expr {$core_origin + $row_bottom(1) + $grid_height + $channel_width / 2}]
-set c2_centre [expr {$core_origin + $row_bottom(3) + $grid_height + $channel_width / 2}]
+set c1_centre [expr {$core_origin + $row_bottom(1) + $grid_height + $channel_south / 2}]
+set c2_centre [expr {$core_origin + $row_bottom(3) + $grid_height + $channel_north / 2}]
 set spine_centre [expr {$core_origin + 2 * $background_width + $halo + $spine_width / 2}]
 set signal_centre(w) $c2_centre
 set signal_centre(e) $c1_centre

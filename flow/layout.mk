@@ -15,7 +15,7 @@ export LAYOUT_DIR
 export NETLIST := $(LAYOUT_NETLIST)
 export SDC     := $(LAYOUT_SDC)
 
-LAYOUT_COMMON := flow/settings.tcl tools/layout.mk
+LAYOUT_COMMON := flow/settings.tcl flow/outline.tcl tools/layout.mk
 
 .PHONY: floorplan scan spares grid place ir picture check-floorplan layout-clean FORCE
 
@@ -100,6 +100,24 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# -----------------------------------------------------------------------------
+# Outline from the measured cell area
+# -----------------------------------------------------------------------------
+
+OUTLINE_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+.PHONY: outline-check outline-predict
+
+# The committed channel heights are what the derivation gives
+outline-check:
+	python3 flow/outline.py --lef-dir $(OUTLINE_LEFS) --check flow/outline.tcl
+
+# Final utilization predicted from this build's placement
+outline-predict: check-floorplan
+	@placed=$$(awk '/^cell area \(um2\)/ {print $$4}' $(LAYOUT_DIR)/check_floorplan.log); \
+	test -n "$$placed" || { echo "no cell area in $(LAYOUT_DIR)/check_floorplan.log"; exit 1; }; \
+	python3 flow/outline.py --lef-dir $(OUTLINE_LEFS) --placed $$placed
 
 # -----------------------------------------------------------------------------
 # Placed timing by mode

@@ -24,12 +24,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap positions count from the core corner
 set core       [$block getCoreArea]
 set dbu        [$block getDbUnitsPerMicron]
-set core_side  [expr {double([$core dx]) / $dbu}]
+set core_width  [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
 
 # Grid bank column and the two hot bands, from the placed grid macros
-set grid_left  $core_side
+set grid_left  $core_width
 set south_top  0.0
-set north_low  $core_side
+set north_low  $core_height
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $grid_master} {
     continue
@@ -65,7 +66,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $horizontal_width \
 
 # Extra straps between the regular ones over the grid bank and the north band
 set extra_offset [expr {ceil(($grid_left - 60.0) / $strap_pitch) * $strap_pitch + 60.0}]
-set extra_count  [expr {int(($core_side - $extra_offset) / $strap_pitch)}]
+set extra_count  [expr {int(($core_width - $extra_offset) / $strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $vertical_width \
   -pitch $strap_pitch -offset $extra_offset -number_of_straps $extra_count \
   -extend_to_core_ring
@@ -75,7 +76,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $horizontal_width \
   -pitch $strap_pitch -offset 60.0 -number_of_straps $extra_count \
   -extend_to_core_ring
 set extra_offset [expr {ceil(($north_low - 60.0) / $strap_pitch) * $strap_pitch + 60.0}]
-set extra_count  [expr {int(($core_side - $extra_offset) / $strap_pitch)}]
+set extra_count  [expr {int(($core_height - $extra_offset) / $strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $horizontal_width \
   -pitch $strap_pitch -offset $extra_offset -number_of_straps $extra_count \
   -extend_to_core_ring

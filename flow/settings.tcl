@@ -136,11 +136,11 @@ proc extract_corners {spef_dir corners} {
 # Floorplan (um)
 # -----------------------------------------------------------------------------
 
-# Core side follows from the macro stack, die side from the pad ring. The
-# channel width sets the stack, and 195 um gives 52% of the free area at the
-# final cell area (plan, section on the floorplan).
+# Core width follows from the macro columns and the spine, core height from
+# the macro rows and the two channels, die side from the pad ring. The
+# channel heights come from the measured cell area (flow/outline.py).
 set halo             10.0
-set channel_width    195.0
+set spine_width      86.59
 set band_height      60.0
 set keepout_size     300.0
 set ring_margin      60.0
@@ -155,6 +155,8 @@ set site_width       0.48
 set row_height       3.78
 
 set signal_layers    Metal1-TopMetal2
+
+source flow/outline.tcl
 
 # Macro rows from the south and the way their pin edges face
 set row_facing {1 up 2 down 3 up 4 down 5 up}
@@ -210,9 +212,10 @@ set clock_region_sinks  16
 set clock_trunk_sinks   1000
 
 # Longest wire between two cells of the tree. The tree's depth follows it
-# unevenly: 160 um gave 13 stages to the latest sink where 200 um gave 18
-# (run 16's trials, run record).
-set clock_buffer_distance 160
+# unevenly, and the choice belongs to the placement: on run 18's placement
+# 120 to 150 um gave the earliest tree (2.18 to 2.33 ns by the tree stage's
+# estimate), 160 um 2.85 ns and 170 to 300 um 2.22 to 3.30 ns (run record).
+set clock_buffer_distance 190
 
 # Clock nets above the leaves: routing layers and rules. A rule of double
 # spacing, and a range above Metal3, each lengthened the tree in run 16's
