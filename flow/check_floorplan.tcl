@@ -430,6 +430,59 @@ report "scan chains broken" $broken "== 0" [expr {$broken == 0}]
 report "scan chain lengths" [join $lengths /] "differ by <= 1" [expr {[llength $lengths] == $chains_expected && $spread <= 1}]
 report "scan flops outside chains" [expr {$scan_flops - $chained}] "== 0" [expr {$scan_flops == $chained}]
 
+# Each scan output pad is driven by an AND gate with scan_mode, directly or
+# through buffers, and the gate's other input carries a chain
+set mode_net [[[$block findInst u_pad_scan_mode] findITerm p2c] getNet]
+
+# Net ahead of the repeaters (buffers, delay cells and inverters) that drive
+# a net, and the number of inversions on the way
+proc unbuffered {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "inv"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $net $inversions]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set gated 0
+for {set chain 0} {$chain < $chains_expected} {incr chain} {
+  set pad_out [$block findInst u_pad_scan_out_$chain]
+  if {$pad_out eq "NULL"} {
+    continue
+  }
+  lassign [unbuffered [[$pad_out findITerm c2p] getNet]] net inversions
+  set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  if {$driver ne "" && $inversions % 2 == 0 && [regexp {^sg13g2_and2_} [[$driver getMaster] getName]]
+      && ([lindex [unbuffered [[$driver findITerm A] getNet]] 0] eq $mode_net
+          || [lindex [unbuffered [[$driver findITerm B] getNet]] 0] eq $mode_net)} {
+    incr gated
+  } else {
+    puts "  u_pad_scan_out_$chain has no scan_mode gate"
+  }
+}
+report "scan outputs behind a scan_mode gate" $gated "== $chains_expected" [expr {$gated == $chains_expected}]
+
 # =============================================================================
 # Region densities
 # =============================================================================

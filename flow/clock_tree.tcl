@@ -378,8 +378,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $scan_data connect $previous
     set previous [[$flop findITerm Q] getNet]
   }
-  $scan_out_pin disconnect
-  $scan_out_pin connect $previous
+  # The scan_mode gate in front of the pad, where the stitch put one, stays
+  set gate [$block findInst scan_out_gate_$chain]
+  if {$gate ne "NULL"} {
+    set gate_input [$gate findITerm A]
+    $gate_input disconnect
+    $gate_input connect $previous
+  } else {
+    $scan_out_pin disconnect
+    $scan_out_pin connect $previous
+  }
   incr restitched [llength $order]
   puts [format "Chain %d  %5d flops on %4d leaves, %d of the link domain" $chain [llength $order] \
     [llength $keyed_leaves] [llength $link_leaves]]
