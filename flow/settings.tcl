@@ -212,10 +212,12 @@ set clock_region_sinks  16
 set clock_trunk_sinks   1000
 
 # Longest wire between two cells of the tree. The tree's depth follows it
-# unevenly, and the choice belongs to the placement: on run 18's placement
-# 120 to 150 um gave the earliest tree (2.18 to 2.33 ns by the tree stage's
-# estimate), 160 um 2.85 ns and 170 to 300 um 2.22 to 3.30 ns (run record).
-set clock_buffer_distance 190
+# unevenly, so it is chosen for each placement by the tree stage's estimate
+# and then in the final layout. On release 2.0's placement 218 um gave a
+# late edge within the plan's insertion delay and the smallest spread that
+# did (run record 18); 190 and 193 um gave earlier trees whose skew with the
+# macro clock pins passed the plan's 0.35 ns.
+set clock_buffer_distance 218
 
 # Clock nets above the leaves: routing layers and rules. A rule of double
 # spacing, and a range above Metal3, each lengthened the tree in run 16's
