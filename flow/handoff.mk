@@ -142,3 +142,74 @@ pad-table:
 	python3 flow/pad_table.py --run "$(PAD_TABLE_RUN)" $(LAYOUT_DIR)/final.def $(PAD_TABLE_LEFS) > doc/pad_ring.rst.new \
 	  || { rm -f doc/pad_ring.rst.new; exit 1; }
 	mv doc/pad_ring.rst.new doc/pad_ring.rst
+
+# -----------------------------------------------------------------------------
+# Slack at the interfaces and output window
+# -----------------------------------------------------------------------------
+
+# Plain OpenROAD reads the final DEF and sign-off's parasitics as they stand,
+# one session a mode and corner, so that the report never starts a layout run
+INTERFACE_STA      := openroad -no_init -threads 2 -exit
+INTERFACE_JOBS     := 4
+INTERFACE_DIR      := $(LAYOUT_DIR)/interface_timing
+INTERFACE_REPORT   := $(LAYOUT_DIR)/interface_timing.rpt
+INTERFACE_MODES    := func bist shift
+INTERFACE_CORNERS  := slow fast
+INTERFACE_NAMES    := link_inputs link_reset core_reset report_outputs output_clock \
+                      scan_inputs scan_enable scan_outputs bist_flags
+INTERFACE_WINDOW   := "slow +clock early" "slow +data late" "slow +setup" \
+                      "fast +clock late" "fast +data early" "fast +hold"
+INTERFACE_SESSIONS := $(foreach mode,$(INTERFACE_MODES),\
+                        $(foreach corner,$(INTERFACE_CORNERS),$(INTERFACE_DIR)/$(mode)_$(corner).rpt))
+
+.PHONY: interface-timing
+
+# The table takes setup from the slow corner and hold from the fast one
+interface-timing:
+	@test -s $(LAYOUT_DIR)/final.def || { echo "interface timing: $(LAYOUT_DIR)/final.def is missing"; exit 1; }
+	@rm -rf $(INTERFACE_DIR) $(INTERFACE_REPORT)
+	@$(MAKE) --no-print-directory -j $(INTERFACE_JOBS) $(INTERFACE_SESSIONS)
+	@awk -v names="$(INTERFACE_NAMES)" -v modes="$(INTERFACE_MODES)" ' \
+	  $$1 == "interface" { slack[$$2, $$3, $$4, $$5] = $$6 } \
+	  END { \
+	    mode_count = split(modes, mode_list, " "); name_count = split(names, name_list, " "); \
+	    printf "table     %-16s", "interface"; \
+	    for (i = 1; i <= mode_count; i++) printf " %8s %8s", mode_list[i], mode_list[i]; \
+	    printf "\ntable     %-16s", ""; \
+	    for (i = 1; i <= mode_count; i++) printf " %8s %8s", "setup", "hold"; \
+	    printf "\n"; \
+	    for (j = 1; j <= name_count; j++) { \
+	      printf "table     %-16s", name_list[j]; \
+	      for (i = 1; i <= mode_count; i++) \
+	        printf " %8s %8s", slack[mode_list[i], "slow", "setup", name_list[j]], slack[mode_list[i], "fast", "hold", name_list[j]]; \
+	      printf "\n"; \
+	    } \
+	    printf "\n"; \
+	  }' $(INTERFACE_SESSIONS) > $(INTERFACE_REPORT).new
+	@cat $(INTERFACE_SESSIONS) >> $(INTERFACE_REPORT).new
+	@missing=0; \
+	for mode in $(INTERFACE_MODES); do \
+	  for corner in $(INTERFACE_CORNERS); do \
+	    for check in setup hold; do \
+	      for name in all $(INTERFACE_NAMES); do \
+	        grep -Eq "^(worst|interface) +$$mode +$$corner +$$check +$$name +(--|[-+][0-9]+\.[0-9]{3}  .+ -> .+)$$" $(INTERFACE_REPORT).new \
+	          || { echo "interface timing: no $$check line of $$name in $$mode $$corner"; missing=1; }; \
+	      done; \
+	    done; \
+	  done; \
+	done; \
+	for figure in $(INTERFACE_WINDOW); do \
+	  grep -Eq "^window +func +$$figure +-?[0-9]+\.[0-9]{3}  " $(INTERFACE_REPORT).new \
+	    || { echo "interface timing: no window line '$$figure' in func"; missing=1; }; \
+	done; \
+	test $$missing = 0 || { rm -f $(INTERFACE_REPORT).new; exit 1; }
+	@mv $(INTERFACE_REPORT).new $(INTERFACE_REPORT)
+	@sed -n '/^table/p; /^worst .* setup/p; /^window/p' $(INTERFACE_REPORT)
+
+$(INTERFACE_DIR)/%.rpt:
+	@mkdir -p $(@D)
+	@echo "interface timing: $*"
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) LAYOUT_DIR=$(LAYOUT_DIR) INTERFACE_REPORT=$@ \
+	  $(INTERFACE_STA) flow/interface_timing.tcl > $(INTERFACE_DIR)/$*.log 2>&1 \
+	  || { rm -f $@; grep -E 'FAIL|Error' $(INTERFACE_DIR)/$*.log || tail -5 $(INTERFACE_DIR)/$*.log; exit 1; }
+	@test -s $@ || { echo "interface timing: $@ is missing or empty"; exit 1; }
