@@ -63,7 +63,7 @@ POWER_BENCH := rtl/occupancy_pkg.sv model/occupancy_model.sv $(wildcard tb/model
                tb/occupancy_pins.sv tb/occupancy_runner.sv tb/occupancy_tb.sv \
                tb/power/occupancy_power_tb.sv
 
-.PHONY: power-maps power-timed doc-power-maps power-clean FORCE
+.PHONY: power-maps power-timed doc-power-maps doc-power-timed power-clean FORCE
 
 # -----------------------------------------------------------------------------
 # Gate-level file list, feed points and delays
@@ -227,8 +227,10 @@ power-timed: $(POWER_DIR)/virus/result.txt $(POWER_DIR)/virus_timed/result.txt
 	$(POWER_PYTHON) flow/ir_map.py compare $(POWER_DIR)/timed_summary.rpt \
 	  $(POWER_DIR)/virus $(POWER_DIR)/virus_timed
 
-# Maps and summaries for the documents, copied from the last run and committed
-doc-power-maps: power-maps power-timed
+# Maps and summaries for the documents, copied from the last run and
+# committed. The timed comparison is copied on its own, since its run can
+# fail where the maps pass.
+doc-power-maps: power-maps
 	mkdir -p doc/ir
 	for run in $(POWER_MAPS); do \
 	  for net in VDD VSS; do \
@@ -236,7 +238,10 @@ doc-power-maps: power-maps power-timed
 	    cp $(POWER_DIR)/$$run/field_$$net.png doc/ir/$${run}_sram_$$net.png; \
 	  done; \
 	done
-	cp $(POWER_DIR)/power_summary.rpt $(POWER_DIR)/timed_summary.rpt doc/ir/
+	cp $(POWER_DIR)/power_summary.rpt doc/ir/
+
+doc-power-timed: power-timed
+	cp $(POWER_DIR)/timed_summary.rpt doc/ir/
 
 power-clean:
 	rm -rf $(POWER_DIR)
