@@ -64,8 +64,9 @@ OWN_CHECKS := check-final keepout-check clock-skew clock-segments topmetal2-spac
               scan-flush scan-out reset-x bist-gate link-reset-gate power-maps
 
 # The sign-off command, then every own check, each run even after a failure.
-# The synthesized netlist is sign-off's reference.
-signoff: layout $(SYNTH_NETLIST)
+# The synthesized netlist is sign-off's reference, and the configuration's
+# feed points must be the layout's before the long run starts.
+signoff: layout $(SYNTH_NETLIST) power-sources-check
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check FAILED"; status=1; }; \

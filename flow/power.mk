@@ -85,6 +85,15 @@ $(POWER_DIR)/sources.txt: $(POWER_DB) flow/power_sources.tcl flow/settings.tcl
 	  || { echo "power: no VDD or VSS feed points in $(POWER_DIR)/sources.log"; rm $@.new; exit 1; }
 	mv $@.new $@
 
+# Sign-off's feed points are written into its configuration by hand, so they
+# are held to the final layout's before sign-off starts
+.PHONY: power-sources-check
+power-sources-check: $(POWER_DIR)/sources.txt
+	@grep '^sources\.' $(SIGNOFF_CONFIG) > $(POWER_DIR)/sources_config.txt || true
+	@diff $(POWER_DIR)/sources_config.txt $(POWER_DIR)/sources.txt \
+	  || { echo "power-sources-check FAIL: the feed points of $(SIGNOFF_CONFIG) are not the final layout's"; exit 1; }
+	@echo "power-sources-check PASS: $(SIGNOFF_CONFIG) holds the final layout's feed points"
+
 $(POWER_SDF): $(POWER_DB) $(POWER_SPEF) flow/power_map.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	@rm -f $@

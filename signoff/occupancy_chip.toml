@@ -167,7 +167,7 @@ to_ns   = "virus_to_ns"
 
 # Feed points, printed by flow/power_sources.tcl from the final layout: the
 # ring point nearest each core supply pad, and each I/O supply pad's pin.
-sources.VDD = [["TopMetal1", 2779.16, 1425.00], ["TopMetal1", 2779.16, 2096.00], ["TopMetal2", 1087.00, 358.12], ["TopMetal2", 2337.00, 358.12], ["TopMetal1", 358.12, 852.00], ["TopMetal1", 358.12, 2687.00]]
-sources.VSS = [["TopMetal1", 2764.16, 1515.00], ["TopMetal1", 2764.16, 2186.00], ["TopMetal2", 1177.00, 373.12], ["TopMetal2", 2607.00, 373.12], ["TopMetal1", 373.12, 942.00], ["TopMetal2", 373.12, 2764.28]]
-sources.IOVDD = [["TopMetal2", 2937.50, 845.00], ["TopMetal2", 762.00, 2937.50], ["TopMetal2", 2374.00, 2937.50], ["TopMetal2", 762.00, 199.50], ["TopMetal2", 2427.00, 199.50], ["TopMetal2", 199.50, 762.00]]
-sources.IOVSS = [["TopMetal2", 2930.00, 1605.00], ["TopMetal2", 2930.00, 2374.00], ["TopMetal2", 1568.00, 2930.00], ["TopMetal2", 1437.00, 207.00], ["TopMetal2", 207.00, 1607.00], ["TopMetal2", 207.00, 2507.00]]
+sources.VDD = [["TopMetal1", 2779.16, 1424.00], ["TopMetal1", 2779.16, 2093.00], ["TopMetal2", 1087.00, 358.12], ["TopMetal2", 2337.00, 358.12], ["TopMetal1", 358.12, 852.00], ["TopMetal1", 358.12, 2687.00]]
+sources.VSS = [["TopMetal1", 2764.16, 1514.00], ["TopMetal1", 2764.16, 2183.00], ["TopMetal2", 1177.00, 373.12], ["TopMetal2", 2607.00, 373.12], ["TopMetal1", 373.12, 942.00], ["TopMetal2", 373.12, 2760.50]]
+sources.IOVDD = [["TopMetal2", 2937.50, 844.00], ["TopMetal2", 762.00, 2937.50], ["TopMetal2", 2374.00, 2937.50], ["TopMetal2", 762.00, 199.50], ["TopMetal2", 2427.00, 199.50], ["TopMetal2", 199.50, 762.00]]
+sources.IOVSS = [["TopMetal2", 2930.00, 1604.00], ["TopMetal2", 2930.00, 2374.00], ["TopMetal2", 1568.00, 2930.00], ["TopMetal2", 1437.00, 207.00], ["TopMetal2", 207.00, 1607.00], ["TopMetal2", 207.00, 2507.00]]
