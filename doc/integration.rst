@@ -6,7 +6,7 @@
 Occupancy processor: integration notes
 =========================================
 
-The occupancy processor is a full chip in IHP SG13G2, 3,137.40 um square,
+The occupancy processor is a full chip in IHP SG13G2, 3,137.28 um square,
 with 64 pads, 14 SRAM macros and one flat core clocked at 103 MHz. It is
 handed over as a finished die with its pad ring, bond pads, seal ring and
 fill, so the package and the board connect to its bond pads only. These
@@ -15,17 +15,15 @@ hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
 Every figure below names the layout run that produced it, and section 8
-gives its source. Release 1.2 is run 17: release 1.1's layout (run 16)
-with a patch in metal alone on its spare cells, built from commit
-``ef084e4`` in a clean checkout. Its whole sign-off, the project's own
-checks and the hand-off views come from that one build (Occupancy
-processor: run 17, a metal-only patch). The patch counts the packets that
-a link reset loses and holds ``scan_out`` low outside scan mode
-(Interface description, sections 1.2 and 6.1). It keeps every cell, place,
-pad and pin of release 1.1, so figures of run 16 that the patch does not
-touch still hold, and the tables say which run gave each. Release 1.1 has
-the RTL, outline and pads of release 1.0 (run 15) and adds spare cells
-and a clock tree built for its sinks.
+gives its source. Release 2.0 is run 18, laid out anew from the RTL of
+release 1.2 on an outline derived from the measured cell area and built
+from commit ``f2d3f7a`` in a clean checkout. Its whole sign-off, the
+project's own checks and the hand-off views come from that one build
+(Occupancy processor: run 18, a new outline). It behaves as release 1.2
+(Interface description, sections 1.2 and 6.1), keeps the pads on the same
+edges in the same order, and changes every mask. The die is 0.12 um
+smaller on each side than that of releases 1.0 to 1.2, and the core 3.78
+um lower.
 
 1 Views
 =======
@@ -48,7 +46,7 @@ File                             Content                                        
 ``occupancy_chip.gds``           final GDS with fill, seal ring and bond pads                 whole die
 ``occupancy_chip.v``             final netlist without fill, corner, pad filler and bond      every mode
                                  pad cells, which have no logic
-``occupancy_chip.lef``           abstract of 3,137.4 x 3,137.4 um with 44 pins on the bond    whole die
+``occupancy_chip.lef``           abstract of 3,137.28 x 3,137.28 um with 44 pins on the bond  whole die
                                  pads (TopMetal2), every layer blocked over the die
 ``occupancy_chip_<corner>.lib``  timing model of the chip, one file per corner                three corners, func
 ``occupancy_chip_<corner>.spef`` parasitics of sign-off's extraction, one file per corner     one corner each
@@ -57,21 +55,21 @@ File                             Content                                        
 ================================ ============================================================ ====================
 
 The hand-off GDS and netlist are copies of the final layout's files, and
-the netlist is written by the layout's patch stage. The table gives the
+the netlist is written by the layout's finish stage. The table gives the
 sums of the release's files, and the GDS is the one that its sign-off
 read.
 
 ====================== ====================================================================
-File                   SHA-256, run 17
+File                   SHA-256, run 18
 ====================== ====================================================================
-``occupancy_chip.gds`` ``62428458f70c820869879ab69de0a882f754f574cdf7077974a36a0081c05d6c``
-``occupancy_chip.v``   ``826d53bd3c30a6a7309a7d1868babcf879220314c1622b2456ed0660271d1506``
+``occupancy_chip.gds`` ``ff0340e69165a63efa879139f3c27c9fa5f9913e32217ebf543aa188aad9c4c6``
+``occupancy_chip.v``   ``bf9e3e8f727de5f0b773eb04532139d362b54fcb22abc8647aca9d50041d25f9``
 ====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
-keep-out, from (2,444.16, 2,444.28) to (2,744.16, 2,744.28) um, in which
-the GDS of run 17 has no shape below TopMetal1 (own check).
+keep-out, from (2,444.16, 2,440.50) to (2,744.16, 2,740.50) um, in which
+the GDS of run 18 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
@@ -134,10 +132,10 @@ pads return the same current as the VDD pads.
 =================================== =============== ============== =================== ========
 Case                                Core power      Rail current   Each pad, estimate  Run
 =================================== =============== ============== =================== ========
-power virus, sign-off               57.62 mW        48.0 mA        8.00 mA             run 16
-power virus, own maps               49.51 mW        41.3 mA        6.88 mA             run 16
-sustained workload, own maps        26.80 mW        22.3 mA        3.72 mA             run 16
-memory BIST, own maps               38.41 mW        32.0 mA        5.33 mA             run 16
+power virus, sign-off               58.14 mW        48.4 mA        8.07 mA             run 18
+power virus, own maps               49.97 mW        41.6 mA        6.94 mA             run 18
+sustained workload, own maps        27.42 mW        22.9 mA        3.81 mA             run 18
+memory BIST, own maps               39.03 mW        32.5 mA        5.42 mA             run 18
 =================================== =============== ============== =================== ========
 
 The sharing is not equal in the layout. Sign-off's IR analysis of the virus
@@ -150,18 +148,18 @@ differ.
 ==== ================= ====== ====== ================ ========
 Pad  Instance          Net    Edge   Virus share      Run
 ==== ================= ====== ====== ================ ========
-2    ``u_pad_vdd_s0``  VDD    south  6.2 mA           run 16
-17   ``u_pad_vdd_s1``  VDD    south  9.4 mA           run 16
-34   ``u_pad_vdd_e0``  VDD    east   9.9 mA           run 16
-37   ``u_pad_vdd_e1``  VDD    east   7.5 mA           run 16
-44   ``u_pad_vdd_w1``  VDD    west   8.2 mA           run 16
-63   ``u_pad_vdd_w0``  VDD    west   6.8 mA           run 16
-3    ``u_pad_vss_s0``  VSS    south  5.0 mA           run 16
-20   ``u_pad_vss_s1``  VSS    south  8.0 mA           run 16
-35   ``u_pad_vss_e0``  VSS    east   10.0 mA          run 16
-38   ``u_pad_vss_e1``  VSS    east   9.8 mA           run 16
-43   ``u_pad_vss_w1``  VSS    west   7.1 mA           run 16
-62   ``u_pad_vss_w0``  VSS    west   8.1 mA           run 16
+2    ``u_pad_vdd_s0``  VDD    south  6.5 mA           run 18
+17   ``u_pad_vdd_s1``  VDD    south  9.8 mA           run 18
+34   ``u_pad_vdd_e0``  VDD    east   10.2 mA          run 18
+37   ``u_pad_vdd_e1``  VDD    east   7.5 mA           run 18
+44   ``u_pad_vdd_w1``  VDD    west   7.6 mA           run 18
+63   ``u_pad_vdd_w0``  VDD    west   6.9 mA           run 18
+3    ``u_pad_vss_s0``  VSS    south  5.3 mA           run 18
+20   ``u_pad_vss_s1``  VSS    south  8.5 mA           run 18
+35   ``u_pad_vss_e0``  VSS    east   10.2 mA          run 18
+38   ``u_pad_vss_e1``  VSS    east   9.5 mA           run 18
+43   ``u_pad_vss_w1``  VSS    west   6.5 mA           run 18
+62   ``u_pad_vss_w0``  VSS    west   8.5 mA           run 18
 ==== ================= ====== ====== ================ ========
 
 No report gives the IOVDD and IOVSS currents. Sign-off does not analyse
@@ -206,42 +204,41 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 16, with the
-rows of the link inputs and the scan outputs from run 17, whose patch
-changed them. In func and bist the scan outputs are held low and carry no
-path, and the link inputs' hold is that of ``link_valid`` into the
-patch's link flag. Setup
-includes recovery at the reset pins and hold includes removal. For every
-interface setup is worst at the slow corner and hold at the fast corner,
-which are the corners given. A dash marks a check that the mode does not
-make, because the path has no hold relation or its pin is held.
+The table gives the worst slack of each interface in ns, run 18, from
+``make interface-timing``. In func and bist the scan outputs are held low
+and carry no path. Setup includes recovery at the reset pins and hold
+includes removal. For every interface setup is worst at the slow corner and
+hold at the fast corner, which are the corners given. A dash marks a check
+that the mode does not make, because the path has no hold relation or its
+pin is held.
 
 ================== ========================== ======== ======== ======== ======== ======== ========
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +1.635   +0.404   +1.635   +0.404   +20.845  +0.087
-link reset         ``link_rst_n``             +1.319   --       +1.319   --       +18.768  +0.455
-core reset         ``core_rst_n``             +4.776   --       +4.776   --       +15.693  +0.527
-report outputs     ``out_data, out_valid``    +6.084   +0.885   +6.084   +0.885   +10.596  +4.051
-output clock       ``out_clk``                --       --       --       --       +15.569  +2.359
-scan inputs        ``scan_in``                +4.573   --       +4.573   --       +20.418  +0.441
-scan enable        ``scan_en``                --       --       --       --       +13.961  +0.362
-scan outputs       ``scan_out``               --       --       --       --       +15.037  +2.151
-BIST flags         ``bist_done, bist_fail``   +3.347   --       +3.347   --       +15.264  +2.540
+link inputs        ``link_data, link_valid``  +1.542   +0.728   +1.542   +0.728   +21.063  +0.281
+link reset         ``link_rst_n``             +0.844   --       +0.844   --       +20.167  +0.460
+core reset         ``core_rst_n``             +0.887   --       +0.887   --       +14.896  +0.540
+report outputs     ``out_data, out_valid``    +5.590   +0.875   +5.590   +0.875   +9.765   +4.078
+output clock       ``out_clk``                --       --       --       --       +15.385  +2.483
+scan inputs        ``scan_in``                +4.349   --       +4.349   --       +20.639  +0.404
+scan enable        ``scan_en``                --       --       --       --       +15.628  +0.561
+scan outputs       ``scan_out``               --       --       --       --       +13.439  +2.405
+BIST flags         ``bist_done, bist_fail``   +3.871   --       +3.871   --       +15.337  +2.492
 ================== ========================== ======== ======== ======== ======== ======== ========
 
-The smallest setup slack at an interface in func and bist, +1.319 ns, is
+The smallest setup slack at an interface in func and bist, +0.844 ns, is
 the bound from ``link_rst_n``. It runs from the pin, 4.5 ns after
-``link_clk``, through three hold cells to the scan bypass multiplexer of
-the link reset synchronizer (``u_link_reset_bypass``), within one core
-period. The recovery check at the synchronizer's flops follows with
-+1.542 ns. The board must therefore keep ``link_rst_n`` within the link
-budget like the other link inputs. The worst setup slack of func and
-bist, +0.836 ns, is not at an interface but on a register path inside the
-core, from ``bist_address[3]`` to ``bist_background_enable[2]`` of the
-memory BIST. In func ``out_clk`` is the clock of the report outputs and
-not a timed endpoint.
+``link_clk``, through hold cells to the scan bypass multiplexer of the
+link reset synchronizer (``u_link_reset_bypass``), within one core period,
+and ``core_rst_n`` reaches the same multiplexer with +0.887 ns. The hold
+cells on these paths serve the link budget's 0.0 ns minimum against the
+tree's insertion delay. The board must therefore keep ``link_rst_n``
+within the link budget like the other link inputs. The worst setup slack
+of func and bist, +0.682 ns, is not at an interface but on a register path
+inside the core, from ``period[7]`` to ``remainder[0]`` of the
+configuration registers. In func ``out_clk`` is the clock of the report
+outputs and not a timed endpoint.
 
 4 Clocks, output port and resets
 ================================
@@ -259,23 +256,23 @@ rising ``out_clk``, one cycle earlier than the chip sends it, which is a
 pessimistic check.
 
 The window at the pins follows from the worst report-output paths of
-run 16 in func, with the derates of the constraints and without the clock
+run 18 in func, with the derates of the constraints and without the clock
 uncertainty.
 
 =================================================== ============ =========== ========
 Figure                                              Value        Corner      Run
 =================================================== ============ =========== ========
-``core_clk`` pin to ``out_clk`` pin, early          7.30 ns      slow        run 16
-``core_clk`` pin to ``out_data[3]`` pin, late       13.10 ns     slow        run 16
-``core_clk`` pin to ``out_clk`` pin, late           3.21 ns      fast        run 16
-``core_clk`` pin to ``out_valid`` pin, early        4.10 ns      fast        run 16
-setup before the capturing ``out_clk`` edge         23.32 ns     slow        run 16
-hold after the capturing ``out_clk`` edge           10.60 ns     fast        run 16
+``core_clk`` pin to ``out_clk`` pin, early          7.42 ns      slow        run 18
+``core_clk`` pin to ``out_data[7]`` pin, late       13.88 ns     slow        run 18
+``core_clk`` pin to ``out_clk`` pin, late           3.27 ns      fast        run 18
+``core_clk`` pin to ``out_valid`` pin, early        4.11 ns      fast        run 18
+setup before the capturing ``out_clk`` edge         22.67 ns     slow        run 18
+hold after the capturing ``out_clk`` edge           10.55 ns     fast        run 18
 =================================================== ============ =========== ========
 
-The outputs change at the latest 9.708 + 13.10 - 7.30 = 15.51 ns after a
-rising ``out_clk``, which leaves 38.832 - 15.51 ns of setup before the next
-one. They change at the earliest 9.708 + 4.10 - 3.21 ns after a rising
+The outputs change at the latest 9.708 + 13.88 - 7.42 = 16.17 ns after a
+rising ``out_clk``, which leaves 38.832 - 16.17 ns of setup before the next
+one. They change at the earliest 9.708 + 4.11 - 3.27 ns after a rising
 ``out_clk``, and that is the hold after the edge that captured the previous
 byte. Board skew between ``out_clk`` and the data lines comes off both
 margins.
@@ -321,19 +318,19 @@ description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length. The scan flush check of run 17 shifted a pattern through
-the final netlist and found the lengths below, with all 6,796 flops of the
-design on the chains and no flop left without scan. The 104 spare flops
-are scan cells as well but take no chain (section 5.3), also the one that
-the patch of release 1.2 uses, which scan patterns therefore do not reach.
+equal length within one flop. The scan flush check of run 18 shifted a
+pattern through the final netlist and found the lengths below, with all
+6,797 flops of the design on the chains, the link reset flag of release
+1.2 among them, and no flop left without scan. The 100 spare flops are
+scan cells as well but take no chain (section 5.3).
 
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,699            run 17
-1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 17
-2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 17
-3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 17
+0      ``scan_in[0]``   ``scan_out[0]``   1,700            run 18
+1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 18
+2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 18
+3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 18
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -352,8 +349,8 @@ Pin                                  Shift             Capture           Note
 A scan test sets ``scan_mode`` with ``core_clk`` stopped and then shifts at
 25 MHz with ``scan_en`` high. Each rising ``core_clk`` moves every chain by
 one flop, so a bit applied at ``scan_in`` before a rising edge appears at
-``scan_out`` after the 1,699th edge, and loading or unloading the chains
-takes 1,699 cycles (67.96 us). The flush check samples ``scan_out`` on the
+``scan_out`` after as many edges as the chain has flops, and loading or
+unloading the chains takes 1,700 cycles (68.00 us). The flush check samples ``scan_out`` on the
 falling edge. For capture ``scan_en`` goes low for one or more ``core_clk``
 cycles at the same 40 ns period, and then high again to unload while the
 next pattern is loaded. The shift constraints leave ``scan_en`` free, so
@@ -364,8 +361,10 @@ section 6.3), so a reset pin that falls clears the flops at once.
 
 The ``scan_out`` pins follow the chains only while ``scan_mode`` is high.
 In func and bist they are held low, so a board may leave them unconnected
-or tie them to a shared net (Interface description, section 1.2). In
-release 1.1 they carried the chains' last flops in every mode.
+or tie them to a shared net (Interface description, section 1.2). Each
+chain reaches its pad through an AND gate with ``scan_mode``
+(``scan_out_gate_0`` to ``_3``). In release 1.1 they carried the chains'
+last flops in every mode.
 
 5.2 Memory BIST
 ---------------
@@ -385,7 +384,7 @@ exit    ``bist_en`` falls after ``bist_done``                the chip restarts a
 ======= ==================================================== =========================================================
 
 The test takes 51,240 core cycles in the RTL testbench and in the
-gate-level run of run 16's final netlist, which is 497.4 us at 9.708 ns.
+gate-level run of run 18's final netlist, which is 497.4 us at 9.708 ns.
 ``bist_fail`` is set by the first
 miscompare and stays set until ``bist_en`` falls, and both flags are 0
 while ``bist_en`` is low. The flags are timed as asynchronous outputs, so
@@ -395,15 +394,13 @@ BIST the memories hold the test's last pattern.
 5.3 Spare cells
 ---------------
 
-The netlist and the GDS hold 52 groups of spare cells for metal-only
-changes (plan, section 5.5), 988 cells and 14,530 um2 in all. Their
+The netlist and the GDS hold 50 groups of spare cells for metal-only
+changes (plan, section 5.5), 950 cells and 13,971 um2 in all. Their
 instances are named ``spare_*``, for example ``spare_0_sdfrbpq_1_1``, and
 each group holds two flops, thirteen gates and buffers and four tie cells.
 Every input of a spare is tied low and every output is left open, so no
-spare drives a net of the design, except the 18 that the patch of release
-1.2 wires in (Occupancy processor: run 17, section 2): one flop, 16 gates
-and a buffer in groups 0, 1, 17, 19, 39 and 49. The other 103 spare flops
-are held in reset with their scan enable and scan input low. They take no place in a scan
+spare drives a net of the design. The 100 spare flops are held in reset
+with their scan enable and scan input low. They take no place in a scan
 chain, so the chains of section 5.1 and any test patterns stay as they
 are. They hang on the clock tree like any other register, 2 of them in
 the link domain and the rest on ``core_clk``, and their clock pins are
@@ -426,35 +423,34 @@ limit is 1.6% of the supply, 19.2 mV on each 1.2 V rail.
 ====================== ===================== ========== ========== ========= ================ ================ ========
 Case                   Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
 ====================== ===================== ========== ========== ========= ================ ================ ========
-virus, sign-off        86,157 to 110,898     59.49 mW   26.91 mW   1.87 mW   3.35 mV, 0.28%   2.31 mV, 0.19%   run 16
-virus, own maps        86,170 to 110,911     51.38 mW   26.93 mW   1.87 mW   6.28 mV, 0.52%   6.25 mV, 0.52%   run 16
-workload, own maps     1,547,305 to          28.69 mW   9.94 mW    1.89 mW   6.70 mV, 0.56%   5.51 mV, 0.46%   run 16
+virus, sign-off        86,157 to 110,898     60.00 mW   26.91 mW   1.86 mW   3.32 mV, 0.28%   2.42 mV, 0.20%   run 18
+virus, own maps        86,170 to 110,911     51.83 mW   26.93 mW   1.86 mW   8.29 mV, 0.69%   6.99 mV, 0.58%   run 18
+workload, own maps     1,547,305 to          29.29 mW   9.94 mW    1.87 mW   7.20 mV, 0.60%   6.15 mV, 0.51%   run 18
                        1,572,046
-BIST, own maps         137,135 to 162,376    38.44 mW   24.82 mW   0.03 mW   7.20 mV, 0.60%   7.25 mV, 0.60%   run 16
-virus scaled, own maps 86,170 to 110,911     59.49 mW   31.18 mW   2.17 mW   7.27 mV, 0.61%   7.24 mV, 0.60%   run 16
+BIST, own maps         137,135 to 162,376    39.06 mW   24.82 mW   0.03 mW   7.46 mV, 0.62%   6.23 mV, 0.52%   run 18
+virus scaled, own maps 86,170 to 110,911     60.00 mW   31.17 mW   2.16 mW   9.60 mV, 0.80%   8.10 mV, 0.68%   run 18
 ====================== ===================== ========== ========== ========= ================ ================ ========
 
-The virus draws more than the workload. Of the three windows the BIST has
-the worst drop of the own maps, on VSS, and the scaled virus reaches
-0.61% of the supply on VDD, well below the limit.
+The virus draws more than the workload. Of the three windows the virus
+has the worst drop of the own maps, on VDD, and the scaled virus reaches
+0.80% of the supply on VDD, well below the limit. The worst cells are two
+clock buffers in the spine in every window.
 
 7 Known limitations
 ===================
 
 The open points of the chip's status bear on integration as follows.
 
-- The whole sign-off of run 16 passed. Of the release build's own checks,
-  the floorplan check on the final layout failed on one figure alone: the
-  core utilization reads 51.08% with the spare cells (50.08% without),
-  where the check holds it to 52% within 0.5 points.
+- The whole sign-off of run 18 passed, and so did every own check of the
+  release build, the floorplan check's utilization window included.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
-  driver, read no marker in any of its 31 rules on the GDS of release 1.1
-  (own run, run 16).
+  driver, read no marker in any of its 31 rules on the GDS of release 2.0
+  (own run, run 18).
 - A link reset counts one packet in ``packet_errors`` where it loses
   several: a packet behind the packet in flight, or a second packet in the
   last link cycles before the fall (Interface description, section 6.1).
-- Hold is met against the input budgets at the pins, with 879 hold cells
-  in run 16 (1,352 in run 15, 4,583 in run 10). Sign-off covers only link
+- Hold is met against the input budgets at the pins, with 857 hold cells
+  in run 18 (879 in run 16, 1,352 in run 15, 4,583 in run 10). Sign-off covers only link
   inputs that change at or after their ``link_clk`` edge at the pins, the
   0.0 ns minimum of section 3.1.
 - Sign-off leaves out the pad cells' own current in the IR analysis and
@@ -470,43 +466,35 @@ The open points of the chip's status bear on integration as follows.
 ========================
 
 The figures were read from the reports below, in the build folder of the
-release checkout unless a row names the working build. A later run
-replaces them by
-reading the same reports and rebuilding the pad table with
-``make pad-table PAD_TABLE_RUN="run N"``.
+release checkout. A later run replaces them by reading the same reports
+and rebuilding the pad table with ``make pad-table PAD_TABLE_RUN="run N"``.
 
 =============================== =========================================================================== ========
 Figures                         Read from                                                                   Run
 =============================== =========================================================================== ========
-views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs of the release build      run 16
-sums of the GDS and netlist     build/layout/final.gds and final.v, equal to the release build's            run 16
-pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 16
-keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 16
-sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 16
+views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 18
+sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 18
+pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 18
+keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 18
+sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 18
 and IR drop                     folders
 share of each supply pad        branch currents next to each feed point in VDD.current.csv and
-                                VSS.current.csv of that ir folder                                           run 16
-own power maps                  the power summary in doc/ir, from build/power of the release build          run 16
-slack at the interfaces         worst path from or to the interface's pins (``-from`` or ``-to``) in        run 16
-                                OpenROAD sessions on the database, libraries and parasitics of the
-                                release sign-off with the constraints of each mode and corner, propagated
+                                VSS.current.csv of that ir folder                                           run 18
+own power maps                  the power summary in doc/ir, from build/power                               run 18
+slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 18
+and output window               from or to each interface's pins in OpenROAD, one session a mode and
+                                corner, on the final DEF and sign-off's parasitics, with propagated
                                 clocks, on-chip variation and recovery checks as in sign-off
-output window (section 4.1)     ``report_checks`` of the worst report-output paths, full clock paths,
-                                in the sessions of func at the slow and the fast corner                     run 16
-hold cells                      build/layout/final.v, instances named ``hold``                              run 16
-spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 16
-scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 16
-outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 16
-BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 16
+hold cells                      build/layout/final.v, instances named ``hold``                              run 18
+spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 18
+scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 18
+outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 18
+BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 18
 =============================== =========================================================================== ========
 
-The interface slacks equal the figures of sign-off's slack check wherever
-it names the same path, for example +1.319 ns from ``link_rst_n``, +0.885
-ns of hold at ``out_valid`` and +3.391 ns at ``scan_out[3]``. The layout
-flow's final timing report agrees with them within 0.004 ns where one of
-its classes holds a single interface, but its classes join several
-interfaces, such as both reset pins. The sessions were needed because the
-path reports of sign-off keep five paths a group and its endpoint tables
-only the worst path at each endpoint, which hides some interface paths,
-such as ``core_rst_n`` to the bypass of the link reset synchronizer in
-func and ``link_rst_n`` to the link FIFO in shift.
+The interface slacks agree with the layout flow's final timing report
+within 0.004 ns where one of its classes holds a single interface, but
+its classes join several interfaces, such as both reset pins. The
+sessions are needed because the path reports of sign-off keep five paths
+a group and its endpoint tables only the worst path at each endpoint,
+which hides some interface paths.

@@ -282,8 +282,8 @@ drive a ``scan_out`` pad directly.
 --------------
 
 The core clock enters at the ``core_clk`` pad on the south edge, 1,927 µm
-from the die's west edge and just west of the spine. Its sinks are 6,796
-flops, 2,455 of them on the pad net and the rest behind 99 clock gates, the
+from the die's west edge and just west of the spine. Its sinks are 6,797
+flops (6,796 in releases 1.0 to 1.2), 2,455 of them on the pad net and the rest behind 99 clock gates, the
 36 macro clock pins, the link clock mux and the spare flops (section 5.5).
 They lie in C1, C2, the spine, the north band and the east end of R5. The
 tree is built by the tree builder from the placed design in the functional
@@ -301,9 +301,13 @@ netlist of RTL freeze this copies 16 gates into 57 cells, among them
 ``u_active_gate`` (289 configuration registers over 1,473 x 2,004 µm) into
 16 and the peak list gate (928 registers) into 6.
 
-The tree keeps at most 160 µm between its cells. Six other spacings from
-152 to 400 µm gave deeper trees, with padding stages on the short branches
-to balance the long ones (run record 16). The clock nets above the leaves
+The spacing of the tree's cells is chosen for each placement, because the
+tree's depth follows it unevenly: the tree builder balances every branch
+to its slowest, so the partition of the sinks that a spacing creates sets
+the depth. The tree stage's estimate of the latency range is read for
+spacings from 152 µm (the builder's least, 40 rows) upward, and the best
+are taken through the whole flow. Release 1.1's placement took 160 µm and
+release 2.0's takes 218 µm (run record 18, section 2). The clock nets above the leaves
 take the default routing rule. A rule of double spacing, alone or with
 double width on the trunk, and on all layers or above Metal3, lengthened
 these nets by 16 to 31% through detours, raised the router's overflow by
@@ -387,7 +391,8 @@ No.  Row or channel                      Height µm   West                   Eas
 ==== =================================== =========== ====================== ==================
 
 Heights are from macro edge to macro edge, with the 10 µm halos inside
-them. The background macros are 48.91 µm lower than the grid macros and sit
+them. The outline of release 2.0 is derived from the measured cell area in
+section 5.7. The background macros are 48.91 µm lower than the grid macros and sit
 against the pin edge of their row, which leaves a strip behind them. The
 columns, from west to east, are a 10 µm margin, two background macros with
 20 µm between them, the spine, the grid macro and a 10 µm margin.
@@ -561,14 +566,17 @@ one group at the centre of the link receiver and one beside each scan
 output pad, covers the rest of the logic with groups at the places that
 cover the most logic not yet covered, and drops any group that other
 groups make redundant. On the netlist of RTL freeze this gives 52 groups,
-988 cells and 14,530 µm² (run 16), in every channel, the spine, the north
-band, the strips behind the background rows, east of R5 and beside the
-SRAM pins.
+988 cells and 14,530 µm² (run 16), and on release 2.0's placement 50
+groups, 950 cells and 13,971 µm² (run 18), in every channel, the spine, the
+north band, the strips behind the background rows, east of R5 and beside
+the SRAM pins.
 
 5.6 Metal-only patch
 --------------------
 
-Release 1.2 is release 1.1's layout with a patch on its spare cells. The
+Release 1.2 is release 1.1's layout with a patch on its spare cells. Its
+commit (``ef084e4``) keeps the flow described here, and release 2.0 is laid
+out anew (section 5.7). The
 base is rebuilt from release 1.1's synthesized netlist, which is committed
 in compressed form with its SHA-256 and that of release 1.1's final DEF and
 GDS. The flow's own stages, unchanged since release 1.1, then give the same
@@ -592,6 +600,60 @@ Metal5 and the top metals, and the gate goes in front of the first net that
 lies on Metal4 and below, where one exists. Chains 2 and 3 have none, so the
 patch takes away three Metal5 segments with their Via4s and leaves TopVia1,
 TopMetal1, TopVia2 and TopMetal2 as they were.
+
+5.7 Outline of release 2.0
+--------------------------
+
+Release 2.0 is laid out anew from release 1.2's RTL on an outline that the
+measured cell area gives, because the outline frozen at RTL freeze left the
+final layouts of releases 1.0 to 1.2 below the utilization window (51.08%
+in release 1.2). The macros, their 10 µm halos, the keep-out, the two
+macro columns and release 1.2's spine of 86.59 µm keep their sizes, so the
+core width stays 2,351.04 µm and the free area changes only with the
+core's height. ``flow/outline.py`` derives the height and writes the
+channel heights to ``flow/outline.tcl``, which the floorplan reads and CI
+derives again (``make outline-check``).
+
+The final cell area counts the spare cells and leaves the fill cells out,
+as the floorplan check does. It is predicted from the placed area A_p and
+the growth G from placement to the final layout (tree, repair, hold cells
+and both ECO rounds) measured on the last outline laid out, and the free
+area F from the rows that the macros, halos and keep-out leave, computed
+as the floorplan cuts them:
+
+    A_final = G x A_p,  F(k) = 1,457,410 µm² - k x 3.78 µm x 2,351.04 µm,
+
+where k is the number of rows taken out of the core's height and 1,457,410
+µm² is release 1.2's free area, which the model reproduces. The outline is
+the k that brings A_final / F(k) nearest 52.0%. The table lists the three
+outlines of run 18.
+
+======= =========== ========================== ================== ==============
+Outline C1 height   Growth G, from             Predicted          Final layout
+======= =========== ========================== ================== ==============
+A       183.66 µm   1.0762, runs 16 and 17     52.05%             53.12%
+B       195.00 µm   1.0983, outline A          52.15%             51.66%
+C       191.22 µm   1.0857, outline B          51.98%             51.96%
+======= =========== ========================== ================== ==============
+
+Release 2.0 takes outline C, one row less than release 1.2: a core of
+2,351.04 x 2,347.38 µm with 1,448,523 µm² of free rows, and a square die
+of 3,137.28 µm (9,842,526 µm², against the goal of at most 9,843,300
+µm²), set by the core's width. The growth follows the tree, since a later
+tree needs more hold cells at the inputs and the SRAM pins, so each
+outline was laid out with its own tree spacing (section 3.7).
+
+The row comes out of channel C1, which now is 191.22 µm high against
+195.00 µm for C2. Run 17's global routing left 83 overflowing GCells in C1,
+148 in C2, 13 in band T and 1,757 in the spine. Both channels take the
+pins of two macro rows that face each other, and the same vertical straps
+with their via stacks down to Metal1, so the straps do not tell them
+apart. Band T carries only the pins of R5, but it is the narrowest band,
+lies under the north straps and is farthest from the pads, and the spine
+holds nearly all the overflow. C1 has the most routing room, and the
+regions of section 5.2 stay below 70% in it. The pads keep their edges and
+order, and are placed again from the new channel centres on the 3,137.28 µm
+edge.
 
 6 Power
 =======

@@ -12,7 +12,7 @@ straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
 the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
-sections 1 to 4 and 6 come from the release 1.1 build of run 16's layout,
+sections 1 to 4 and 6 come from the release 2.0 build of run 18's layout,
 and those of section 5 from run 10, where the comparison with sign-off was
 made.
 
@@ -49,12 +49,12 @@ solution must reproduce the router's own voltages. The check fails on any
 of the conditions below.
 
 ================================================ ==========================================
-Condition                                        Seen on run 16
+Condition                                        Seen on run 18
 ================================================ ==========================================
-a cell pin or SRAM pin drops more than 19.2 mV   worst 7.27 mV (virus_scaled, VDD, a cell)
-the virus draws no more than the workload        51.38 mW against 28.69 mW
+a cell pin or SRAM pin drops more than 19.2 mV   worst 9.60 mV (virus_scaled, VDD, a cell)
+the virus draws no more than the workload        51.83 mW against 29.29 mW
 an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
-deck and router differ by more than 0.01 mV      0.0011 mV on 111,033 common pins a rail
+deck and router differ by more than 0.01 mV      0.0013 mV on 109,771 common pins a rail
 a result, a solution or a picture is missing     none missing
 ================================================ ==========================================
 
@@ -71,33 +71,38 @@ removed stopped in the router's connectivity check.
 2 Results per window
 ====================
 
-The table lists the power of each window of run 16 and its worst drop, at
+The table lists the power of each window of run 18 and its worst drop, at
 a cell and at an SRAM pin, on each rail. The windows are those of run 10.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        51.38 mW  26.93 mW  6.28 mV      6.25 mV      2.87 mV      1.74 mV
-workload     28.69 mW  9.94 mW   6.70 mV      5.51 mV      1.25 mV      0.88 mV
-BIST         38.44 mW  24.82 mW  7.20 mV      7.25 mV      2.25 mV      1.37 mV
+virus        51.83 mW  26.93 mW  8.29 mV      6.99 mV      2.90 mV      1.79 mV
+workload     29.29 mW  9.94 mW   7.20 mV      6.15 mV      1.23 mV      0.93 mV
+BIST         39.06 mW  24.82 mW  7.46 mV      6.23 mV      2.27 mV      1.38 mV
 ============ ========= ========= ============ ============ ============ ============
 
-Run 10's maps read 51.31, 28.63 and 37.82 mW for the three windows, with
-worst cell drops of 7.61, 7.55 and 8.01 mV on VDD. In every window of
-run 16 the worst VDD cell is a flop of the link receiver at the west edge
-of the core (401, 1788 µm), next to the hold buffer that was the worst in
-run 10. The worst VSS cell is a clock buffer at (1680, 2321 µm), in every
-window. The SRAM pins stay within 0.24% of the supply. A pin drops at most
-0.01 mV more than the worst Metal5 strap over its macro, and up to 0.69 mV
-more than the TopMetal straps over it. At the worst pins, ``VDD!`` of
-``u_count_b`` in the virus window, 2.40 of the 2.87 mV are reached on the
-TopMetal straps.
+Run 16's maps, on release 1.1's layout, read 51.38, 28.69 and 38.44 mW for
+the three windows, with worst cell drops of 6.28, 6.70 and 7.20 mV on VDD.
+In every window of run 18 the worst cell of each rail is a buffer of the
+core clock tree in the spine. The worst VDD cell is
+``clkbuf_15_22__f__00930_`` (``sg13g2_buf_16``) at (1988, 2416 µm), east
+of ``g_store[9]`` and north of ``u_count_b``, and the worst VSS cell is
+``clkbuf_15_15__f__00930_`` (``sg13g2_buf_8``) at (2046, 2011 µm), between
+``g_store[7]`` and ``u_count_b``. The tree's buffers are placed at the top
+level and belong to no unit. Each of them drives the clock of 56 flops,
+the first mostly in the background model and the configuration registers,
+the second mostly in the peak finder. The worst SRAM pin drops 0.24% of
+the supply. A pin drops at most 0.01 mV more than the worst Metal5 strap over
+its macro, and up to 0.69 mV more than the TopMetal straps over it. At the
+worst pins, ``VDD!`` of ``u_count_b`` in the virus window, 2.42 of the
+2.90 mV are reached on the TopMetal straps.
 
 3 SRAM supply pins
 ==================
 
 The table lists the worst drop at the Metal4 pins of each SRAM terminal
-of run 16, in mV. The summary report adds the worst drop on the Metal5 and
+of run 18, in mV. The summary report adds the worst drop on the Metal5 and
 TopMetal straps over each macro.
 
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
@@ -105,20 +110,20 @@ SRAM         Virus                    Workload                 BIST
 ------------ ------------------------ ------------------------ ------------------------
 \            VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!   VDD!   VDDARRAY!  VSS!
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
-g_store[0]   0.92   0.84       0.70   0.70   0.62       0.53   1.62   1.31       1.03
-g_store[1]   1.28   1.20       1.03   0.79   0.74       0.66   1.13   1.06       0.84
-g_store[2]   1.19   1.36       1.02   0.85   0.90       0.71   2.25   1.60       1.25
-g_store[3]   1.62   1.80       1.38   0.96   0.98       0.81   1.34   1.39       1.08
-g_store[4]   1.67   1.62       1.25   1.10   1.06       0.87   1.52   1.49       1.19
-g_store[5]   2.08   2.05       1.54   1.09   1.06       0.86   1.47   1.45       1.14
-g_store[6]   1.71   1.69       1.29   1.13   1.07       0.88   1.57   1.58       1.26
-g_store[7]   2.16   2.18       1.58   1.11   1.07       0.87   1.52   1.54       1.19
-g_store[8]   1.61   1.62       1.21   0.91   0.94       0.74   2.04   1.74       1.37
-g_store[9]   2.18   2.18       1.55   0.98   0.99       0.76   1.57   1.57       1.21
-u_height_a   1.34   1.21       1.07   0.84   0.73       0.68   0.68   0.63       0.57
-u_count_a    1.96   1.97       1.52   1.25   1.08       0.84   0.82   0.89       0.69
-u_height_b   2.73   2.30       1.69   0.90   0.95       0.77   0.97   0.95       0.73
-u_count_b    2.87   2.54       1.74   0.87   0.86       0.66   1.01   1.05       0.76
+g_store[0]   0.96   0.88       0.74   0.73   0.64       0.55   1.64   1.32       1.05
+g_store[1]   1.34   1.25       1.09   0.77   0.72       0.65   1.15   1.08       0.86
+g_store[2]   1.22   1.39       1.06   0.88   0.95       0.74   2.27   1.63       1.27
+g_store[3]   1.66   1.86       1.45   1.00   1.02       0.83   1.37   1.43       1.10
+g_store[4]   1.64   1.61       1.24   1.14   1.10       0.90   1.54   1.51       1.20
+g_store[5]   2.12   2.09       1.59   1.15   1.12       0.92   1.50   1.48       1.16
+g_store[6]   1.65   1.62       1.26   1.16   1.10       0.91   1.59   1.61       1.28
+g_store[7]   2.16   2.14       1.60   1.17   1.14       0.93   1.56   1.57       1.22
+g_store[8]   1.44   1.50       1.12   0.91   0.96       0.76   2.06   1.76       1.38
+g_store[9]   1.92   2.02       1.44   1.04   1.04       0.80   1.60   1.60       1.23
+u_height_a   1.39   1.25       1.13   0.80   0.69       0.64   0.64   0.60       0.54
+u_count_a    2.02   2.03       1.60   1.23   1.10       0.84   0.81   0.91       0.71
+u_height_b   2.80   2.36       1.79   1.02   1.00       0.81   1.06   1.03       0.80
+u_count_b    2.90   2.51       1.79   1.01   0.99       0.78   1.13   1.14       0.85
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
 
 The background memories are ``g_store[0]`` to ``g_store[9]``, two to a
@@ -133,7 +138,7 @@ chip. In the BIST window the three macros of the first group
 
 Each window has four pictures on the scale of its own worst drop, and a
 drop over the limit would show white. The pictures in this folder are
-those of the release 1.1 build.
+those of the release 2.0 build (run 18).
 
 =========================== ================================================================
 Picture                     Content
@@ -149,7 +154,14 @@ Picture                     Content
 ``WINDOW`` is ``virus``, ``workload``, ``bist`` or ``virus_scaled``
 (section 6). The summary report holds the tables of sections 2 and 3 with
 two decimals and the verdict.
-The timed summary report in this folder is run 10's (section 5).
+
+The timed virus run (``make power-timed``) failed on run 18, where the
+bench's check of the output port fired ("out_valid/out_data changed ...
+not on the edge after out_clk rose", first at 43,841.3 ns), so the timed
+summary report in this folder stays run 10's (section 5). The bench
+samples the pins half a core cycle (4.85 ns) after each edge, so a pin
+that settles later than that is seen one sample late. Whether that is the
+cause was not investigated.
 
 5 Power against sign-off (run 10)
 =================================
@@ -157,8 +169,9 @@ The timed summary report in this folder is run 10's (section 5).
 Sign-off reads 58.5 mW for the virus window of run 10, and the own maps
 read 51.3 mW. The comparison below was made on run 10 and has not been
 repeated. On run 15 sign-off reads 58.56 mW for the same window, where the
-own maps of run 15 read 50.68 mW. The inputs of the two analyses on run 10
-are listed below.
+own maps of run 15 read 50.68 mW. On run 18 sign-off reads 60.00 mW for
+the same window, and the own maps of run 18 read 51.83 mW. The inputs of
+the two analyses on run 10 are listed below.
 
 ==================== ============================================ ==============================================
 Input                Sign-off                                     Own maps
@@ -254,23 +267,23 @@ and 2.37). The result file of the run holds the factor (``power_scale``),
 the total before scaling (``power_unscaled_mw``) and the scaled powers.
 
 The table compares the two runs of ``make power-maps`` in the release
-1.1 build (run 16's layout, ``build/layout/final.odb`` of the clean
-checkout of commit 73cf1b5). The factor is 1.157883, from 59.4897 mW over
-51.3780 mW.
+2.0 build (run 18's layout, ``build/layout/final.odb`` of the clean
+checkout of commit f2d3f7a). The factor is 1.157675, from sign-off's
+60.00 mW over 51.8280 mW.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        51.38 mW  26.93 mW  6.28 mV      6.25 mV      2.87 mV      1.74 mV
-virus_scaled 59.49 mW  31.18 mW  7.27 mV      7.24 mV      3.33 mV      2.02 mV
+virus        51.83 mW  26.93 mW  8.29 mV      6.99 mV      2.90 mV      1.79 mV
+virus_scaled 60.00 mW  31.17 mW  9.60 mV      8.10 mV      3.36 mV      2.08 mV
 ============ ========= ========= ============ ============ ============ ============
 
 The grid is a linear network, so every drop grows by the factor and the
-worst places stay those of section 2. The worst cell drop is 0.61% of the
-supply against the limit of 1.6%, 11.9 mV below it, and the worst SRAM
+worst places stay those of section 2. The worst cell drop is 0.80% of the
+supply against the limit of 1.6%, 9.6 mV below it, and the worst SRAM
 pin is ``VDD!`` of ``u_count_b`` at 0.28%. The current sources of the
-scaled decks add up to 59.49 mW at 1.2 V on each rail, and the decks agree
-with the router's voltages to 0.0011 mV.
+scaled decks add up to 60.00 mW at 1.2 V on each rail, and the decks agree
+with the router's voltages to 0.0013 mV.
 
 Note that the scaling spreads the difference over all loads in proportion
 to their own power. Section 5 places it in the internal power of the scan
@@ -293,4 +306,6 @@ The limits of the analysis are listed below.
   layer and feeds the grid through pins, while the own analysis reads the
   platform's wire resistances before it solves. The difference was not
   traced further. On run 16 sign-off reads 3.35 mV at 59.49 mW, and the
-  own maps of run 16 read 6.28 mV at 51.38 mW.
+  own maps of run 16 read 6.28 mV at 51.38 mW. On run 18 sign-off reads
+  3.32 mV on VDD and 2.42 mV on VSS at 60.00 mW, at the same two clock
+  buffers as the own maps, which read 8.29 and 6.99 mV at 51.83 mW.
