@@ -60,7 +60,7 @@ check-design:
 	signoff run $(SIGNOFF_CONFIG) --only $(DESIGN_CHECKS) --out build/signoff/ci -j $(SIGNOFF_CORES)
 
 # The project's own checks of what the sign-off command leaves out
-OWN_CHECKS := check-final keepout-check clock-skew clock-segments topmetal2-spacing \
+OWN_CHECKS := check-final keepout-check clock-skew clock-segments clock-top topmetal2-spacing \
               scan-flush scan-out reset-x bist-gate link-reset-gate power-maps
 
 # The sign-off command, then every own check, each run even after a failure.
@@ -82,6 +82,7 @@ signoff: layout $(SYNTH_NETLIST) power-sources-check
 ci:
 	$(MAKE) check-design
 	$(MAKE) outline-check
+	$(MAKE) clock-budget-check
 	$(MAKE) $(LAYOUT_PLACE_TARGET)
 	test -s $(PLACED_DEF) && test -s $(PLACED_NETLIST)
 	$(MAKE) mode-timing ir

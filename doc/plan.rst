@@ -278,61 +278,140 @@ test enable on ``scan_en``. No chain ends on the first stage of a
 synchronizer, because that flop can go metastable in ``func`` and would
 drive a ``scan_out`` pad directly.
 
-3.7 Clock tree
---------------
+3.7 Clock distribution
+----------------------
 
 The core clock enters at the ``core_clk`` pad on the south edge, 1,927 µm
 from the die's west edge and just west of the spine. Its sinks are 6,797
-flops (6,796 in releases 1.0 to 1.2), 2,455 of them on the pad net and the rest behind 99 clock gates, the
-36 macro clock pins, the link clock mux and the spare flops (section 5.5).
-They lie in C1, C2, the spine, the north band and the east end of R5. The
-tree is built by the tree builder from the placed design in the functional
-mode, and the routed repair may change its leaves a little.
+flops, 2,455 of them on the pad net and the rest behind 99 clock gates, the
+36 macro clock pins, the link clock multiplexer and the spare flops (section
+5.5). They lie in C1, C2, the spine, the north band and the east end of R5.
+From release 2.1 the distribution has two parts: a top level that the flow
+builds from the floorplan, and leaf trees that the tree builder makes inside
+each region.
 
-A clock gate drives the registers that share its enable, wherever the
-units that read them are placed. Before the tree is built, every gate whose
-registers span more than 1,000 µm (half the perimeter of their bounding
-box) is copied by region, so that each copy drives the registers of one
-region from their centre. The regions come from clustering the registers'
-pins, with as many regions as are needed to bring each within 500 µm, and
-no more than one region for every 16 registers. The copies share the
-gate's clock, enable and test enable, so the logic is unchanged. On the
-netlist of RTL freeze this copies 16 gates into 57 cells, among them
-``u_active_gate`` (289 configuration registers over 1,473 x 2,004 µm) into
-16 and the peak list gate (928 registers) into 6.
+**Clock gates by region.** A clock gate drives the registers that share its
+enable, wherever the units that read them are placed. Before the tree is
+built, every gate whose registers span more than 1,000 µm (half the
+perimeter of their bounding box) is copied by region, so that each copy
+drives the registers of one region from their centre. The regions come from
+clustering the registers' pins, with as many regions as are needed to bring
+each within 500 µm, and no more than one region for every 16 registers. The
+copies share the gate's clock, enable and test enable, so the logic is
+unchanged.
 
-The spacing of the tree's cells is chosen for each placement, because the
-tree's depth follows it unevenly: the tree builder balances every branch
-to its slowest, so the partition of the sinks that a spacing creates sets
-the depth. The tree stage's estimate of the latency range is read for
-spacings from 152 µm (the builder's least, 40 rows) upward, and the best
-are taken through the whole flow. Release 1.1's placement took 160 µm and
-release 2.0's takes 218 µm (run record 18, section 2). The clock nets above the leaves
-take the default routing rule. A rule of double spacing, alone or with
-double width on the trunk, and on all layers or above Metal3, lengthened
-these nets by 16 to 31% through detours, raised the router's overflow by
-34 to 113% and made the tree later by 0.4 to 1.1 ns in each of five
-trials. The targets below hold at the slow corner unless named.
+**Top level.** The pad drives one root cell at the south end of the spine.
+The root drives one net up the spine, and that net carries the rib cells.
+Each rib cell drives one net that carries up to eight tap cells, and each
+tap cell sits at the centre of one region of sinks and drives that region's
+leaf tree. Every cell of the top level is ``sg13g2_buf_16``, and every way
+from the pad passes exactly one root, one rib and one tap cell. The nets of
+the top level, and every other clock net that reaches no register or macro
+pin, are routed on TopMetal1 and TopMetal2. A 2.35 mm net there has about
+30 Ω, so its wire delay is a few picoseconds, and every load of a net sees
+the edge at the same time. The routed layout of run 19 reads the rib
+inputs within 6 ps of each other.
+
+The taps are placed from the sinks on the pad net after the gate copies
+exist. These sinks are first taken to the band between macro rows nearest
+their height: the gaps of at least 30 µm between the macros of each
+column give seven bands (the strip under R1's background macros, C1, the
+gap between R2 and R3, C2, the gap between R4 and R5, the east end of R5
+and the north band). A region thus never spans a macro row, whose leaf
+wires would have to cross it. Each band is then cut at the median, across
+its longer side, until every region holds at most 128 pins within 600 µm,
+and a region of fewer than 24 pins joins the nearest one. Each tap stands
+at the sink nearest its region's centre, so it never lands on a macro.
+Each SRAM gets a tap of its own at its clock pins, and the link clock
+multiplexer gets one too, outside the regions, because it only times scan
+shift through this input. The taps are cut in order of height into as few
+ribs as the fanout limit of 8 allows, and the rib cells stand on the spine
+at the mean height of their taps. The placement of release 2.0's outline
+gives 37 region taps, 14 SRAM taps and 7 ribs.
+
+**Leaf trees.** The tree builder first builds the nets behind the clock
+gates, the link clock's nets among them, and then each tap's net. In the
+second pass it sees the time behind the gates and balances the gated
+branches against the ungated registers of the same tap. A limit of 8 on
+every net's fanout is set for the builder, because the library's limit
+binds clock nets too and the builder would otherwise let a tap drive more.
+After the tree each scan chain is stitched again, tap by tap and leaf by
+leaf within a tap, so that neighbours in a chain share their clock down to
+the leaf and a chain passes from one tap to the next only once.
+
+**Balance.** The leaf trees differ in depth with their sinks and gates,
+so the flow balances the taps once they stand. Each region tap whose flops
+see the edge earlier, on average, than the latest tap's gets
+``sg13g2_buf_2`` delay cells in front of it, as many as the difference
+holds the cell's delay. Such a cell adds 0.10 to 0.15 ns at the slow
+corner, since it also slows the tap cell's input edge. The first round
+counts with the upper value and later rounds with the delay measured in the
+round before, and cells are only added short of the target, because a tap
+pushed past the latest would raise every other. The SRAM taps are balanced
+to 0.05 ns before the latest region tap, because a macro's read data is
+captured by flops at its pins and the macro clock must not arrive later
+than those flops. The balance runs on the placement estimate after the
+tree, and again on the global routes, which read the leaf trees up to
+0.25 ns later (run 19). The cells of the top level and the delay cells are
+kept out of later repairs.
+
+**Budget.** The budget of each segment is computed from the slow-corner
+Liberty and the wire lengths of the floorplan by ``flow/clock_budget.py``
+and compared with ``make clock-top`` after each layout. The table below is
+its output for release 2.0's outline, with seven ribs of eight taps and
+five cells on the slowest leaf way (a cell level over the gates, the gate,
+two levels and the cell into eight flops).
+
+.. include:: clock_budget.txt
+   :literal:
+
+**Settings.** Each setting of the stage has the following reason.
+
+=============================== ================== ===========================================================
+Setting                         Value              Reason
+=============================== ================== ===========================================================
+top-level cell                  ``sg13g2_buf_16``  The strongest buffer. It drives a 2.35 mm top-metal net and
+                                                   eight inputs in about 0.25 ns.
+clock layers above the leaves   TopMetal1, 2       Thick metal, whose resistance leaves the top level
+                                                   isochronous.
+bands                           gaps of 30 µm      No region spans a macro row.
+region size                     128 pins, 600 µm   At most three levels of eight below a tap, and few enough
+                                                   taps for two levels of ribs.
+least region                    24 pins            Lone groups of a few pins would get a shallow leaf tree and
+                                                   then need many delay cells.
+delay cell                      ``sg13g2_buf_2``   A small step (about 0.1 ns) for the balance.
+SRAM lead                       0.05 ns            Read data needs the macro clock no later than the flops,
+                                                   and the flops alone spread by about 0.3 ns once routed.
+skew bound of the builder       0.35 ns            Half the specification's 0.7 ns.
+=============================== ================== ===========================================================
+
+The clock nets below the top level take the default routing rule. A rule
+of double spacing, alone or with double width on the trunk, lengthened the
+nets of the earlier, builder-made trees by 16 to 31% through detours and
+made them later by 0.4 to 1.1 ns in each of five trials (run 16). Before
+release 2.1 the tree builder built the whole tree from the pad, with a cell
+spacing chosen for each placement from its estimate, which varied from 2.01
+to 3.84 ns over 44 spacings (run 18). The targets below hold at the slow
+corner unless named.
 
 =============================== ================ ===========================================================
 Figure                          Target           Reason
 =============================== ================ ===========================================================
-insertion delay                 at most 2.4 ns   In scan shift every input is timed against the pin with
+insertion delay                 at most 2.0 ns   In scan shift every input is timed against the pin with
                                                  0 ns minimum delay, so each input path carries hold delay
                                                  of about the fast insertion delay, and every 0.1 ns of
                                                  latency that launch and capture do not share costs 10 ps
                                                  of setup and of hold through the 5% derates.
-skew, flops and macro pins      at most 0.35 ns  The tree builder's bound, half the specification's 0.7 ns.
+skew, flops and macro pins      at most 0.35 ns  Half the specification's 0.7 ns.
 clock-pin slew                  150 ps typical   Sign-off's limit, and below 0.35 ns at the slow corner, as
                                                  the macro budget of section 4 assumes.
 =============================== ================ ===========================================================
 
 The insertion delay is sign-off's clock latency, the mean arrival of the
-core clock at the registers. The latest arrival at any register or macro
-clock pin is reported beside it by segment (pad, clock multiplexer, tree to
-the gate, gate, below the gate) by ``make clock-segments``. After the tree
-each scan chain is stitched again leaf by leaf, so that neighbours in a
-chain share their clock leaf and need no hold cells in shift.
+core clock at the registers. ``make clock-top`` reports the arrival at each
+segment of the top level and the mean arrival below each tap, and
+``make clock-segments`` the latest arrival by segment (pad, clock
+multiplexer, tree to the gate, gate, below the gate).
 
 4 Timing budget
 ===============

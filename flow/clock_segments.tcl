@@ -26,6 +26,7 @@ set_propagated_clock [all_clocks]
 # which has no extraction yet
 if {$spef_dir eq "estimate"} {
   source $platform/setRC.tcl
+  top_metal_rc
   estimate_parasitics -placement
   set parasitics "placement estimate"
 } else {

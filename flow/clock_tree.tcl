@@ -18,6 +18,8 @@ foreach lib [concat $slow_libs $fast_libs] {
 read_db $input_db
 
 source $platform/setRC.tcl
+
+top_metal_rc
 set_dont_use {sg13g2_IOPad* sg13g2_dlygate*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -173,6 +175,18 @@ detailed_placement
 check_placement
 
 # -----------------------------------------------------------------------------
+# Top level of the core clock
+# -----------------------------------------------------------------------------
+
+source flow/clock_top.tcl
+lassign [clock_top_build] top_nets tap_nets
+detailed_placement
+check_placement
+set leaf_nets [clock_leaf_nets [concat $tap_nets \
+  [list [[[$block findInst u_pad_link_clk] findITerm p2c] getNet]]]]
+puts "Clock leaf nets  [llength $leaf_nets]"
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 
@@ -186,8 +200,36 @@ set scenes {func_slow func_fast}
 # The cell library limits every net to a fanout of 8, clock nets too. The
 # skew bound keeps the tree builder from spending skew on timing.
 set clock_max_skew 0.35
+set_max_fanout 8 [current_design]
+
+# Nets behind the clock gates first, so that the taps' trees, the link
+# domain's among them, see the time behind the gates and balance it
+set gate_names {}
+foreach net $leaf_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+      lappend gate_names [$net getName]
+    }
+  }
+}
+set lower_names $gate_names
+set tap_names [lmap net $leaf_nets {if {[lsearch -exact $gate_names [$net getName]] < 0} {$net getName} else continue}]
 clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+  -apply_ndr none -clk_nets $lower_names
+clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
+  -apply_ndr none -clk_nets $tap_names
+clock_top_balance [lmap net $tap_nets {$block findInst [$net getName]}] $clock_macro_taps
+
+# Repairs leave the top level and its delay cells as built
+clock_top_hold 1
+# CTS_TREE_ONLY stops here with the tree's estimate, for the budget
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY) ne ""} {
+  write_db $output_db
+  estimate_parasitics -placement
+  unset_timing_derate
+  report_clock_latency -scenes func_slow -digits 3
+  exit 0
+}
 
 # -----------------------------------------------------------------------------
 # Chain order by clock leaf
@@ -204,6 +246,45 @@ set band  [expr {int(100.0 * $dbu)}]
 proc centre_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaves in the order of their taps, so that a chain passes from one tap's
+# leaves to the next tap's only once, since a hop between taps shares only
+# the top level's clock
+proc leaf_tap_key {leaf} {
+  if {[info exists ::leaf_taps($leaf)]} {
+    return $::leaf_taps($leaf)
+  }
+  set net [$::block findNet $leaf]
+  set key ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "leaf $leaf: no tap above it"
+    }
+    if {[string match clock_top_tap_* [$driver getName]]} {
+      set key [serpentine_key {*}[centre_of $driver]]
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "leaf $leaf: no clock input on [$driver getName]"
+    }
+    set net [$input getNet]
+  }
+  if {$key eq ""} {
+    error "leaf $leaf: no tap within 64 cells"
+  }
+  set ::leaf_taps($leaf) $key
+  return $key
 }
 
 proc serpentine_key {x y} {
@@ -313,6 +394,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
   set core_leaves [lsort -integer -index 1 [lsort -integer -index 2 $core_leaves]]
+  set core_leaves [lsort -integer -index 0 [lsort -integer -index 1 [lmap item $core_leaves {
+    list {*}[leaf_tap_key [lindex $item 0]] $item}]]]
+  set core_leaves [lmap entry $core_leaves {lindex $entry 2}]
   set link_leaves [lsort -integer -index 1 [lsort -integer -index 2 $link_leaves]]
 
   # The link domain's leaves stay together, after the core leaf nearest

@@ -41,6 +41,8 @@ foreach mode {func shift bist} {
 set_mode func
 
 source $platform/setRC.tcl
+
+top_metal_rc
 set_dont_use {sg13g2_IOPad* sg13g2_dlygate*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -71,6 +73,7 @@ set fill_count [expr {$cells_before - [llength [$block getInsts]]}]
 # Nets that the round changes are timed on global routes until they are
 # routed again, so a small slew and load margin stays for them
 global_route -start_incremental
+
 repair_design -slew_margin 5 -cap_margin 5
 
 # -----------------------------------------------------------------------------
@@ -147,7 +150,7 @@ foreach far $far_pins {
 }
 puts "ECO pin buffers [llength $far_pins]"
 
-# Setup aims at half a nanosecond in every path group, about 5% of the period
+# Setup aims at the margin in every path group
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Hold repair may use the kit's delay cells, which give in one cell what a

@@ -149,6 +149,14 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 doc/layout.png: $(LAYOUT_DIR)/final.png
 	convert $< -resize 640x640 -strip -colors 64 PNG8:$@
 
+# The clock's top level over the floorplan
+$(LAYOUT_DIR)/clock_top.png: $(LAYOUT_DIR)/final.def flow/clock_picture.tcl
+	CLOCK_PICTURE_DEF=$< CLOCK_PICTURE=$@ $(PICTURE) flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
+
+doc/clock_top.png: $(LAYOUT_DIR)/clock_top.png
+	convert $< -resize 960x960 -strip -colors 64 PNG8:$@
+
 # -----------------------------------------------------------------------------
 # Own sign-off scripts on the final layout
 # -----------------------------------------------------------------------------
@@ -170,6 +178,32 @@ $(LAYOUT_DIR)/clock_segments.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc
 
 .PHONY: clock-segments
 clock-segments: $(LAYOUT_DIR)/clock_segments.rpt
+
+# Arrival at each segment of the clock's top level and below each tap
+$(LAYOUT_DIR)/clock_top.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.spef flow/clock_top_report.tcl \
+                             flow/clock_top.tcl
+	@CLOCK_DB=$(LAYOUT_DIR)/final.odb SPEF_DIR=$(LAYOUT_DIR)/final_rc LAYOUT_DIR=$(LAYOUT_DIR) \
+	  $(PNR) flow/clock_top_report.tcl > $@.log 2>&1 || { grep -E 'FAIL|rror' $@.log; exit 1; }
+	@grep -E '^(clock top run|segment|tap|core_clk)' $@.log > $@
+	@grep -E '^(segment|core_clk)' $@
+
+.PHONY: clock-top
+clock-top: $(LAYOUT_DIR)/clock_top.rpt
+
+# Latency budget of the clock by segment, from the Liberty and the floorplan
+CLOCK_BUDGET := python3 flow/clock_budget.py \
+  --cells $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --pads $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  --core-width 2351.04 --core-height 2347.38 --ribs 7 --taps-per-rib 8 --leaf-levels 5
+
+.PHONY: doc-clock-budget clock-budget-check
+doc-clock-budget:
+	$(CLOCK_BUDGET) --out doc/clock_budget.txt
+
+clock-budget-check:
+	@mkdir -p build
+	$(CLOCK_BUDGET) --out build/clock_budget.txt > /dev/null
+	cmp doc/clock_budget.txt build/clock_budget.txt
 
 .PHONY: topmetal2-spacing
 topmetal2-spacing: $(LAYOUT_DIR)/final.gds flow/check_topmetal2.py

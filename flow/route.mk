@@ -10,8 +10,8 @@ PYTHON_EXE ?= python3
 # Content stamps
 # -----------------------------------------------------------------------------
 
-$(eval $(call stamp,clock_tree,flow/clock_tree.tcl $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_ALL)))
-$(eval $(call stamp,route,flow/route.tcl $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,clock_tree,flow/clock_tree.tcl flow/clock_top.tcl $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,route,flow/route.tcl flow/clock_top.tcl $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,route_rc,flow/extract.tcl $(LAYOUT_DIR)/5_route.def))
 $(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,eco_rc,flow/extract.tcl $(LAYOUT_DIR)/6_eco.def))

@@ -34,6 +34,8 @@ foreach mode {func shift bist} {
 set_mode func
 
 source $platform/setRC.tcl
+
+top_metal_rc
 set_dont_use {sg13g2_IOPad* sg13g2_dlygate*}
 
 proc report_scenes {} {
@@ -75,6 +77,17 @@ report_scenes
 # sign-off's extraction of the routed wires (run 11), so slew, load and hold
 # keep a margin here and the routed round closes setup
 global_route -start_incremental
+
+# The taps are balanced again on the global routes, which read the leaf
+# trees' wires up to 0.25 ns later than the placement estimate did
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source flow/clock_top.tcl
+lassign [clock_top_taps] taps macro_taps
+clock_top_hold 0
+clock_top_balance $taps $macro_taps -global_routing
+clock_top_hold 1
+
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.0
 

@@ -107,6 +107,16 @@ set rc_rules       $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_r
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set corner_rc      {slow 1.12 fast 0.88 typ 1.0}
 
+# The platform's wire values stop at Metal5. The top metals, which carry the
+# clock's top level, get theirs from the technology LEF: sheet resistance
+# over the default width, area and edge capacitance (kOhm and pF per um).
+proc top_metal_rc {} {
+  set_layer_rc -layer TopMetal1 -resistance [expr {0.021 / 1.64 / 1000.0}] \
+    -capacitance [expr {5.64e-6 * 1.64 + 2 * 5.08e-5}]
+  set_layer_rc -layer TopMetal2 -resistance [expr {0.0145 / 2.0 / 1000.0}] \
+    -capacitance [expr {3.23e-6 * 2.0 + 2 * 4.18e-5}]
+}
+
 proc extract_corners {spef_dir corners} {
   file mkdir $spef_dir
   set tech [ord::get_db_tech]
@@ -211,18 +221,34 @@ set clock_region_span   500.0
 set clock_region_sinks  16
 set clock_trunk_sinks   1000
 
-# Longest wire between two cells of the tree. The tree's depth follows it
-# unevenly, so it is chosen for each placement by the tree stage's estimate
-# and then in the final layout. On release 2.0's placement 218 um gave a
-# late edge within the plan's insertion delay and the smallest spread that
-# did (run record 18); 190 and 193 um gave earlier trees whose skew with the
-# macro clock pins passed the plan's 0.35 ns.
-set clock_buffer_distance 218
+# Top level of the core clock (plan, section on the clock distribution):
+# root, ribs and taps of the strongest buffer. Regions are cut at the median
+# until each holds at most the tap sinks within the tap span, and a region
+# of fewer than the least joins its nearest neighbour.
+set clock_top_pad      u_pad_core_clk
+set clock_top_buffer   sg13g2_buf_16
+set clock_top_fanout   8
+set clock_tap_sinks    128
+set clock_tap_least    24
+set clock_tap_span     600.0
+set clock_tap_gap      30.0
 
-# Clock nets above the leaves: routing layers and rules. A rule of double
-# spacing, and a range above Metal3, each lengthened the tree in run 16's
-# trials (run record), so neither is used.
-set clock_layers         Metal1-TopMetal2
+# Balance of the taps. A buffer of two into a tap cell's input adds 0.10 to
+# 0.15 ns at the slow corner, since it also slows the tap cell's input edge.
+# The first round counts with the upper value, so that no tap is pushed
+# past the latest, and later rounds with the delay measured in the one before.
+set clock_delay_cell     sg13g2_buf_2
+set clock_delay_step     0.125
+set clock_balance_rounds 4
+
+# SRAM clock pins lead the flops that capture their read data by this much,
+# within the plan's 0.35 ns skew over flops and macro pins
+set clock_macro_lead     0.10
+
+# Clock nets that reach no register or macro pin, the top level among them,
+# take the top metals, where a 2.35 mm net has about 30 ohm. Rules of double
+# spacing lengthened the builder's earlier trees (run 16), so none is used.
+set clock_layers         TopMetal1-TopMetal2
 set clock_ndr            0
 set clock_ndr_layers     Metal2:TopMetal2
 set clock_branch_spacing *2
@@ -232,10 +258,11 @@ set clock_trunk_width    *2
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# The routed round times sign-off's own extraction. Setup aims at about 5% of
-# the period in every path group, and hold keeps the specification's 50 ps
-# plus 10 ps for the wires that the round routes again.
-set eco_setup_margin  0.5
+# The routed round times sign-off's own extraction. Setup aims at 0.9 ns in
+# every path group, over release 1.2's +0.836 ns that this release is to
+# hold, and hold keeps the specification's 50 ps plus 10 ps for the wires
+# that the round routes again.
+set eco_setup_margin  0.9
 set eco_hold_margin   0.06
 
 # -----------------------------------------------------------------------------

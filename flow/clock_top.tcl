@@ -1,0 +1,543 @@
+# =============================================================================
+# clock_top.tcl    top level of the core clock, built from the floorplan
+# =============================================================================
+
+# The core clock's top level is a spine and ribs (plan, section on the clock
+# distribution). The pad feeds one root cell at the south end of the spine;
+# the root drives one net up the spine on the top metals, which carries the
+# rib cells; each rib cell drives one net along its band, which carries the
+# tap cells; each tap cell sits at the centre of one region of sinks and is
+# the root of that region's leaf tree, which the tree builder makes. On the
+# top metals a net of 2.4 mm has about 30 ohm and its wire delay is a few ps,
+# so every load of a net sees its edge at the same time, and the taps are
+# balanced by construction: one root, one rib and one tap cell on every way.
+#
+# Sourced by clock_tree.tcl after the clock gates are copied by region.
+# Needs: block, dbu, clock_top_* and clock_tap_* settings.
+
+proc clock_top_centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+proc clock_top_span {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+# Bands: the centres of the gaps between macro rows, column by column, of
+# at least the tap gap; centres closer than that are one band
+proc clock_top_bands {points} {
+  set columns [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      dict lappend columns [$box xMin] [list [$box yMin] [$box yMax]]
+    }
+  }
+  set core [$::block getCoreArea]
+  set least [expr {int(round($::clock_tap_gap * $::dbu))}]
+  set centres {}
+  dict for {column rows} $columns {
+    set edge [$core yMin]
+    foreach row [lsort -integer -index 0 $rows] {
+      if {[lindex $row 0] - $edge >= $least} {
+        lappend centres [expr {($edge + [lindex $row 0]) / 2}]
+      }
+      set edge [expr {max($edge, [lindex $row 1])}]
+    }
+    if {[$core yMax] - $edge >= $least} {
+      lappend centres [expr {($edge + [$core yMax]) / 2}]
+    }
+  }
+  set bands {}
+  foreach centre [lsort -integer $centres] {
+    if {[llength $bands] && $centre - [lindex $bands end] < $least} {
+      continue
+    }
+    lappend bands $centre
+  }
+  puts "Clock bands at [lmap band $bands {format %.0f [expr {double($band) / $::dbu}]}] um"
+  set groups [lrepeat [llength $bands] {}]
+  foreach point $points {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach band $bands {
+      set distance [expr {abs([lindex $point 2] - $band)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    lset groups $best [concat [lindex $groups $best] [list $point]]
+  }
+  return [lmap group $groups {if {[llength $group]} {set group} else continue}]
+}
+
+proc clock_top_bisect {points span_dbu} {
+  if {[llength $points] <= $::clock_tap_sinks && [clock_top_span $points] <= $span_dbu} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_top_bisect [lrange $sorted 0 [expr {$half - 1}]] $span_dbu] \
+    [clock_top_bisect [lrange $sorted $half end] $span_dbu]
+}
+
+# Cell at a place: the nearest legal site is found by detailed placement
+proc clock_top_cell {name x y} {
+  set master [[ord::get_db] findMaster $::clock_top_buffer]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  connect_supplies_of $inst
+  return $inst
+}
+
+proc connect_supplies_of {inst} {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "VDD"} {
+      $iterm connect [$::block findNet VDD]
+    } elseif {$pin eq "VSS"} {
+      $iterm connect [$::block findNet VSS]
+    }
+  }
+}
+
+proc clock_top_net {name driver} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$driver findITerm X] connect $net
+  return $net
+}
+
+proc clock_top_build {} {
+  set ::clock_macro_taps {}
+  set block $::block
+  set dbu $::dbu
+  set pad [$block findInst $::clock_top_pad]
+  set pad_pin [$pad findITerm p2c]
+  set pad_net [$pad_pin getNet]
+
+  # Sinks of the pad net: flop and macro clock pins, clock gate copies, the
+  # link clock multiplexer and the spare flops
+  # The link clock multiplexer times only scan shift through this input; it
+  # gets a tap of its own, outside the regions, so that no leaf tree is
+  # balanced against the link clock
+  set points {}
+  set mux_pins {}
+  set macro_pins [dict create]
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm getInst] eq $pad || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[regexp {^sg13g2_mux2_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend mux_pins [list $iterm $x $y]
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      dict lappend macro_pins [[$iterm getInst] getName] [list $iterm $x $y]
+      continue
+    }
+    lappend points [list $iterm $x $y]
+  }
+  set sink_count [llength $points]
+
+  # Regions never span a macro row: the sinks are first taken to the band
+  # between macro rows nearest their height, and each band is then cut at
+  # the median, across its longer side, until each region holds at most the
+  # tap sinks within the tap span
+  set span_dbu [expr {int(round($::clock_tap_span * $dbu))}]
+  set regions {}
+  foreach band [clock_top_bands $points] {
+    lappend regions {*}[clock_top_bisect $band $span_dbu]
+  }
+
+  # A region of fewer than the tap's least sinks joins the nearest region,
+  # so that every leaf tree has the same number of levels
+  while {1} {
+    set regions [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $regions]
+    set small [lindex $regions 0]
+    if {[llength $small] >= $::clock_tap_least || [llength $regions] < 2} {
+      break
+    }
+    lassign [clock_top_centre $small] sx sy
+    set best -1
+    set best_distance inf
+    for {set index 1} {$index < [llength $regions]} {incr index} {
+      lassign [clock_top_centre [lindex $regions $index]] rx ry
+      set distance [expr {abs($rx - $sx) + abs($ry - $sy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+    }
+    lset regions $best [concat [lindex $regions $best] $small]
+    set regions [lrange $regions 1 end]
+  }
+  set widest [tcl::mathfunc::max {*}[lmap region $regions {clock_top_span $region}]]
+  set largest [tcl::mathfunc::max {*}[lmap region $regions {llength $region}]]
+
+  # Spine: between the east edge of the background macros and the west edge
+  # of the grid macros
+  set core [$block getCoreArea]
+  set west -1
+  set east inf
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::background_master} {
+      set west [expr {max($west, [[$inst getBBox] xMax])}]
+    } elseif {$master eq $::grid_master} {
+      set east [expr {min($east, [[$inst getBBox] xMin])}]
+    }
+  }
+  if {$west < 0 || $east == inf} {
+    error "clock top: no spine between the macro columns"
+  }
+  set spine_x [expr {($west + $east) / 2}]
+  set spine_bottom [expr {[$core yMin] + int(round(2.0 * $::row_height * $dbu))}]
+
+  # Taps at the region centres, held to the region's sinks: the sink nearest
+  # the centre gives the place, so a tap never lands on a macro
+  set taps {}
+  set index 0
+  foreach region $regions {
+    lassign [clock_top_centre $region] cx cy
+    set best {}
+    set best_distance inf
+    foreach point $region {
+      set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [lrange $point 1 2]
+      }
+    }
+    lappend taps [list $index {*}$best $region]
+    incr index
+  }
+
+  # Each SRAM gets a tap of its own at its clock pins, so that the balance
+  # can set the macros' lead on the flops that capture their read data
+  set macro_taps {}
+  dict for {name pins} $macro_pins {
+    lassign [clock_top_centre $pins] mx my
+    lappend taps [list macro$index $mx $my $pins]
+    incr index
+  }
+
+  # Ribs: taps in order of height, cut into as few ribs of equal counts as
+  # the fanout limit allows, so that the root drives every rib and each rib
+  # the taps of one band of the floorplan
+  set taps [lsort -integer -index 2 $taps]
+  set parts [expr {int(ceil(double([llength $taps] + [llength $mux_pins]) / $::clock_top_fanout))}]
+  if {$parts > $::clock_top_fanout} {
+    error "clock top: [llength $taps] taps, over two levels of the fanout limit"
+  }
+  set size [expr {int(ceil(double([llength $taps]) / $parts))}]
+  set ribs {}
+  for {set first 0} {$first < [llength $taps]} {incr first $size} {
+    lappend ribs [lsort -integer -index 1 [lrange $taps $first [expr {$first + $size - 1}]]]
+  }
+
+  # The link multiplexer's tap joins the rib nearest to it with room
+  foreach mux $mux_pins {
+    lassign $mux iterm mx my
+    set best -1
+    set best_distance inf
+    set index 0
+    foreach rib $ribs {
+      if {[llength $rib] < $::clock_top_fanout} {
+        foreach tap $rib {
+          set distance [expr {abs([lindex $tap 1] - $mx) + abs([lindex $tap 2] - $my)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+          }
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "clock top: no rib with room for the link multiplexer"
+    }
+    set rib [lindex $ribs $best]
+    lappend rib [list link $mx $my [list $mux]]
+    lset ribs $best $rib
+  }
+
+  # Spine: the root drives the ribs, or, where there are more ribs than the
+  # fanout limit, spine cells that drive them in order of height, so that
+  # every way from the pad passes the same number of cells
+  set root [clock_top_cell clock_top_root $spine_x $spine_bottom]
+  [$root findITerm A] connect $pad_net
+  set root_net [clock_top_net clock_top_spine $root]
+  set top_nets [list clock_top_spine]
+  set rib_drivers {}
+  if {[llength $ribs] <= $::clock_top_fanout} {
+    foreach rib $ribs {
+      lappend rib_drivers $root_net
+    }
+  } else {
+    set parts [expr {int(ceil(double([llength $ribs]) / $::clock_top_fanout))}]
+    if {$parts > $::clock_top_fanout} {
+      error "clock top: [llength $ribs] ribs, over two levels of the fanout limit"
+    }
+    set size [expr {int(ceil(double([llength $ribs]) / $parts))}]
+    for {set first 0} {$first < [llength $ribs]} {incr first $size} {
+      set group [lrange $ribs $first [expr {$first + $size - 1}]]
+      set sum_y 0
+      set count 0
+      foreach rib $group {
+        foreach tap $rib {
+          incr sum_y [lindex $tap 2]
+          incr count
+        }
+      }
+      set index [expr {$first / $size}]
+      set node [clock_top_cell clock_top_node_$index $spine_x [expr {$sum_y / $count}]]
+      [$node findITerm A] connect $root_net
+      set node_net [clock_top_net clock_top_node_$index $node]
+      lappend top_nets clock_top_node_$index
+      foreach rib $group {
+        lappend rib_drivers $node_net
+      }
+    }
+  }
+
+  set tap_nets {}
+  set rib_index 0
+  foreach rib $ribs rib_driver $rib_drivers {
+    set sum_y 0
+    foreach tap $rib {
+      incr sum_y [lindex $tap 2]
+    }
+    set rib_y [expr {$sum_y / [llength $rib]}]
+    set rib_cell [clock_top_cell clock_top_rib_$rib_index $spine_x $rib_y]
+    [$rib_cell findITerm A] connect $rib_driver
+    set rib_net [clock_top_net clock_top_rib_$rib_index $rib_cell]
+    lappend top_nets clock_top_rib_$rib_index
+    foreach tap $rib {
+      lassign $tap tap_index x y region
+      set tap_cell [clock_top_cell clock_top_tap_$tap_index $x $y]
+      [$tap_cell findITerm A] connect $rib_net
+      set tap_net [clock_top_net clock_top_tap_$tap_index $tap_cell]
+      foreach point $region {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      if {[string is integer $tap_index]} {
+        lappend tap_nets $tap_net
+      } elseif {[string match macro* $tap_index]} {
+        lappend ::clock_macro_taps $tap_cell
+      }
+      puts [format "Clock tap %4s  rib %d  %4d sinks over %4.0f um at %7.1f %7.1f" $tap_index $rib_index \
+        [llength $region] [expr {double([clock_top_span $region]) / $dbu}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts [format "Clock rib %d  %d taps at y %7.1f" $rib_index [llength $rib] [expr {double($rib_y) / $dbu}]]
+    incr rib_index
+  }
+  puts [format "Clock top  %d sinks, %d taps (widest %.0f um, largest %d sinks), %d ribs" $sink_count \
+    [llength $tap_nets] [expr {double($widest) / $dbu}] $largest [llength $ribs]]
+  return [list $top_nets $tap_nets]
+}
+
+# Nets that get a leaf tree: every tap net and every net of the clock network
+# below it or below the link clock pad, behind gates and multiplexers
+proc clock_leaf_nets {roots} {
+  set found {}
+  set seen [dict create]
+  set frontier $roots
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set has_sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set has_sinks 1
+      if {[$master getType] eq "BLOCK" || [regexp {^sg13g2_(s?df|dll)} [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+    if {$has_sinks} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Register and macro clock pins below a net, through the tree's buffers,
+# inverters, clock gates and multiplexers
+proc clock_top_sinks_below {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK" || [regexp {^sg13g2_(s?df|dll)} [$master getName]]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean arrival of the rising clock at the sinks of each tap, slow corner
+proc clock_top_tap_arrivals {tap_cells} {
+  set result {}
+  foreach cell $tap_cells {
+    set total 0.0
+    set count 0
+    foreach name [clock_top_sinks_below [[$cell findITerm X] getNet]] {
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "clock top: no arrival at $name"
+      }
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+    if {$count == 0} {
+      error "clock top: tap [$cell getName] has no sinks"
+    }
+    lappend result [list $cell [expr {$total / $count}] $count]
+  }
+  return $result
+}
+
+# Balance of the taps once the leaf trees stand. The leaf trees differ in
+# depth with their sinks and clock gates, so a tap whose sinks see the edge
+# earlier than the latest tap's gets delay cells in front of it, as many as
+# the difference holds the cell's delay, in rounds measured again each time.
+proc clock_top_balance {tap_cells macro_cells {parasitics -placement}} {
+  set master $::clock_delay_cell
+  set step $::clock_delay_step
+
+  set rounds $::clock_balance_rounds
+  estimate_parasitics $parasitics
+  set arrivals [clock_top_tap_arrivals $tap_cells]
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set targets [dict create]
+  foreach entry $arrivals {
+    dict set targets [[lindex $entry 0] getName] $latest
+  }
+  foreach cell $macro_cells {
+    dict set targets [$cell getName] [expr {$latest - $::clock_macro_lead}]
+  }
+
+  # Cells are added short of the target, never past it, since a tap pushed
+  # past the latest would raise every other; the cell's delay is measured
+  # again after each round
+  set before [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+      estimate_parasitics $parasitics
+    }
+    set measured {}
+    set added 0
+    foreach entry [concat [clock_top_tap_arrivals $tap_cells] [clock_top_tap_arrivals $macro_cells]] {
+      lassign $entry cell mean count
+      set name [$cell getName]
+      if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_mean old_cells
+        if {$old_cells > 0} {
+          lappend measured [expr {($mean - $old_mean) / $old_cells}]
+        }
+      }
+      set cells [expr {int(floor(([dict get $targets $name] - $mean) / $step + 0.2))}]
+      set cells [expr {max($cells, 0)}]
+      dict set before $name [list $mean $cells]
+      for {set index 0} {$index < $cells} {incr index} {
+        lassign [[$cell findITerm A] getAvgXY] found x y
+        insert_buffer -buffer_cell $master -load_pins [get_pins "$name/A"] \
+          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+          -buffer_name clock_top_delay -net_name clock_top_delay
+        incr added
+      }
+    }
+    if {[llength $measured]} {
+      set measured [lsort -real $measured]
+      set step [expr {max(0.02, [lindex $measured [expr {[llength $measured] / 2}]])}]
+    }
+    puts [format "Clock balance round %d  target %.3f ns, %d delay cells, cell delay %.3f ns" \
+      $round $latest $added $step]
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+  estimate_parasitics $parasitics
+  set arrivals [clock_top_tap_arrivals $tap_cells]
+  foreach entry [concat $arrivals [clock_top_tap_arrivals $macro_cells]] {
+    lassign $entry cell mean count
+    puts [format "Clock tap mean %-24s %.3f ns over %d sinks" [$cell getName] $mean $count]
+  }
+  puts [format "Clock balance  tap means %.3f to %.3f ns" \
+    [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]] \
+    [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]]
+}
+
+# Taps of the top level in a database, the regions' and the SRAMs'
+proc clock_top_taps {} {
+  set taps {}
+  set macros {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_top_tap_[0-9]+$} $name]} {
+      lappend taps $inst
+    } elseif {[regexp {^clock_top_tap_macro[0-9]+$} $name]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $taps] == 0} {
+    error "clock top: no taps in the database"
+  }
+  return [list $taps $macros]
+}
+
+# Cells of the top level, delay cells included, kept from repairs or freed
+proc clock_top_hold {flag} {
+  foreach inst [$::block getInsts] {
+    if {[string match clock_top_* [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+}
