@@ -160,6 +160,19 @@ if {$stage eq "final"} {
     [expr {$utilization <= $utilization_target}]
 }
 
+# A cell and a net of one name make the written netlist illegal
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set shared_names 0
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    incr shared_names
+  }
+}
+report "cells named as a net" $shared_names "== 0" [expr {$shared_names == 0}]
+
 # =============================================================================
 # Keep-out
 # =============================================================================

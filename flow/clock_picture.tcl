@@ -25,9 +25,9 @@ if {[$block findInst clock_top_root] eq "NULL"} {
 # to their taps, and their dots are smaller and drawn last to leave the taps
 # visible.
 set clock_kinds {
-  0 green   12 {^clock_top_(root|spine|node_\d+|rib_\d+)$}  "root, spine and ribs"
-  1 yellow  10 {^clock_top_tap_(\d+|link)$}                 "region and link taps"
-  2 cyan    10 {^clock_top_tap_macro\d+$}                   "SRAM taps"
+  0 green   12 {^clock_top_(root|node_\d+|rib_\d+)(_clock)?$} "root, spine and ribs"
+  1 yellow  10 {^clock_top_tap_(\d+|link)(_clock)?$}        "region and link taps"
+  2 cyan    10 {^clock_top_tap_macro\d+(_clock)?$}          "SRAM taps"
   3 magenta 6  {^clock_top_delay}                           "balance delay cells"
 }
 

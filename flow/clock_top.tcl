@@ -116,8 +116,19 @@ proc connect_supplies_of {inst} {
   }
 }
 
+proc clock_top_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock top: net [$net getName] has no driver"
+}
+
+# A net is named after its driver with _clock, since a netlist may not give
+# a cell and a net one name
 proc clock_top_net {name driver} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
   $net setSigType CLOCK
   [$driver findITerm X] connect $net
   return $net
@@ -283,8 +294,8 @@ proc clock_top_build {} {
   # every way from the pad passes the same number of cells
   set root [clock_top_cell clock_top_root $spine_x $spine_bottom]
   [$root findITerm A] connect $pad_net
-  set root_net [clock_top_net clock_top_spine $root]
-  set top_nets [list clock_top_spine]
+  set root_net [clock_top_net clock_top_root $root]
+  set top_nets [list clock_top_root_clock]
   set rib_drivers {}
   if {[llength $ribs] <= $::clock_top_fanout} {
     foreach rib $ribs {
@@ -310,7 +321,7 @@ proc clock_top_build {} {
       set node [clock_top_cell clock_top_node_$index $spine_x [expr {$sum_y / $count}]]
       [$node findITerm A] connect $root_net
       set node_net [clock_top_net clock_top_node_$index $node]
-      lappend top_nets clock_top_node_$index
+      lappend top_nets clock_top_node_${index}_clock
       foreach rib $group {
         lappend rib_drivers $node_net
       }
@@ -328,7 +339,7 @@ proc clock_top_build {} {
     set rib_cell [clock_top_cell clock_top_rib_$rib_index $spine_x $rib_y]
     [$rib_cell findITerm A] connect $rib_driver
     set rib_net [clock_top_net clock_top_rib_$rib_index $rib_cell]
-    lappend top_nets clock_top_rib_$rib_index
+    lappend top_nets clock_top_rib_${rib_index}_clock
     foreach tap $rib {
       lassign $tap tap_index x y region
       set tap_cell [clock_top_cell clock_top_tap_$tap_index $x $y]
@@ -489,7 +500,7 @@ proc clock_top_balance {tap_cells macro_cells {parasitics -placement}} {
         lassign [[$cell findITerm A] getAvgXY] found x y
         insert_buffer -buffer_cell $master -load_pins [get_pins "$name/A"] \
           -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-          -buffer_name clock_top_delay -net_name clock_top_delay
+          -buffer_name clock_top_delay -net_name clock_top_delay_clock
         incr added
       }
     }

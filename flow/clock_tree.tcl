@@ -218,7 +218,7 @@ clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_si
   -apply_ndr none -clk_nets $lower_names
 clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
   -apply_ndr none -clk_nets $tap_names
-clock_top_balance [lmap net $tap_nets {$block findInst [$net getName]}] $clock_macro_taps
+clock_top_balance [lmap net $tap_nets {clock_top_driver $net}] $clock_macro_taps
 
 # Repairs leave the top level and its delay cells as built
 clock_top_hold 1
