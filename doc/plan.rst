@@ -348,7 +348,7 @@ corner, since it also slows the tap cell's input edge. The first round
 counts with the upper value and later rounds with the delay measured in the
 round before, and cells are only added short of the target, because a tap
 pushed past the latest would raise every other. The SRAM taps are balanced
-to 0.05 ns before the latest region tap, because a macro's read data is
+to 0.10 ns before the latest region tap, because a macro's read data is
 captured by flops at its pins and the macro clock must not arrive later
 than those flops. The balance runs on the placement estimate after the
 tree, and again on the global routes, which read the leaf trees up to
@@ -380,8 +380,9 @@ region size                     128 pins, 600 µm   At most three levels of eigh
 least region                    24 pins            Lone groups of a few pins would get a shallow leaf tree and
                                                    then need many delay cells.
 delay cell                      ``sg13g2_buf_2``   A small step (about 0.1 ns) for the balance.
-SRAM lead                       0.05 ns            Read data needs the macro clock no later than the flops,
-                                                   and the flops alone spread by about 0.3 ns once routed.
+SRAM lead                       0.10 ns            Read data needs the macro clock no later than the flops,
+                                                   and the skew over flops and macro pins stays within 0.35 ns
+                                                   where the flops spread by 0.25 ns.
 skew bound of the builder       0.35 ns            Half the specification's 0.7 ns.
 =============================== ================== ===========================================================
 

@@ -12,7 +12,8 @@ straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
 the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
-sections 1 to 4 and 6 come from the release 2.0 build of run 18's layout,
+sections 1 to 4 and 6 come from the release 2.1 build of run 19's layout,
+but for the SRAM table of section 3, which is run 18's,
 and those of section 5 from run 10, where the comparison with sign-off was
 made.
 
@@ -49,12 +50,12 @@ solution must reproduce the router's own voltages. The check fails on any
 of the conditions below.
 
 ================================================ ==========================================
-Condition                                        Seen on run 18
+Condition                                        Seen on run 19
 ================================================ ==========================================
-a cell pin or SRAM pin drops more than 19.2 mV   worst 9.60 mV (virus_scaled, VDD, a cell)
-the virus draws no more than the workload        51.83 mW against 29.29 mW
+a cell pin or SRAM pin drops more than 19.2 mV   worst 13.59 mV (virus_scaled, VDD, a cell)
+the virus draws no more than the workload        57.84 mW against 33.25 mW
 an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
-deck and router differ by more than 0.01 mV      0.0013 mV on 109,771 common pins a rail
+deck and router differ by more than 0.01 mV      0.0014 mV on 108,313 common pins a rail
 a result, a solution or a picture is missing     none missing
 ================================================ ==========================================
 
@@ -71,28 +72,30 @@ removed stopped in the router's connectivity check.
 2 Results per window
 ====================
 
-The table lists the power of each window of run 18 and its worst drop, at
+The table lists the power of each window of run 19 and its worst drop, at
 a cell and at an SRAM pin, on each rail. The windows are those of run 10.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        51.83 mW  26.93 mW  8.29 mV      6.99 mV      2.90 mV      1.79 mV
-workload     29.29 mW  9.94 mW   7.20 mV      6.15 mV      1.23 mV      0.93 mV
-BIST         39.06 mW  24.82 mW  7.46 mV      6.23 mV      2.27 mV      1.38 mV
+virus        57.84 mW  26.93 mW  11.90 mV     10.65 mV     3.10 mV      1.94 mV
+workload     33.25 mW  9.94 mW   11.95 mV     7.73 mV      1.36 mV      1.07 mV
+BIST         42.46 mW  24.82 mW  7.00 mV      7.76 mV      2.37 mV      1.49 mV
 ============ ========= ========= ============ ============ ============ ============
 
 Run 16's maps, on release 1.1's layout, read 51.38, 28.69 and 38.44 mW for
 the three windows, with worst cell drops of 6.28, 6.70 and 7.20 mV on VDD.
-In every window of run 18 the worst cell of each rail is a buffer of the
-core clock tree in the spine. The worst VDD cell is
-``clkbuf_15_22__f__00930_`` (``sg13g2_buf_16``) at (1988, 2416 µm), east
-of ``g_store[9]`` and north of ``u_count_b``, and the worst VSS cell is
-``clkbuf_15_15__f__00930_`` (``sg13g2_buf_8``) at (2046, 2011 µm), between
-``g_store[7]`` and ``u_count_b``. The tree's buffers are placed at the top
-level and belong to no unit. Each of them drives the clock of 56 flops,
-the first mostly in the background model and the configuration registers,
-the second mostly in the peak finder. The worst SRAM pin drops 0.24% of
+Run 18's maps, on release 2.0's layout, read 51.83, 29.29 and 39.06 mW,
+with worst cell drops of 8.29, 7.20 and 7.46 mV on VDD. On run 19 the
+clock draws 15.34, 11.75 and 10.97 mW of the three windows (run 18: 9.45,
+7.92 and 7.65 mW), because the leaf trees take large cells. In the virus
+and workload windows the worst VDD cell is a divider flop at (401.7,
+910.5 µm) on a Metal1 stub at the west core edge that is fed from one end
+only, where four clock inverters of size 16 draw most of the current; the
+worst VSS cells lie on similar stubs in the spine. In the BIST window the
+worst cells are the top level's ``clock_top_tap_30`` (VDD) and
+``clock_top_rib_5`` (VSS). Run record 19, section 6, traces these points.
+The worst SRAM pin drops 0.24% of
 the supply. A pin drops at most 0.01 mV more than the worst Metal5 strap over
 its macro, and up to 0.69 mV more than the TopMetal straps over it. At the
 worst pins, ``VDD!`` of ``u_count_b`` in the virus window, 2.42 of the
@@ -102,8 +105,9 @@ worst pins, ``VDD!`` of ``u_count_b`` in the virus window, 2.42 of the
 ==================
 
 The table lists the worst drop at the Metal4 pins of each SRAM terminal
-of run 18, in mV. The summary report adds the worst drop on the Metal5 and
-TopMetal straps over each macro.
+of run 18, in mV; run 19's are in the summary report in this folder,
+which adds the worst drop on the Metal5 and TopMetal straps over each
+macro.
 
 ============ ====== ========== ====== ====== ========== ====== ====== ========== ======
 SRAM         Virus                    Workload                 BIST
@@ -138,7 +142,7 @@ chip. In the BIST window the three macros of the first group
 
 Each window has four pictures on the scale of its own worst drop, and a
 drop over the limit would show white. The pictures in this folder are
-those of the release 2.0 build (run 18).
+those of the release 2.1 build (run 19).
 
 =========================== ================================================================
 Picture                     Content
@@ -155,13 +159,15 @@ Picture                     Content
 (section 6). The summary report holds the tables of sections 2 and 3 with
 two decimals and the verdict.
 
-The timed virus run (``make power-timed``) failed on run 18, where the
-bench's check of the output port fired ("out_valid/out_data changed ...
-not on the edge after out_clk rose", first at 43,841.3 ns), so the timed
-summary report in this folder stays run 10's (section 5). The bench
-samples the pins half a core cycle (4.85 ns) after each edge, so a pin
-that settles later than that is seen one sample late. Whether that is the
-cause was not investigated.
+The timed virus run (``make power-timed``) fails on runs 17, 18 and 19,
+where the bench's check of the output port fires ("out_valid/out_data
+changed ... not on the edge after out_clk rose", first at 43,841.3 ns), so
+the timed summary report in this folder stays run 10's (section 5). The
+locked bench samples the pins 4.854 ns after each core edge and accepts a
+change only after the second high sample of ``out_clk``. The pads put
+``out_clk`` before that mark and the data after it, so every change is seen
+one sample late, while the receiver's window is met (run record 19,
+section 6).
 
 5 Power against sign-off (run 10)
 =================================
