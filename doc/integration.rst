@@ -15,15 +15,13 @@ hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
 Every figure below names the layout run that produced it, and section 8
-gives its source. Release 2.0 is run 18, laid out anew from the RTL of
-release 1.2 on an outline derived from the measured cell area and built
-from commit ``f2d3f7a`` in a clean checkout. Its whole sign-off, the
-project's own checks and the hand-off views come from that one build
-(Occupancy processor: run 18, a new outline). It behaves as release 1.2
-(Interface description, sections 1.2 and 6.1), keeps the pads on the same
-edges in the same order, and changes every mask. The die is 0.12 um
-smaller on each side than that of releases 1.0 to 1.2, and the core 3.78
-um lower.
+gives its source. Release 2.1 is run 19, built from commit ``b379420`` in
+a clean checkout. It keeps the RTL, die, core and pads of release 2.0,
+replaces the core clock tree by a designed clock distribution, and
+changes every mask. Its whole sign-off, the project's own checks and the
+hand-off views come from that one build (Occupancy processor: run 19, a
+designed clock (release 2.1)). It behaves as releases 2.0 and 1.2
+(Interface description, sections 1.2 and 6.1).
 
 1 Views
 =======
@@ -60,16 +58,16 @@ sums of the release's files, and the GDS is the one that its sign-off
 read.
 
 ====================== ====================================================================
-File                   SHA-256, run 18
+File                   SHA-256, run 19
 ====================== ====================================================================
-``occupancy_chip.gds`` ``ff0340e69165a63efa879139f3c27c9fa5f9913e32217ebf543aa188aad9c4c6``
-``occupancy_chip.v``   ``bf9e3e8f727de5f0b773eb04532139d362b54fcb22abc8647aca9d50041d25f9``
+``occupancy_chip.gds`` ``5347866b6f9aa7e18a49ba364c808f534237db09ff7b7c7a0f47ed3ceb8b2cc3``
+``occupancy_chip.v``   ``5482ff3fbe8268086c837153de6cb9c293e871327275fdd3adfc92754de59f2c``
 ====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
 keep-out, from (2,444.16, 2,440.50) to (2,744.16, 2,740.50) um, in which
-the GDS of run 18 has no shape below TopMetal1 (own check).
+the GDS of run 19 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
@@ -98,11 +96,11 @@ bist      0             0           1           9.708 ns (103 MHz)        memory
 ========= ============= =========== =========== ========================= ==============================
 
 Each SPEF file is the final layout's extraction with the kit's nominal
-rules. Its nets equal those of sign-off's own extraction in runs 14 to 16,
-and only header lines differ. Sign-off scales the capacitance by 1.12 at
-the slow corner and 0.88 at the fast one, and the files carry that scaling
-in their ``*C_UNIT`` line (1.12 PF, 1.0 PF and 0.88 PF), so a reader must
-honour the unit of the header.
+rules. Its nets equal those of sign-off's own extraction in runs 14 to 16
+and 19, and only header lines differ. Sign-off scales the capacitance by
+1.12 at the slow corner and 0.88 at the fast one, and the files carry that
+scaling in their ``*C_UNIT`` line (1.12 PF, 1.0 PF and 0.88 PF), so a
+reader must honour the unit of the header.
 
 The timing models are written in func mode only. They are made from the
 constraints without the board's driving cell, so that their input arcs are
@@ -132,10 +130,10 @@ pads return the same current as the VDD pads.
 =================================== =============== ============== =================== ========
 Case                                Core power      Rail current   Each pad, estimate  Run
 =================================== =============== ============== =================== ========
-power virus, sign-off               58.14 mW        48.4 mA        8.07 mA             run 18
-power virus, own maps               49.97 mW        41.6 mA        6.94 mA             run 18
-sustained workload, own maps        27.42 mW        22.9 mA        3.81 mA             run 18
-memory BIST, own maps               39.03 mW        32.5 mA        5.42 mA             run 18
+power virus, sign-off               64.21 mW        53.5 mA        8.92 mA             run 19
+power virus, own maps               55.97 mW        46.6 mA        7.77 mA             run 19
+sustained workload, own maps        31.37 mW        26.1 mA        4.36 mA             run 19
+memory BIST, own maps               42.42 mW        35.4 mA        5.89 mA             run 19
 =================================== =============== ============== =================== ========
 
 The sharing is not equal in the layout. Sign-off's IR analysis of the virus
@@ -148,18 +146,18 @@ differ.
 ==== ================= ====== ====== ================ ========
 Pad  Instance          Net    Edge   Virus share      Run
 ==== ================= ====== ====== ================ ========
-2    ``u_pad_vdd_s0``  VDD    south  6.5 mA           run 18
-17   ``u_pad_vdd_s1``  VDD    south  9.8 mA           run 18
-34   ``u_pad_vdd_e0``  VDD    east   10.2 mA          run 18
-37   ``u_pad_vdd_e1``  VDD    east   7.5 mA           run 18
-44   ``u_pad_vdd_w1``  VDD    west   7.6 mA           run 18
-63   ``u_pad_vdd_w0``  VDD    west   6.9 mA           run 18
-3    ``u_pad_vss_s0``  VSS    south  5.3 mA           run 18
-20   ``u_pad_vss_s1``  VSS    south  8.5 mA           run 18
-35   ``u_pad_vss_e0``  VSS    east   10.2 mA          run 18
-38   ``u_pad_vss_e1``  VSS    east   9.5 mA           run 18
-43   ``u_pad_vss_w1``  VSS    west   6.5 mA           run 18
-62   ``u_pad_vss_w0``  VSS    west   8.5 mA           run 18
+2    ``u_pad_vdd_s0``  VDD    south  7.3 mA           run 19
+17   ``u_pad_vdd_s1``  VDD    south  10.9 mA          run 19
+34   ``u_pad_vdd_e0``  VDD    east   11.0 mA          run 19
+37   ``u_pad_vdd_e1``  VDD    east   8.1 mA           run 19
+44   ``u_pad_vdd_w1``  VDD    west   8.4 mA           run 19
+63   ``u_pad_vdd_w0``  VDD    west   7.8 mA           run 19
+3    ``u_pad_vss_s0``  VSS    south  5.9 mA           run 19
+20   ``u_pad_vss_s1``  VSS    south  9.5 mA           run 19
+35   ``u_pad_vss_e0``  VSS    east   11.1 mA          run 19
+38   ``u_pad_vss_e1``  VSS    east   10.2 mA          run 19
+43   ``u_pad_vss_w1``  VSS    west   7.2 mA           run 19
+62   ``u_pad_vss_w0``  VSS    west   9.6 mA           run 19
 ==== ================= ====== ====== ================ ========
 
 No report gives the IOVDD and IOVSS currents. Sign-off does not analyse
@@ -204,7 +202,7 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 18, from
+The table gives the worst slack of each interface in ns, run 19, from
 ``make interface-timing``. In func and bist the scan outputs are held low
 and carry no path. Setup includes recovery at the reset pins and hold
 includes removal. For every interface setup is worst at the slow corner and
@@ -216,29 +214,30 @@ pin is held.
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +1.542   +0.728   +1.542   +0.728   +21.063  +0.281
-link reset         ``link_rst_n``             +0.844   --       +0.844   --       +20.167  +0.460
-core reset         ``core_rst_n``             +0.887   --       +0.887   --       +14.896  +0.540
-report outputs     ``out_data, out_valid``    +5.590   +0.875   +5.590   +0.875   +9.765   +4.078
-output clock       ``out_clk``                --       --       --       --       +15.385  +2.483
-scan inputs        ``scan_in``                +4.349   --       +4.349   --       +20.639  +0.404
-scan enable        ``scan_en``                --       --       --       --       +15.628  +0.561
-scan outputs       ``scan_out``               --       --       --       --       +13.439  +2.405
-BIST flags         ``bist_done, bist_fail``   +3.871   --       +3.871   --       +15.337  +2.492
+link inputs        ``link_data, link_valid``  +1.179   +0.869   +1.179   +0.869   +20.361  +0.449
+link reset         ``link_rst_n``             +0.966   --       +0.966   --       +19.699  +0.461
+core reset         ``core_rst_n``             +1.552   --       +1.552   --       +14.312  +0.477
+report outputs     ``out_data, out_valid``    +5.411   +1.054   +5.411   +1.054   +10.295  +4.087
+output clock       ``out_clk``                --       --       --       --       +16.115  +2.326
+scan inputs        ``scan_in``                +4.856   --       +4.856   --       +20.618  +0.284
+scan enable        ``scan_en``                --       --       --       --       +13.652  +0.531
+scan outputs       ``scan_out``               --       --       --       --       +14.826  +2.308
+BIST flags         ``bist_done, bist_fail``   +3.948   --       +3.948   --       +15.851  +2.447
 ================== ========================== ======== ======== ======== ======== ======== ========
 
-The smallest setup slack at an interface in func and bist, +0.844 ns, is
+The smallest setup slack at an interface in func and bist, +0.966 ns, is
 the bound from ``link_rst_n``. It runs from the pin, 4.5 ns after
-``link_clk``, through hold cells to the scan bypass multiplexer of the
-link reset synchronizer (``u_link_reset_bypass``), within one core period,
-and ``core_rst_n`` reaches the same multiplexer with +0.887 ns. The hold
-cells on these paths serve the link budget's 0.0 ns minimum against the
-tree's insertion delay. The board must therefore keep ``link_rst_n``
-within the link budget like the other link inputs. The worst setup slack
-of func and bist, +0.682 ns, is not at an interface but on a register path
-inside the core, from ``period[7]`` to ``remainder[0]`` of the
-configuration registers. In func ``out_clk`` is the clock of the report
-outputs and not a timed endpoint.
+``link_clk``, through hold cells to the reset pin of the first flop of the
+link reset synchronizer (``u_link_reset_sync``), within one core period,
+and ``core_rst_n`` reaches the scan bypass multiplexer of the same
+synchronizer (``u_link_reset_bypass``) with +1.552 ns. The hold cells on
+these paths serve the link budget's 0.0 ns minimum against the tree's
+insertion delay. The board must therefore keep ``link_rst_n`` within the
+link budget like the other link inputs. The worst setup slack of func and
+bist, +0.925 ns, is not at an interface but on a register path inside the
+core, from ``period[6]`` to ``remainder[2]`` of the configuration
+registers. In func ``out_clk`` is the clock of the report outputs and not
+a timed endpoint.
 
 4 Clocks, output port and resets
 ================================
@@ -256,23 +255,23 @@ rising ``out_clk``, one cycle earlier than the chip sends it, which is a
 pessimistic check.
 
 The window at the pins follows from the worst report-output paths of
-run 18 in func, with the derates of the constraints and without the clock
+run 19 in func, with the derates of the constraints and without the clock
 uncertainty.
 
 =================================================== ============ =========== ========
 Figure                                              Value        Corner      Run
 =================================================== ============ =========== ========
-``core_clk`` pin to ``out_clk`` pin, early          7.42 ns      slow        run 18
-``core_clk`` pin to ``out_data[7]`` pin, late       13.88 ns     slow        run 18
-``core_clk`` pin to ``out_clk`` pin, late           3.27 ns      fast        run 18
-``core_clk`` pin to ``out_valid`` pin, early        4.11 ns      fast        run 18
-setup before the capturing ``out_clk`` edge         22.67 ns     slow        run 18
-hold after the capturing ``out_clk`` edge           10.55 ns     fast        run 18
+``core_clk`` pin to ``out_clk`` pin, early          6.76 ns      slow        run 19
+``core_clk`` pin to ``out_data[6]`` pin, late       13.35 ns     slow        run 19
+``core_clk`` pin to ``out_clk`` pin, late           3.09 ns      fast        run 19
+``core_clk`` pin to ``out_valid`` pin, early        4.12 ns      fast        run 19
+setup before the capturing ``out_clk`` edge         22.54 ns     slow        run 19
+hold after the capturing ``out_clk`` edge           10.74 ns     fast        run 19
 =================================================== ============ =========== ========
 
-The outputs change at the latest 9.708 + 13.88 - 7.42 = 16.17 ns after a
-rising ``out_clk``, which leaves 38.832 - 16.17 ns of setup before the next
-one. They change at the earliest 9.708 + 4.11 - 3.27 ns after a rising
+The outputs change at the latest 9.708 + 13.35 - 6.76 = 16.30 ns after a
+rising ``out_clk``, which leaves 38.832 - 16.30 ns of setup before the next
+one. They change at the earliest 9.708 + 4.12 - 3.09 ns after a rising
 ``out_clk``, and that is the hold after the edge that captured the previous
 byte. Board skew between ``out_clk`` and the data lines comes off both
 margins.
@@ -318,7 +317,7 @@ description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length within one flop. The scan flush check of run 18 shifted a
+equal length within one flop. The scan flush check of run 19 shifted a
 pattern through the final netlist and found the lengths below, with all
 6,797 flops of the design on the chains, the link reset flag of release
 1.2 among them, and no flop left without scan. The 100 spare flops are
@@ -327,10 +326,10 @@ scan cells as well but take no chain (section 5.3).
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,700            run 18
-1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 18
-2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 18
-3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 18
+0      ``scan_in[0]``   ``scan_out[0]``   1,700            run 19
+1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 19
+2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 19
+3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 19
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -384,7 +383,7 @@ exit    ``bist_en`` falls after ``bist_done``                the chip restarts a
 ======= ==================================================== =========================================================
 
 The test takes 51,240 core cycles in the RTL testbench and in the
-gate-level run of run 18's final netlist, which is 497.4 us at 9.708 ns.
+gate-level run of run 19's final netlist, which is 497.4 us at 9.708 ns.
 ``bist_fail`` is set by the first
 miscompare and stays set until ``bist_en`` falls, and both flags are 0
 while ``bist_en`` is low. The flags are timed as asynchronous outputs, so
@@ -423,36 +422,44 @@ limit is 1.6% of the supply, 19.2 mV on each 1.2 V rail.
 ====================== ===================== ========== ========== ========= ================ ================ ========
 Case                   Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
 ====================== ===================== ========== ========== ========= ================ ================ ========
-virus, sign-off        86,157 to 110,898     60.00 mW   26.91 mW   1.86 mW   3.32 mV, 0.28%   2.42 mV, 0.20%   run 18
-virus, own maps        86,170 to 110,911     51.83 mW   26.93 mW   1.86 mW   8.29 mV, 0.69%   6.99 mV, 0.58%   run 18
-workload, own maps     1,547,305 to          29.29 mW   9.94 mW    1.87 mW   7.20 mV, 0.60%   6.15 mV, 0.51%   run 18
+virus, sign-off        86,157 to 110,898     66.07 mW   26.91 mW   1.87 mW   3.49 mV, 0.29%   2.67 mV, 0.22%   run 19
+virus, own maps        86,170 to 110,911     57.84 mW   26.93 mW   1.87 mW   11.90 mV, 0.99%  10.65 mV, 0.89%  run 19
+workload, own maps     1,547,305 to          33.25 mW   9.94 mW    1.88 mW   11.95 mV, 1.00%  7.73 mV, 0.64%   run 19
                        1,572,046
-BIST, own maps         137,135 to 162,376    39.06 mW   24.82 mW   0.03 mW   7.46 mV, 0.62%   6.23 mV, 0.52%   run 18
-virus scaled, own maps 86,170 to 110,911     60.00 mW   31.17 mW   2.16 mW   9.60 mV, 0.80%   8.10 mV, 0.68%   run 18
+BIST, own maps         137,135 to 162,376    42.46 mW   24.82 mW   0.04 mW   7.00 mV, 0.58%   7.76 mV, 0.65%   run 19
+virus scaled, own maps 86,170 to 110,911     66.07 mW   30.76 mW   2.13 mW   13.59 mV, 1.13%  12.16 mV, 1.01%  run 19
 ====================== ===================== ========== ========== ========= ================ ================ ========
 
-The virus draws more than the workload. Of the three windows the virus
-has the worst drop of the own maps, on VDD, and the scaled virus reaches
-0.80% of the supply on VDD, well below the limit. The worst cells are two
-clock buffers in the spine in every window.
+The virus draws more than the workload, but the workload has the worst
+drop of the own maps in the three windows, 11.95 mV on VDD against
+11.90 mV for the virus. The scaled virus reaches 1.13% of the supply on
+VDD, below the limit. The worst VDD pin is a flop of the divider
+(``u_point_transform.u_divider``) at the core's west edge in the virus and
+the workload, and the worst VSS pin a logic cell beside the spine. In the
+BIST both worst pins are cells of the clock distribution's top level.
 
 7 Known limitations
 ===================
 
 The open points of the chip's status bear on integration as follows.
 
-- The whole sign-off of run 18 passed, and so did every own check of the
-  release build, the floorplan check's utilization window included.
+- The whole sign-off of run 19 passed, and so did every own check of the
+  release build but the floorplan check's utilization window. The core
+  utilization is 55.12%, outside the window of 51.5% to 52.5%, because the
+  cells on the clock nets below the taps, the clock gates among them, take
+  54,448 um2 on the outline of release 2.0, against 26,579 um2 in run 18,
+  and the hold cells 11,540 against 9,722 um2.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
   driver, read no marker in any of its 31 rules on the GDS of release 2.0
-  (own run, run 18).
+  (own run, run 18). It has not yet been run to the end on the GDS of
+  release 2.1.
 - A link reset counts one packet in ``packet_errors`` where it loses
   several: a packet behind the packet in flight, or a second packet in the
   last link cycles before the fall (Interface description, section 6.1).
-- Hold is met against the input budgets at the pins, with 857 hold cells
-  in run 18 (879 in run 16, 1,352 in run 15, 4,583 in run 10). Sign-off covers only link
-  inputs that change at or after their ``link_clk`` edge at the pins, the
-  0.0 ns minimum of section 3.1.
+- Hold is met against the input budgets at the pins, with 1,240 hold cells
+  in run 19 (857 in run 18, 879 in run 16, 1,352 in run 15, 4,583 in run
+  10). Sign-off covers only link inputs that change at or after their
+  ``link_clk`` edge at the pins, the 0.0 ns minimum of section 3.1.
 - Sign-off leaves out the pad cells' own current in the IR analysis and
   does not analyse IOVDD and IOVSS. It checks no antenna rule at the inputs
   of the bond pads and the output pads, whose LEF has no gate area. Its
@@ -472,29 +479,30 @@ and rebuilding the pad table with ``make pad-table PAD_TABLE_RUN="run N"``.
 =============================== =========================================================================== ========
 Figures                         Read from                                                                   Run
 =============================== =========================================================================== ========
-views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 18
-sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 18
-pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 18
-keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 18
-sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 18
+views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 19
+sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 19
+pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 19
+keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 19
+sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 19
 and IR drop                     folders
 share of each supply pad        branch currents next to each feed point in VDD.current.csv and
-                                VSS.current.csv of that ir folder                                           run 18
-own power maps                  the power summary in doc/ir, from build/power                               run 18
-slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 18
+                                VSS.current.csv of that ir folder                                           run 19
+own power maps                  the power summary in doc/ir, from build/power                               run 19
+slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 19
 and output window               from or to each interface's pins in OpenROAD, one session a mode and
                                 corner, on the final DEF and sign-off's parasitics, with propagated
                                 clocks, on-chip variation and recovery checks as in sign-off
-hold cells                      build/layout/final.v, instances named ``hold``                              run 18
-spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 18
-scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 18
-outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 18
-BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 18
+hold cells                      build/layout/final.v, instances named ``hold``                              run 19
+spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 19
+scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 19
+outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 19
+BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 19
 =============================== =========================================================================== ========
 
-The interface slacks agree with the layout flow's final timing report
-within 0.004 ns where one of its classes holds a single interface, but
-its classes join several interfaces, such as both reset pins. The
-sessions are needed because the path reports of sign-off keep five paths
-a group and its endpoint tables only the worst path at each endpoint,
-which hides some interface paths.
+Where a class of the layout flow's final timing report holds a single
+interface, the interface slacks agree with it within 0.004 ns at the
+corners of section 3.2 and within 0.017 ns at the others. Most of its
+classes join several interfaces, such as both reset pins. The sessions
+are needed because the path reports of sign-off keep five paths a group
+and its endpoint tables only the worst path at each endpoint, which hides
+some interface paths.
