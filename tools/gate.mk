@@ -28,9 +28,9 @@ GATE_BIST_CYCLES ?= 51240
 GATE_BENCH := rtl/occupancy_pkg.sv model/occupancy_model.sv tb/occupancy_pins.sv \
               tb/occupancy_runner.sv tb/occupancy_tb.sv
 
-.PHONY: gate scan-flush scan-out reset-x bist-gate link-reset-gate
+.PHONY: gate scan-flush scan-out reset-x bist-gate port-phase-gate link-reset-gate
 
-gate: scan-flush scan-out reset-x bist-gate link-reset-gate
+gate: scan-flush scan-out reset-x bist-gate port-phase-gate link-reset-gate
 
 # ----------------------------------------------------------------------------
 # Run and verdict
@@ -128,6 +128,17 @@ bist-gate:
 	[ "$$cycles" = "$(GATE_BIST_CYCLES)" ] || \
 	  { echo "bist-gate FAIL $${cycles:-no} BIST cycles, the RTL takes $(GATE_BIST_CYCLES) ($$log)"; exit 1; }; \
 	echo "bist-gate PASS BENCH PASS, $$cycles BIST cycles"
+
+# ----------------------------------------------------------------------------
+# Report port through the BIST
+# ----------------------------------------------------------------------------
+
+# The port phase wrapper of the RTL runs (make port-phase) on the netlist
+port-phase-gate:
+	@$(call gate_run,port-phase-gate,port_phase_tb,$(GATE_BENCH) tests/cases/port_phase_tb.sv,+test=bist +period_ns=$(GATE_PERIOD)); \
+	$(call gate_verdict,port-phase-gate,^(FIGURE [a-z_]+ [0-9.]+|test bist: .*|BENCH PASS|PORT .*)$$,^PORT held [1-9][0-9]* BIST cycles. [1-9][0-9]* changes ,^PORT FAIL|BENCH FAIL); \
+	grep -q '^BENCH PASS$$' $$log || { echo "port-phase-gate FAIL no BENCH PASS ($$log)"; exit 1; }; \
+	echo "port-phase-gate PASS $${result#PORT }"
 
 # ----------------------------------------------------------------------------
 # Packets lost in a link reset

@@ -141,3 +141,42 @@ assertion-probe: $(PROBE_DIR)/probe
 	  done; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Report port phase through the BIST
+# ----------------------------------------------------------------------------
+
+# The bench checks the port phase only while bist_en is low. The wrapper runs
+# the BIST test, checks the phase outside the BIST and requires the port held
+# in reset while the BIST runs. A failure ends the run with a PORT FAIL line,
+# and a run that held no BIST cycle or saw no port change fails too.
+PHASE_TOP  := port_phase_tb
+PHASE_FILE := tests/cases/port_phase_tb.sv
+PHASE_LOG  ?= $(SIM_DIR)/port_phase.log
+
+# $(1) check name. Needs log and code, sets status.
+define port_phase_verdict
+counts=$$(sed -n 's/^PORT held \([0-9][0-9]*\) BIST cycles, \([0-9][0-9]*\) changes .*$$/\1 \2/p' $$log); \
+held=$${counts% *}; changes=$${counts#* }; \
+failure=$$(grep -m 1 -E '^PORT FAIL|BENCH FAIL' $$log || true); \
+reason=; \
+if [ -n "$$failure" ]; then reason=$$failure; \
+elif [ $$code -ne 0 ]; then reason="simulator exit $$code"; \
+elif ! grep -q '^BENCH PASS$$' $$log; then reason="no BENCH PASS"; \
+elif [ -z "$$counts" ] || [ "$$held" -eq 0 ] || [ "$$changes" -eq 0 ]; then reason="nothing checked ($${counts:-no counts})"; \
+fi; \
+if [ -z "$$reason" ]; then \
+  echo "$(1) PASS port held in reset for $$held BIST cycles, $$changes changes on the edge after out_clk rose"; \
+else \
+  echo "$(1) FAIL $$reason ($$log)"; status=1; \
+fi
+endef
+
+.PHONY: port-phase
+
+port-phase: $(SIM_DIR)/bench.f $(PHASE_FILE)
+	@status=0; log=$(PHASE_LOG); code=0; \
+	poppy sim -f $(SIM_DIR)/bench.f $(PHASE_FILE) --top $(PHASE_TOP) --threads $(BENCH_JOBS) -nospecify \
+	  +test=bist +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
+	$(call port_phase_verdict,port-phase); \
+	exit $$status
