@@ -61,7 +61,7 @@ check-design:
 
 # The project's own checks of what the sign-off command leaves out
 OWN_CHECKS := check-final keepout-check clock-skew clock-segments clock-top topmetal2-spacing \
-              scan-flush scan-out reset-x bist-gate link-reset-gate power-maps
+              scan-flush scan-out reset-x bist-gate port-phase-gate link-reset-gate power-maps
 
 # The sign-off command, then every own check, each run even after a failure.
 # The synthesized netlist is sign-off's reference, and the configuration's

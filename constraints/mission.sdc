@@ -40,8 +40,11 @@ set_output_delay -clock out_clk -min 0.0  $report_outputs
 # on the next rising out_clk, three core cycles later. The testbench asserts
 # this relation at the pins.
 set_multicycle_path 3 -setup -start -from [get_clocks core_clk] -to $report_outputs
-# Hold moves back with setup to the same out_clk edge, a zero-cycle check.
-set_multicycle_path 2 -hold -start -from [get_clocks core_clk] -to $report_outputs
+# The port changes only on the core edge after out_clk rose, so its data
+# must clear the out_clk edge one core period earlier, a hold requirement of
+# -9.708 ns. While bist_en is high the port is held in reset, so bist takes
+# the same relation. make port-phase asserts both at the pins.
+set_multicycle_path 3 -hold -start -from [get_clocks core_clk] -to $report_outputs
 
 # -----------------------------------------------------------------------------
 # Test and status pins

@@ -226,9 +226,12 @@ checked on these paths.
 after a rising ``out_clk`` to one core period after the next. With the 17 ns
 output delay the setup slack is 38.832 - 9.708 - 17 = 12.1 ns, and hold has
 the 9.7 ns core period less the pad-to-pad skew, about 9 ns. The constraints
-state this with a multicycle path of three core cycles for setup and two for
-hold (a zero-cycle hold check, which is pessimistic), and the testbench
-asserts the relation at the pins.
+state this with a multicycle path of three core cycles for setup and three
+for hold, so that hold is checked against the rising ``out_clk`` one core
+period before the data leaves (a hold requirement of -9.708 ns). The
+testbench asserts the relation at the pins while ``bist_en`` is low. While
+it is high the BIST hold keeps the port in reset, which the port phase run
+asserts at the pins, so the memory BIST mode takes the same relation.
 
 3.4 Resets
 ----------
