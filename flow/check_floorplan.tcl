@@ -3,6 +3,8 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_floorplan.tcl
+source flow/settings_place.tcl
 
 # Targets
 set utilization_target  52.0

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_clock.tcl
 
 proc fail {message} {
   puts "CLOCK TOP FAIL: $message"

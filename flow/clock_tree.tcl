@@ -3,6 +3,8 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_place.tcl
+source flow/settings_clock.tcl
 
 set input_db  [setting_from_env CTS_INPUT  $layout_dir/3_place.odb]
 set output_db [setting_from_env CTS_OUTPUT $layout_dir/4_cts.odb]

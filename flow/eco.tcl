@@ -3,6 +3,8 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_clock.tcl
+source flow/settings_route.tcl
 
 set input_db  [setting_from_env ECO_INPUT  $layout_dir/5_route.odb]
 set output_db [setting_from_env ECO_OUTPUT $layout_dir/6_eco.odb]

@@ -3,6 +3,8 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_floorplan.tcl
+source flow/outline.tcl
 
 read_libraries $slow_libs
 read_verilog $netlist

@@ -3,6 +3,8 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_floorplan.tcl
+source flow/settings_place.tcl
 
 read_libraries $slow_libs
 read_db $layout_dir/2_grid.odb

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_power.tcl
 
 read_libraries $typical_libs
 read_db $layout_dir/3_place.odb

@@ -15,7 +15,8 @@ export LAYOUT_DIR
 export NETLIST := $(LAYOUT_NETLIST)
 export SDC     := $(LAYOUT_SDC)
 
-LAYOUT_COMMON := flow/settings.tcl flow/outline.tcl tools/layout.mk
+# Every stage reads these, and its stamp adds the stage settings it sources
+LAYOUT_COMMON := flow/settings.tcl tools/layout.mk tools/layout_hooks.tcl
 
 .PHONY: floorplan scan spares grid place ir picture check-floorplan layout-clean FORCE
 
@@ -33,14 +34,14 @@ $(LAYOUT_DIR)/$(1).sha256: $(2) $(LAYOUT_COMMON) FORCE
 endef
 
 # Stage name, its inputs
-$(eval $(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_NETLIST)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/settings_floorplan.tcl flow/outline.tcl $(LAYOUT_NETLIST)))
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call stamp,power_grid,flow/power_grid.tcl $(LAYOUT_DIR)/2_scan.odb))
-$(eval $(call stamp,global_place,flow/global_place.tcl $(LAYOUT_DIR)/2_grid.odb $(LAYOUT_SDC_ALL)))
-$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_DIR)/3_global.odb))
-$(eval $(call stamp,spare_cells,flow/spare_cells.tcl $(LAYOUT_DIR)/3_stitch.odb))
+$(eval $(call stamp,global_place,flow/global_place.tcl flow/settings_floorplan.tcl flow/settings_place.tcl $(LAYOUT_DIR)/2_grid.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/settings_place.tcl $(LAYOUT_DIR)/3_global.odb))
+$(eval $(call stamp,spare_cells,flow/spare_cells.tcl flow/settings_place.tcl $(LAYOUT_DIR)/3_stitch.odb))
 $(eval $(call stamp,detail_place,flow/detail_place.tcl $(LAYOUT_DIR)/3_spare.odb $(LAYOUT_SDC_ALL)))
-$(eval $(call stamp,ir_estimate,flow/ir_estimate.tcl $(LAYOUT_DIR)/3_place.odb))
+$(eval $(call stamp,ir_estimate,flow/ir_estimate.tcl flow/settings_power.tcl $(LAYOUT_DIR)/3_place.odb))
 $(eval $(call stamp,picture,flow/picture.tcl $(LAYOUT_DIR)/3_place.def))
 
 # -----------------------------------------------------------------------------
@@ -181,7 +182,7 @@ clock-segments: $(LAYOUT_DIR)/clock_segments.rpt
 
 # Arrival at each segment of the clock's top level and below each tap
 $(LAYOUT_DIR)/clock_top.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.spef flow/clock_top_report.tcl \
-                             flow/clock_top.tcl
+                             flow/clock_top.tcl flow/settings_clock.tcl
 	@CLOCK_DB=$(LAYOUT_DIR)/final.odb SPEF_DIR=$(LAYOUT_DIR)/final_rc LAYOUT_DIR=$(LAYOUT_DIR) \
 	  $(PNR) flow/clock_top_report.tcl > $@.log 2>&1 || { grep -E 'FAIL|rror' $@.log; exit 1; }
 	@grep -E '^(clock top run|segment|tap|core_clk)' $@.log > $@

@@ -37,12 +37,13 @@ REFERENCE_CHANNEL = 195.0
 # -----------------------------------------------------------------------------
 
 
-def settings(path):
+def settings(paths):
     values = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"^set\s+(\w+)\s+(-?[\d.]+)\s*$", line)
-        if match:
-            values[match.group(1)] = float(match.group(2))
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"^set\s+(\w+)\s+(-?[\d.]+)\s*$", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
     return values
 
 
@@ -121,7 +122,7 @@ def free_area(s, width, height, boxes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl", "flow/settings_floorplan.tcl"])
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--placed", type=float, default=PLACED_AREA)
     parser.add_argument("--output")
@@ -131,7 +132,7 @@ def main():
     s = settings(args.settings)
     for name in ("halo", "band_height", "keepout_size", "row_height", "site_width", "spine_width"):
         if name not in s:
-            raise SystemExit(f"outline: {args.settings} sets no {name}")
+            raise SystemExit(f"outline: no {name} in {' or '.join(args.settings)}")
     lef_dir = Path(args.lef_dir)
     background = macro_size(lef_dir / "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist")
     grid = macro_size(lef_dir / "RM_IHPSG13_2P_1024x32_c2_bm_bist.lef", "RM_IHPSG13_2P_1024x32_c2_bm_bist")

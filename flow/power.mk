@@ -94,7 +94,7 @@ power-sources-check: $(POWER_DIR)/sources.txt
 	  || { echo "power-sources-check FAIL: the feed points of $(SIGNOFF_CONFIG) are not the final layout's"; exit 1; }
 	@echo "power-sources-check PASS: $(SIGNOFF_CONFIG) holds the final layout's feed points"
 
-$(POWER_SDF): $(POWER_DB) $(POWER_SPEF) flow/power_map.tcl flow/settings.tcl constraints/func.sdc
+$(POWER_SDF): $(POWER_DB) $(POWER_SPEF) flow/power_map.tcl flow/settings.tcl flow/settings_power.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	@rm -f $@
 	LAYOUT_DIR=$(POWER_LAYOUT_DIR) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_STEP=sdf POWER_SDF=$@ \
@@ -163,7 +163,7 @@ POWER_FROM_$(1) ?= $(1)
 # outlines and pin shapes
 $(POWER_DIR)/$(1)/result.txt: $(POWER_DIR)/$$(POWER_FROM_$(1))/activity.vcd $(POWER_SCALE_FILE_$(1)) \
                                $(POWER_DIR)/sources.txt $(POWER_DB) $(POWER_SPEF) \
-                               flow/power_map.tcl flow/settings.tcl constraints/$(POWER_MODE_$(1)).sdc
+                               flow/power_map.tcl flow/settings.tcl flow/settings_power.tcl constraints/$(POWER_MODE_$(1)).sdc
 	@echo "power: $(1), power and IR drop"
 	@rm -f $$@
 	LAYOUT_DIR=$(POWER_LAYOUT_DIR) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_power.tcl
 
 proc required_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -10,12 +10,12 @@ PYTHON_EXE ?= python3
 # Content stamps
 # -----------------------------------------------------------------------------
 
-$(eval $(call stamp,clock_tree,flow/clock_tree.tcl flow/clock_top.tcl $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_ALL)))
-$(eval $(call stamp,route,flow/route.tcl flow/clock_top.tcl $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,clock_tree,flow/clock_tree.tcl flow/clock_top.tcl flow/settings_place.tcl flow/settings_clock.tcl $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,route,flow/route.tcl flow/clock_top.tcl flow/settings_clock.tcl $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,route_rc,flow/extract.tcl $(LAYOUT_DIR)/5_route.def))
-$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/settings_clock.tcl flow/settings_route.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,eco_rc,flow/extract.tcl $(LAYOUT_DIR)/6_eco.def))
-$(eval $(call stamp,eco_again,flow/eco.tcl $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco_rc/slow.spef $(LAYOUT_DIR)/6_eco_rc/fast.spef $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,eco_again,flow/eco.tcl flow/settings_clock.tcl flow/settings_route.tcl $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco_rc/slow.spef $(LAYOUT_DIR)/6_eco_rc/fast.spef $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,finish,flow/finish.tcl $(LAYOUT_DIR)/6_eco_again.odb))
 $(eval $(call stamp,gds,flow/gds.py $(LAYOUT_DIR)/final.def))
 $(eval $(call stamp,final_rc,flow/extract.tcl $(LAYOUT_DIR)/final.def))

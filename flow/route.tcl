@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_clock.tcl
 
 set input_db  [setting_from_env ROUTE_INPUT $layout_dir/4_cts.odb]
 set output    [setting_from_env ROUTE_OUTPUT $layout_dir/5_route]

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/settings_place.tcl
 
 read_libraries $slow_libs
 read_db $layout_dir/3_global.odb

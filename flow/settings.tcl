@@ -1,5 +1,5 @@
 # =============================================================================
-# settings.tcl    floorplan numbers and library paths
+# settings.tcl    paths, libraries and extraction of every stage
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -143,136 +143,11 @@ proc extract_corners {spef_dir corners} {
 }
 
 # -----------------------------------------------------------------------------
-# Floorplan (um)
+# Rows and layers
 # -----------------------------------------------------------------------------
-
-# Core width follows from the macro columns and the spine, core height from
-# the macro rows and the two channels, die side from the pad ring. The
-# channel heights come from the measured cell area (flow/outline.py).
-set halo             10.0
-set spine_width      86.59
-set band_height      60.0
-set keepout_size     300.0
-set ring_margin      60.0
-set pad_length       180.0
-set pad_width        80.0
-set seal_and_bond    140.0
-set bond_pad_size    70.0
-set supply_pad_gap   10.0
 
 set site_name        CoreSite
 set site_width       0.48
 set row_height       3.78
 
 set signal_layers    Metal1-TopMetal2
-
-source flow/outline.tcl
-
-# Macro rows from the south and the way their pin edges face
-set row_facing {1 up 2 down 3 up 4 down 5 up}
-set grid_rows  {u_height_a 1 u_count_a 2 u_height_b 3 u_count_b 4}
-
-# Edges of the signal pads, by port name
-set pad_edges {
-  w {link_clk link_rst_n link_valid link_data}
-  e {out_clk out_valid out_data}
-  s {core_clk core_rst_n scan_mode scan_en scan_in scan_out bist_en bist_done bist_fail}
-}
-
-# -----------------------------------------------------------------------------
-# Placement
-# -----------------------------------------------------------------------------
-
-set place_density       0.62
-set mouth_height        50.0
-set scan_chain_count    4
-set scan_buffer         sg13g2_buf_4
-set scan_fanout         8
-
-# Spare cells (plan, section on spare cells). Every logic cell lies within
-# the reach, counted along x and y, of a group.
-set spare_reach         300.0
-set spare_bin           30.0
-set spare_row_width     36.0
-set spare_tie_fanout    8
-set spare_group {
-  sg13g2_sdfrbpq_1 2
-  sg13g2_nand2_1   2
-  sg13g2_nor2_1    2
-  sg13g2_inv_1     2
-  sg13g2_and2_1    2
-  sg13g2_mux2_1    1
-  sg13g2_a21oi_1   1
-  sg13g2_xor2_1    1
-  sg13g2_buf_2     1
-  sg13g2_buf_4     1
-}
-
-# -----------------------------------------------------------------------------
-# Clock tree
-# -----------------------------------------------------------------------------
-
-# Gates whose registers span more than the gate span (half the perimeter of
-# their box) are copied by region, each region within the region span and of
-# at least the region sinks on average (plan, section on the clock tree)
-set clock_gate_master   sg13g2_slgcp_1
-set clock_gate_span     1000.0
-set clock_region_span   500.0
-set clock_region_sinks  16
-set clock_trunk_sinks   1000
-
-# Top level of the core clock (plan, section on the clock distribution):
-# root, ribs and taps of the strongest buffer. Regions are cut at the median
-# until each holds at most the tap sinks within the tap span, and a region
-# of fewer than the least joins its nearest neighbour.
-set clock_top_pad      u_pad_core_clk
-set clock_top_buffer   sg13g2_buf_16
-set clock_top_fanout   8
-set clock_tap_sinks    128
-set clock_tap_least    24
-set clock_tap_span     600.0
-set clock_tap_gap      30.0
-
-# Balance of the taps. A buffer of two into a tap cell's input adds 0.10 to
-# 0.15 ns at the slow corner, since it also slows the tap cell's input edge.
-# The first round counts with the upper value, so that no tap is pushed
-# past the latest, and later rounds with the delay measured in the one before.
-set clock_delay_cell     sg13g2_buf_2
-set clock_delay_step     0.125
-set clock_balance_rounds 4
-
-# SRAM clock pins lead the flops that capture their read data by this much,
-# within the plan's 0.35 ns skew over flops and macro pins
-set clock_macro_lead     0.10
-
-# Clock nets that reach no register or macro pin, the top level among them,
-# take the top metals, where a 2.35 mm net has about 30 ohm. Rules of double
-# spacing lengthened the builder's earlier trees (run 16), so none is used.
-set clock_layers         TopMetal1-TopMetal2
-set clock_ndr            0
-set clock_ndr_layers     Metal2:TopMetal2
-set clock_branch_spacing *2
-set clock_trunk_width    *2
-
-# -----------------------------------------------------------------------------
-# Timing repair
-# -----------------------------------------------------------------------------
-
-# The routed round times sign-off's own extraction. Setup aims at 0.9 ns in
-# every path group, over release 1.2's +0.836 ns that this release is to
-# hold, and hold keeps the specification's 50 ps plus 10 ps for the wires
-# that the round routes again.
-set eco_setup_margin  0.9
-set eco_hold_margin   0.06
-
-# -----------------------------------------------------------------------------
-# Power
-# -----------------------------------------------------------------------------
-
-# The placed estimate spreads sign-off's virus window of run 10 (58.5 mW,
-# 26.9 mW of it in the SRAMs, nearly all in the four grid macros)
-set supply_voltage       1.2
-set ir_limit_pct         1.6
-set virus_power_mw       58.5
-set grid_macro_mw        6.5
-set background_macro_mw  0.14

@@ -1,0 +1,49 @@
+# =============================================================================
+# settings_clock.tcl    clock tree and its top level
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Gates whose registers span more than the gate span (half the perimeter of
+# their box) are copied by region, each region within the region span and of
+# at least the region sinks on average (plan, section on the clock tree)
+set clock_gate_master   sg13g2_slgcp_1
+set clock_gate_span     1000.0
+set clock_region_span   500.0
+set clock_region_sinks  16
+set clock_trunk_sinks   1000
+
+# Top level of the core clock (plan, section on the clock distribution):
+# root, ribs and taps of the strongest buffer. Regions are cut at the median
+# until each holds at most the tap sinks within the tap span, and a region
+# of fewer than the least joins its nearest neighbour.
+set clock_top_pad      u_pad_core_clk
+set clock_top_buffer   sg13g2_buf_16
+set clock_top_fanout   8
+set clock_tap_sinks    128
+set clock_tap_least    24
+set clock_tap_span     600.0
+set clock_tap_gap      30.0
+
+# Balance of the taps. A buffer of two into a tap cell's input adds 0.10 to
+# 0.15 ns at the slow corner, since it also slows the tap cell's input edge.
+# The first round counts with the upper value, so that no tap is pushed
+# past the latest, and later rounds with the delay measured in the one before.
+set clock_delay_cell     sg13g2_buf_2
+set clock_delay_step     0.125
+set clock_balance_rounds 4
+
+# SRAM clock pins lead the flops that capture their read data by this much,
+# within the plan's 0.35 ns skew over flops and macro pins
+set clock_macro_lead     0.10
+
+# Clock nets that reach no register or macro pin, the top level among them,
+# take the top metals, where a 2.35 mm net has about 30 ohm. Rules of double
+# spacing lengthened the builder's earlier trees (run 16), so none is used.
+set clock_layers         TopMetal1-TopMetal2
+set clock_ndr            0
+set clock_ndr_layers     Metal2:TopMetal2
+set clock_branch_spacing *2
+set clock_trunk_width    *2
