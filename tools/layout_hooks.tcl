@@ -13,3 +13,19 @@ proc read_window_activity {dump scope from_ns to_ns} {
   read_vcd -nets -scope $scope -begin_time [expr {round($from_ns * 1000)}] \
     -end_time [expr {round($to_ns * 1000)}] $dump
 }
+
+# Nets of the clock's top level keep to the top metals and are routed first,
+# so that no other net pushes them down to the thin layers
+proc clock_top_routing {nets layers} {
+  foreach net $nets {
+    set box [$net getTermBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set hpwl [expr {double([$box dx] + [$box dy]) / $dbu}]
+    set_net_routing -layers $layers -max_length [expr {round(2.0 * $hpwl + 100.0)}] [$net getName]
+  }
+}
+
+# Nets of the top level that left their layers or length
+proc clock_top_routing_report {} {
+  report_net_routing -violators
+}
