@@ -5,12 +5,12 @@
 # The core clock's top level is a spine and ribs (plan, section on the clock
 # distribution). The pad feeds one root cell at the south end of the spine;
 # the root drives one net up the spine on the top metals, which carries the
-# rib cells; each rib cell drives one net along its band, which carries the
-# tap cells; each tap cell sits at the centre of one region of sinks and is
-# the root of that region's leaf tree, which the tree builder makes. On the
-# top metals a net of 2.4 mm has about 30 ohm and its wire delay is a few ps,
-# so every load of a net sees its edge at the same time, and the taps are
-# balanced by construction: one root, one rib and one tap cell on every way.
+# rib cells; each rib cell drives one net along its band, which
+# carries the tap cells; each tap cell sits at the centre of one region of
+# sinks and is the root of that region's leaf tree, which the tree builder
+# makes. On the top metals a net of 2.4 mm has about 30 ohm and its wire
+# delay is a few ps, so every load of a net sees its edge at the same time:
+# one root, one rib and one tap cell on every way.
 #
 # Sourced by clock_tree.tcl after the clock gates are copied by region.
 # Needs: block, dbu, clock_top_* and clock_tap_* settings.
@@ -63,6 +63,7 @@ proc clock_top_bands {points} {
     }
     lappend bands $centre
   }
+  set ::clock_top_band_ys $bands
   puts "Clock bands at [lmap band $bands {format %.0f [expr {double($band) / $::dbu}]}] um"
   set groups [lrepeat [llength $bands] {}]
   foreach point $points {
@@ -82,21 +83,96 @@ proc clock_top_bands {points} {
   return [lmap group $groups {if {[llength $group]} {set group} else continue}]
 }
 
+# Sinks of a region, each pin counted with the registers and macro pins
+# below it
+proc clock_top_weight {points} {
+  set weight 0
+  foreach point $points {
+    incr weight [lindex $point 3]
+  }
+  return $weight
+}
+
 proc clock_top_bisect {points span_dbu} {
-  if {[llength $points] <= $::clock_tap_sinks && [clock_top_span $points] <= $span_dbu} {
+  if {[llength $points] < 2 || ([clock_top_weight $points] <= $::clock_tap_sinks &&
+                                 [clock_top_span $points] <= $span_dbu)} {
     return [list $points]
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  concat [clock_top_bisect [lrange $sorted 0 [expr {$half - 1}]] $span_dbu] \
-    [clock_top_bisect [lrange $sorted $half end] $span_dbu]
+  set half [expr {[clock_top_weight $sorted] / 2}]
+  set count 0
+  set cut 0
+  foreach point [lrange $sorted 0 end-1] {
+    incr count [lindex $point 3]
+    incr cut
+    if {$count >= $half} {
+      break
+    }
+  }
+  concat [clock_top_bisect [lrange $sorted 0 [expr {$cut - 1}]] $span_dbu] \
+    [clock_top_bisect [lrange $sorted $cut end] $span_dbu]
+}
+
+# Boxes on TopMetal2 that signal wires must keep clear of: the grid's
+# lines and the bands beside the wide ones
+proc clock_top_blocked {} {
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
+  set boxes {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Nearest height to y, in steps of a row, where TopMetal2 is free over the
+# cell, so that its pins reach the top metals without a detour. The router
+# took run 20's rib beside a strap down to Metal5 for 3.2 mm.
+proc clock_top_clear_y {x y} {
+  if {![info exists ::clock_top_blocked_boxes]} {
+    set ::clock_top_blocked_boxes [clock_top_blocked]
+  }
+  set clear [expr {int(round(6.0 * $::dbu))}]
+  set step  [expr {int(round($::row_height * $::dbu))}]
+  for {set offset 0} {$offset <= 16} {incr offset} {
+    foreach sign {1 -1} {
+      set candidate [expr {$y + $sign * $offset * $step}]
+      set free 1
+      foreach box $::clock_top_blocked_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 - $clear && $x <= $x2 + $clear && $candidate + $clear > $y1 && $candidate - $clear < $y2} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $candidate
+      }
+    }
+  }
+  return $y
 }
 
 # Cell at a place: the nearest legal site is found by detailed placement
 proc clock_top_cell {name x y} {
+  set y [clock_top_clear_y $x $y]
   set master [[ord::get_db] findMaster $::clock_top_buffer]
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -135,7 +211,6 @@ proc clock_top_net {name driver} {
 }
 
 proc clock_top_build {} {
-  set ::clock_macro_taps {}
   set block $::block
   set dbu $::dbu
   set pad [$block findInst $::clock_top_pad]
@@ -143,27 +218,27 @@ proc clock_top_build {} {
   set pad_net [$pad_pin getNet]
 
   # Sinks of the pad net: flop and macro clock pins, clock gate copies, the
-  # link clock multiplexer and the spare flops
-  # The link clock multiplexer times only scan shift through this input; it
-  # gets a tap of its own, outside the regions, so that no leaf tree is
-  # balanced against the link clock
+  # link clock multiplexer and the spare flops. The link clock multiplexer
+  # times only scan shift through this input; it gets a tap of its own,
+  # outside the regions, so that no leaf tree is balanced against the link
+  # clock.
   set points {}
   set mux_pins {}
-  set macro_pins [dict create]
   foreach iterm [$pad_net getITerms] {
     if {[$iterm getInst] eq $pad || ![$iterm isInputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     if {[regexp {^sg13g2_mux2_} [[[$iterm getInst] getMaster] getName]]} {
-      lappend mux_pins [list $iterm $x $y]
+      lappend mux_pins [list $iterm $x $y 1]
       continue
     }
-    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      dict lappend macro_pins [[$iterm getInst] getName] [list $iterm $x $y]
-      continue
+    set inst [$iterm getInst]
+    set weight 1
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} {
+      set weight [llength [clock_top_sinks_below [[$inst findITerm GCLK] getNet]]]
     }
-    lappend points [list $iterm $x $y]
+    lappend points [list $iterm $x $y [expr {max($weight, 1)}]]
   }
   set sink_count [llength $points]
 
@@ -180,9 +255,9 @@ proc clock_top_build {} {
   # A region of fewer than the tap's least sinks joins the nearest region,
   # so that every leaf tree has the same number of levels
   while {1} {
-    set regions [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $regions]
+    set regions [lsort -command {apply {{a b} {expr {[clock_top_weight $a] - [clock_top_weight $b]}}}} $regions]
     set small [lindex $regions 0]
-    if {[llength $small] >= $::clock_tap_least || [llength $regions] < 2} {
+    if {[clock_top_weight $small] >= $::clock_tap_least || [llength $regions] < 2} {
       break
     }
     lassign [clock_top_centre $small] sx sy
@@ -200,7 +275,7 @@ proc clock_top_build {} {
     set regions [lrange $regions 1 end]
   }
   set widest [tcl::mathfunc::max {*}[lmap region $regions {clock_top_span $region}]]
-  set largest [tcl::mathfunc::max {*}[lmap region $regions {llength $region}]]
+  set largest [tcl::mathfunc::max {*}[lmap region $regions {clock_top_weight $region}]]
 
   # Spine: between the east edge of the background macros and the west edge
   # of the grid macros
@@ -219,7 +294,6 @@ proc clock_top_build {} {
     error "clock top: no spine between the macro columns"
   }
   set spine_x [expr {($west + $east) / 2}]
-  set spine_bottom [expr {[$core yMin] + int(round(2.0 * $::row_height * $dbu))}]
 
   # Taps at the region centres, held to the region's sinks: the sink nearest
   # the centre gives the place, so a tap never lands on a macro
@@ -237,15 +311,6 @@ proc clock_top_build {} {
       }
     }
     lappend taps [list $index {*}$best $region]
-    incr index
-  }
-
-  # Each SRAM gets a tap of its own at its clock pins, so that the balance
-  # can set the macros' lead on the flops that capture their read data
-  set macro_taps {}
-  dict for {name pins} $macro_pins {
-    lassign [clock_top_centre $pins] mx my
-    lappend taps [list macro$index $mx $my $pins]
     incr index
   }
 
@@ -289,55 +354,42 @@ proc clock_top_build {} {
     lset ribs $best $rib
   }
 
-  # Spine: the root drives the ribs, or, where there are more ribs than the
-  # fanout limit, spine cells that drive them in order of height, so that
-  # every way from the pad passes the same number of cells
-  set root [clock_top_cell clock_top_root $spine_x $spine_bottom]
-  [$root findITerm A] connect $pad_net
-  set root_net [clock_top_net clock_top_root $root]
-  set top_nets [list clock_top_root_clock]
-  set rib_drivers {}
-  if {[llength $ribs] <= $::clock_top_fanout} {
-    foreach rib $ribs {
-      lappend rib_drivers $root_net
-    }
-  } else {
-    set parts [expr {int(ceil(double([llength $ribs]) / $::clock_top_fanout))}]
-    if {$parts > $::clock_top_fanout} {
-      error "clock top: [llength $ribs] ribs, over two levels of the fanout limit"
-    }
-    set size [expr {int(ceil(double([llength $ribs]) / $parts))}]
-    for {set first 0} {$first < [llength $ribs]} {incr first $size} {
-      set group [lrange $ribs $first [expr {$first + $size - 1}]]
-      set sum_y 0
-      set count 0
-      foreach rib $group {
-        foreach tap $rib {
-          incr sum_y [lindex $tap 2]
-          incr count
-        }
-      }
-      set index [expr {$first / $size}]
-      set node [clock_top_cell clock_top_node_$index $spine_x [expr {$sum_y / $count}]]
-      [$node findITerm A] connect $root_net
-      set node_net [clock_top_net clock_top_node_$index $node]
-      lappend top_nets clock_top_node_${index}_clock
-      foreach rib $group {
-        lappend rib_drivers $node_net
-      }
-    }
-  }
-
-  set tap_nets {}
-  set rib_index 0
-  foreach rib $ribs rib_driver $rib_drivers {
+  # Root at the south end of the spine, beside the pad. A root at the
+  # middle, fed over 1.2 mm of trunk by the pad alone, saw a 0.97 ns edge,
+  # and a trunk cell would add a level to every way.
+  # Each rib runs along the band nearest its taps' mean height, clear of
+  # the macros. Run 20's rib over a macro row was pushed down to Metal5.
+  set rib_ys {}
+  foreach rib $ribs {
     set sum_y 0
     foreach tap $rib {
       incr sum_y [lindex $tap 2]
     }
-    set rib_y [expr {$sum_y / [llength $rib]}]
+    set mean_y [expr {$sum_y / [llength $rib]}]
+    set best $mean_y
+    set best_distance inf
+    foreach band $::clock_top_band_ys {
+      if {abs($band - $mean_y) < $best_distance} {
+        set best_distance [expr {abs($band - $mean_y)}]
+        set best $band
+      }
+    }
+    lappend rib_ys $best
+  }
+  set root_y [expr {[$core yMin] + int(round(2.0 * $::row_height * $dbu))}]
+  if {[llength $ribs] > $::clock_top_fanout} {
+    error "clock top: [llength $ribs] ribs, over the fanout limit"
+  }
+  set root [clock_top_cell clock_top_root $spine_x $root_y]
+  [$root findITerm A] connect $pad_net
+  set root_net [clock_top_net clock_top_root $root]
+  set top_nets [list [$pad_net getName] clock_top_root_clock]
+
+  set tap_nets {}
+  set rib_index 0
+  foreach rib $ribs rib_y $rib_ys {
     set rib_cell [clock_top_cell clock_top_rib_$rib_index $spine_x $rib_y]
-    [$rib_cell findITerm A] connect $rib_driver
+    [$rib_cell findITerm A] connect $root_net
     set rib_net [clock_top_net clock_top_rib_$rib_index $rib_cell]
     lappend top_nets clock_top_rib_${rib_index}_clock
     foreach tap $rib {
@@ -352,11 +404,9 @@ proc clock_top_build {} {
       }
       if {[string is integer $tap_index]} {
         lappend tap_nets $tap_net
-      } elseif {[string match macro* $tap_index]} {
-        lappend ::clock_macro_taps $tap_cell
       }
-      puts [format "Clock tap %4s  rib %d  %4d sinks over %4.0f um at %7.1f %7.1f" $tap_index $rib_index \
-        [llength $region] [expr {double([clock_top_span $region]) / $dbu}] \
+      puts [format "Clock tap %4s  rib %d  %4d pins %4d sinks over %4.0f um at %7.1f %7.1f" $tap_index \
+        $rib_index [llength $region] [clock_top_weight $region] [expr {double([clock_top_span $region]) / $dbu}] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     puts [format "Clock rib %d  %d taps at y %7.1f" $rib_index [llength $rib] [expr {double($rib_y) / $dbu}]]
@@ -458,7 +508,7 @@ proc clock_top_tap_arrivals {tap_cells} {
 # depth with their sinks and clock gates, so a tap whose sinks see the edge
 # earlier than the latest tap's gets delay cells in front of it, as many as
 # the difference holds the cell's delay, in rounds measured again each time.
-proc clock_top_balance {tap_cells macro_cells {parasitics -placement}} {
+proc clock_top_balance {tap_cells {parasitics -placement}} {
   set master $::clock_delay_cell
   set step $::clock_delay_step
 
@@ -469,9 +519,6 @@ proc clock_top_balance {tap_cells macro_cells {parasitics -placement}} {
   set targets [dict create]
   foreach entry $arrivals {
     dict set targets [[lindex $entry 0] getName] $latest
-  }
-  foreach cell $macro_cells {
-    dict set targets [$cell getName] [expr {$latest - $::clock_macro_lead}]
   }
 
   # Cells are added short of the target, never past it, since a tap pushed
@@ -484,7 +531,7 @@ proc clock_top_balance {tap_cells macro_cells {parasitics -placement}} {
     }
     set measured {}
     set added 0
-    foreach entry [concat [clock_top_tap_arrivals $tap_cells] [clock_top_tap_arrivals $macro_cells]] {
+    foreach entry [clock_top_tap_arrivals $tap_cells] {
       lassign $entry cell mean count
       set name [$cell getName]
       if {[dict exists $before $name]} {
@@ -517,7 +564,7 @@ proc clock_top_balance {tap_cells macro_cells {parasitics -placement}} {
   }
   estimate_parasitics $parasitics
   set arrivals [clock_top_tap_arrivals $tap_cells]
-  foreach entry [concat $arrivals [clock_top_tap_arrivals $macro_cells]] {
+  foreach entry $arrivals {
     lassign $entry cell mean count
     puts [format "Clock tap mean %-24s %.3f ns over %d sinks" [$cell getName] $mean $count]
   }
@@ -526,22 +573,97 @@ proc clock_top_balance {tap_cells macro_cells {parasitics -placement}} {
     [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]]
 }
 
-# Taps of the top level in a database, the regions' and the SRAMs'
+# SRAM clock pins lead the registers of their tap by the given number of
+# tree cells: each pin moves up the leaf tree to the net that many cells
+# above its own and of the same polarity, never past a clock gate or the
+# tap. Cells left with no load are removed.
+proc clock_top_macro_lead {cells} {
+  set moved 0
+  set removed 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set target $net
+      set passed 0
+      set inverted 0
+      set current $net
+      while {1} {
+        set driver [clock_top_driver $current]
+        set master [[$driver getMaster] getName]
+        if {[string match clock_top_* [$driver getName]] || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+          break
+        }
+        set current [[$driver findITerm A] getNet]
+        incr passed
+        set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+        if {!$inverted} {
+          set target $current
+          if {$passed >= $cells} {
+            break
+          }
+        }
+      }
+      if {$target ne $net} {
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+      }
+    }
+  }
+
+  # Tree cells that drive nothing now
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_} $master] || [string match clock_top_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "Clock macro lead  $moved macro clock pins moved up $cells cells, $removed cells removed"
+}
+
+# Region taps of the top level in a database
 proc clock_top_taps {} {
   set taps {}
-  set macros {}
   foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^clock_top_tap_[0-9]+$} $name]} {
+    if {[regexp {^clock_top_tap_[0-9]+$} [$inst getName]]} {
       lappend taps $inst
-    } elseif {[regexp {^clock_top_tap_macro[0-9]+$} $name]} {
-      lappend macros $inst
     }
   }
   if {[llength $taps] == 0} {
     error "clock top: no taps in the database"
   }
-  return [list $taps $macros]
+  return $taps
+}
+
+# Trunk, spine and rib nets of the top level in a database
+proc clock_top_nets {} {
+  set nets [list [[[$::block findInst $::clock_top_pad] findITerm p2c] getNet]]
+  foreach net [$::block getNets] {
+    if {[regexp {^clock_top_(root|rib_[0-9]+)_clock$} [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Cells of the top level, delay cells included, kept from repairs or freed

@@ -200,8 +200,9 @@ define_scene func_fast -mode func -liberty $fast_libs
 set scenes {func_slow func_fast}
 
 # The cell library limits every net to a fanout of 8, clock nets too. The
-# skew bound keeps the tree builder from spending skew on timing.
-set clock_max_skew 0.35
+# skew bound holds within each tap's tree, and the balance of the top level
+# evens out the taps.
+set clock_max_skew 0.15
 set_max_fanout 8 [current_design]
 
 # Nets behind the clock gates first, so that the taps' trees, the link
@@ -214,13 +215,19 @@ foreach net $leaf_nets {
     }
   }
 }
-set lower_names $gate_names
 set tap_names [lmap net $leaf_nets {if {[lsearch -exact $gate_names [$net getName]] < 0} {$net getName} else continue}]
+
+# The second run resizes the trees behind the gates from the whole library,
+# whatever buffer list it is given, so the larger cells are barred for both
+# runs and freed again for the repairs
+set_dont_use $clock_barred_cells
 clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
-  -apply_ndr none -clk_nets $lower_names
+  -apply_ndr none -buf_list $clock_leaf_cells -clk_nets $gate_names
 clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
-  -apply_ndr none -clk_nets $tap_names
-clock_top_balance [lmap net $tap_nets {clock_top_driver $net}] $clock_macro_taps
+  -apply_ndr none -buf_list $clock_leaf_cells -clk_nets $tap_names
+unset_dont_use $clock_barred_cells
+clock_top_macro_lead $clock_macro_lead_cells
+clock_top_balance [lmap net $tap_nets {clock_top_driver $net}]
 
 # Repairs leave the top level and its delay cells as built
 clock_top_hold 1

@@ -77,7 +77,11 @@ proc endpoint_classes {inst} {
           lappend queue $sink
         }
       } else {
-        lappend classes [sink_class $iterm]
+        set class [sink_class $iterm]
+        lappend classes $class
+        if {$class eq "register_data"} {
+          lappend ::end_registers $sink
+        }
       }
     }
   }
@@ -118,6 +122,7 @@ proc start_class {inst} {
         return input_pad
       }
       if {[regexp {^sg13g2_s?df} $name]} {
+        set ::start_register $driver
         return register
       }
       return logic
@@ -125,6 +130,38 @@ proc start_class {inst} {
     set current $driver
   }
   return deep
+}
+
+# Top-level clock tap above a register, through the leaf tree's cells
+proc clock_tap {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    if {[string match clock_top_tap_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input NULL
+    foreach pin {A CLK A0 A1} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
 }
 
 array set count {}
@@ -137,7 +174,19 @@ foreach inst [$block getInsts] {
   }
   set master [$inst getMaster]
   set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set ::start_register NULL
+  set ::end_registers {}
   set key "[start_class $inst] -> [join [endpoint_classes $inst] +]"
+  if {$::start_register ne "NULL" && [llength $::end_registers]} {
+    set start_tap [clock_tap $::start_register]
+    set shared 1
+    foreach sink $::end_registers {
+      if {[clock_tap $sink] ne $start_tap} {
+        set shared 0
+      }
+    }
+    append key [expr {$shared ? ", one tap" : ", two taps"}]
+  }
   incr count($key)
   set area($key) [expr {[info exists area($key)] ? $area($key) + $cell_area : $cell_area}]
   incr total

@@ -61,10 +61,16 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 
+# The top level of the core clock goes first, on the top metals alone
+set block [ord::get_db_block]
+source flow/clock_top.tcl
+clock_top_routing [clock_top_nets] $clock_layers
+
 # Without -allow_congestion the router stops with an error on any overflow
 global_route -congestion_report_file $layout_dir/congestion_route.rpt \
   -guide_file $output.guide
 puts "global route overflow 0"
+clock_top_routing_report
 
 estimate_parasitics -global_routing
 puts "After global route"
@@ -81,12 +87,9 @@ global_route -start_incremental
 
 # The taps are balanced again on the global routes, which read the leaf
 # trees' wires up to 0.25 ns later than the placement estimate did
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-source flow/clock_top.tcl
-lassign [clock_top_taps] taps macro_taps
 clock_top_hold 0
-clock_top_balance $taps $macro_taps -global_routing
+clock_top_balance [clock_top_taps] -global_routing
 clock_top_hold 1
 
 repair_design -slew_margin 15 -cap_margin 15
@@ -128,6 +131,7 @@ detailed_route -output_drc $output.drc -bottom_routing_layer Metal1 \
   -top_routing_layer TopMetal2 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "router violations $violations"
+clock_top_routing_report
 
 check_antennas
 

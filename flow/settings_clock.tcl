@@ -16,14 +16,15 @@ set clock_region_sinks  16
 set clock_trunk_sinks   1000
 
 # Top level of the core clock (plan, section on the clock distribution):
-# root, ribs and taps of the strongest buffer. Regions are cut at the median
-# until each holds at most the tap sinks within the tap span, and a region
-# of fewer than the least joins its nearest neighbour.
+# root, ribs and taps of the strongest buffer. A region's sinks count every
+# register and macro pin below its pins, through the clock gates. Regions
+# are cut at the median until each holds at most the tap sinks within the
+# tap span, and a region of fewer than the least joins its nearest one.
 set clock_top_pad      u_pad_core_clk
 set clock_top_buffer   sg13g2_buf_16
 set clock_top_fanout   8
-set clock_tap_sinks    128
-set clock_tap_least    24
+set clock_tap_sinks    192
+set clock_tap_least    64
 set clock_tap_span     600.0
 set clock_tap_gap      30.0
 
@@ -35,9 +36,15 @@ set clock_delay_cell     sg13g2_buf_2
 set clock_delay_step     0.125
 set clock_balance_rounds 4
 
-# SRAM clock pins lead the flops that capture their read data by this much,
-# within the plan's 0.35 ns skew over flops and macro pins
-set clock_macro_lead     0.10
+# Leaf trees take the buffers and inverters of sizes 2 and 4 alone. With
+# the larger ones the builder drove a leaf of at most eight pins within
+# 60 um from a size-16 inverter (plan, section on the clock distribution).
+set clock_leaf_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
+set clock_barred_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+
+# SRAM clock pins hang one tree cell above the registers of their tap, since
+# their inputs hold 0.3 to 0.5 ns at the fast corner
+set clock_macro_lead_cells 1
 
 # Clock nets that reach no register or macro pin, the top level among them,
 # take the top metals, where a 2.35 mm net has about 30 ohm. Rules of double
