@@ -2,9 +2,16 @@
 # layout_hooks.tcl    options of the place-and-route tool's own
 # =============================================================================
 
-# The tree builder spends skew on timing unless a bound is given
-proc clock_tree_options {max_skew} {
-  return [list -max_skew $max_skew]
+# The tree builder spends skew on timing unless a bound is given, and aims
+# the leaves at the libraries' pace unless given a slew
+proc clock_tree_options {max_skew max_slew} {
+  return [list -max_skew $max_skew -max_slew $max_slew]
+}
+
+# Setup repair on global routes that changes only the cells of failing
+# paths, where the full repair also resizes and buffers paths that meet
+proc setup_repair_options {} {
+  return [list -few_cells]
 }
 
 # One window of a dump, and each net's signal for every pin on it, since the
