@@ -104,6 +104,7 @@ def main():
     parser.add_argument("--core-height", type=float, required=True, help="um")
     parser.add_argument("--ribs", type=int, required=True, help="rib cells on the spine")
     parser.add_argument("--taps-per-rib", type=int, required=True)
+    parser.add_argument("--tap-cell", required=True, help="buffer of the taps")
     parser.add_argument("--leaf-cell", required=True, help="buffer that models the leaf trees' cells")
     parser.add_argument("--leaf-levels", type=int, required=True,
                         help="cells below a tap on the slowest way, clock gate included")
@@ -114,6 +115,7 @@ def main():
     pads = open(args.pads).read()
     pad = Cell(pads, "sg13g2_IOPadIn", "pad", "p2c")
     top = Cell(cells, "sg13g2_buf_16", "A", "X")
+    tap = Cell(cells, args.tap_cell, "A", "X")
     leaf = Cell(cells, args.leaf_cell, "A", "X")
     gate = Cell(cells, "sg13g2_slgcp_1", "CLK", "GCLK")
     flop_cap = input_cap(cell_block(cells, "sg13g2_sdfrbpq_1"), "CLK")
@@ -142,17 +144,17 @@ def main():
     rows.append(("root and spine", f"sg13g2_buf_16 into {spine_load * 1000:.0f} fF", delay + wire))
 
     # Rib: one core width of TopMetal2 and the taps
-    rib_load = args.core_width * rib_c + args.taps_per_rib * top.cap
+    rib_load = args.core_width * rib_c + args.taps_per_rib * tap.cap
     delay, slew = top.stage(slew, rib_load)
-    wire = rib_r * args.core_width * (args.core_width * rib_c / 2 + args.taps_per_rib * top.cap)
+    wire = rib_r * args.core_width * (args.core_width * rib_c / 2 + args.taps_per_rib * tap.cap)
     arrival += delay + wire
     rows.append(("rib", f"sg13g2_buf_16 into {rib_load * 1000:.0f} fF", delay + wire))
 
     # Tap: eight leaf cells over 100 um each
     tap_load = 8 * (leaf.cap + 100 * leaf_c)
-    delay, slew = top.stage(slew, tap_load)
+    delay, slew = tap.stage(slew, tap_load)
     arrival += delay
-    rows.append(("tap", f"sg13g2_buf_16 into {tap_load * 1000:.0f} fF", delay))
+    rows.append(("tap", f"{args.tap_cell} into {tap_load * 1000:.0f} fF", delay))
 
     # Leaf: a level of eight clock gates over 60 um, the gate into one
     # cell beside it, levels of eight over 60 um, and the last into eight

@@ -171,9 +171,9 @@ proc clock_top_clear_y {x y} {
 }
 
 # Cell at a place: the nearest legal site is found by detailed placement
-proc clock_top_cell {name x y} {
+proc clock_top_cell {name x y {cell ""}} {
   set y [clock_top_clear_y $x $y]
-  set master [[ord::get_db] findMaster $::clock_top_buffer]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::clock_top_buffer : $cell}]]
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -394,7 +394,7 @@ proc clock_top_build {} {
     lappend top_nets clock_top_rib_${rib_index}_clock
     foreach tap $rib {
       lassign $tap tap_index x y region
-      set tap_cell [clock_top_cell clock_top_tap_$tap_index $x $y]
+      set tap_cell [clock_top_cell clock_top_tap_$tap_index $x $y $::clock_tap_buffer]
       [$tap_cell findITerm A] connect $rib_net
       set tap_net [clock_top_net clock_top_tap_$tap_index $tap_cell]
       foreach point $region {

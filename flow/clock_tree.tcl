@@ -221,9 +221,9 @@ set tap_names [lmap net $leaf_nets {if {[lsearch -exact $gate_names [$net getNam
 # whatever buffer list it is given, so the larger cells are barred for both
 # runs and freed again for the repairs
 set_dont_use $clock_barred_cells
-clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
+clock_tree_synthesis {*}[clock_tree_options $clock_max_skew $clock_leaf_slew] -sink_clustering_size 8 \
   -apply_ndr none -buf_list $clock_leaf_cells -clk_nets $gate_names
-clock_tree_synthesis {*}[clock_tree_options $clock_max_skew] -sink_clustering_size 8 \
+clock_tree_synthesis {*}[clock_tree_options $clock_max_skew $clock_leaf_slew] -sink_clustering_size 8 \
   -apply_ndr none -buf_list $clock_leaf_cells -clk_nets $tap_names
 unset_dont_use $clock_barred_cells
 clock_top_macro_lead $clock_macro_lead_cells

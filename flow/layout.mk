@@ -195,7 +195,7 @@ clock-top: $(LAYOUT_DIR)/clock_top.rpt
 CLOCK_BUDGET := python3 flow/clock_budget.py \
   --cells $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --pads $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  --core-width 2351.04 --core-height 2347.38 --ribs 7 --taps-per-rib 7 --leaf-cell sg13g2_buf_4 \
+  --core-width 2351.04 --core-height 2347.38 --ribs 7 --taps-per-rib 7 --tap-cell sg13g2_buf_8 --leaf-cell sg13g2_buf_4 \
   --leaf-levels 5
 
 .PHONY: doc-clock-budget clock-budget-check

@@ -93,7 +93,7 @@ clock_top_balance [clock_top_taps] -global_routing
 clock_top_hold 1
 
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 {*}[setup_repair_options]
 
 # hold with delay cells
 unset_dont_use sg13g2_dlygate*

@@ -22,6 +22,7 @@ set clock_trunk_sinks   1000
 # tap span, and a region of fewer than the least joins its nearest one.
 set clock_top_pad      u_pad_core_clk
 set clock_top_buffer   sg13g2_buf_16
+set clock_tap_buffer   sg13g2_buf_8
 set clock_top_fanout   8
 set clock_tap_sinks    192
 set clock_tap_least    64
@@ -41,6 +42,11 @@ set clock_balance_rounds 4
 # 60 um from a size-16 inverter (plan, section on the clock distribution).
 set clock_leaf_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
 set clock_barred_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+
+# Leaves aim at this slew at the slow corner, about 0.11 ns typical, within
+# sign-off's 0.15 ns. The libraries' pace of 84 ps took 2,600 um2 more of
+# clock cells for the same latency.
+set clock_leaf_slew    0.15
 
 # SRAM clock pins hang one tree cell above the registers of their tap, since
 # their inputs hold 0.3 to 0.5 ns at the fast corner
