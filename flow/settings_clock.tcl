@@ -29,11 +29,11 @@ set clock_tap_least    64
 set clock_tap_span     600.0
 set clock_tap_gap      30.0
 
-# Balance of the taps. A buffer of two into a tap cell's input adds 0.10 to
+# Balance of the taps. A buffer of one into a tap cell's input adds 0.10 to
 # 0.15 ns at the slow corner, since it also slows the tap cell's input edge.
 # The first round counts with the upper value, so that no tap is pushed
 # past the latest, and later rounds with the delay measured in the one before.
-set clock_delay_cell     sg13g2_buf_2
+set clock_delay_cell     sg13g2_buf_1
 set clock_delay_step     0.125
 set clock_balance_rounds 4
 
@@ -43,10 +43,11 @@ set clock_balance_rounds 4
 set clock_leaf_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
 set clock_barred_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 
-# Leaves aim at this slew at the slow corner, about 0.11 ns typical, within
-# sign-off's 0.15 ns. The libraries' pace of 84 ps took 2,600 um2 more of
-# clock cells for the same latency.
-set clock_leaf_slew    0.15
+# Leaves aim at this slew at the slow corner, about 0.13 ns typical, within
+# sign-off's 0.15 ns. Aims of 84 ps (the libraries' pace) and 0.15 ns took
+# 4,000 and 2,600 um2 more of clock cells and left the core utilization
+# over its window (run 20).
+set clock_leaf_slew    0.18
 
 # SRAM clock pins hang one tree cell above the registers of their tap, since
 # their inputs hold 0.3 to 0.5 ns at the fast corner
