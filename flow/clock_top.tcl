@@ -574,9 +574,21 @@ proc clock_top_balance {tap_cells {parasitics -placement}} {
 }
 
 # SRAM clock pins lead the registers of their tap by the given number of
-# tree cells: each pin moves up the leaf tree to the net that many cells
-# above its own and of the same polarity, never past a clock gate or the
-# tap. Cells left with no load are removed.
+# tree cells: each pin moves up the leaf tree to the first net at least that
+# many cells above its own, of the same polarity and with room under the
+# fanout limit, never past a clock gate or the tap. Run 20's release layout
+# broke the limit on one net when the room was not counted. Cells left with
+# no load are removed.
+proc clock_top_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc clock_top_macro_lead {cells} {
   set moved 0
   set removed 0
@@ -602,11 +614,9 @@ proc clock_top_macro_lead {cells} {
         set current [[$driver findITerm A] getNet]
         incr passed
         set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
-        if {!$inverted} {
+        if {!$inverted && $passed >= $cells && [clock_top_loads $current] < $::clock_top_fanout} {
           set target $current
-          if {$passed >= $cells} {
-            break
-          }
+          break
         }
       }
       if {$target ne $net} {
