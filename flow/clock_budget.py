@@ -116,7 +116,7 @@ def main():
     pad = Cell(pads, "sg13g2_IOPadIn", "pad", "p2c")
     top = Cell(cells, "sg13g2_buf_16", "A", "X")
     tap = Cell(cells, args.tap_cell, "A", "X")
-    leaf = Cell(cells, args.leaf_cell, "A", "X")
+    leaf = Cell(cells, args.leaf_cell, "A", "Y" if "_inv_" in args.leaf_cell else "X")
     gate = Cell(cells, "sg13g2_slgcp_1", "CLK", "GCLK")
     flop_cap = input_cap(cell_block(cells, "sg13g2_sdfrbpq_1"), "CLK")
 
