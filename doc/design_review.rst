@@ -149,3 +149,56 @@ S6   A frame cut short had no defined end and no    medium   A frame ends when t
                                                              the scan (interface description, sections 2.3
                                                              and 4.5).
 ==== ============================================== ======== ============================================== ======================================
+
+3 Release 2.1 findings
+======================
+
+Release 2.1's layout and its run record were read against the plan's
+clock design. Each finding below has a failing case on release 2.1 (run
+19), the fix, and the run that shows it (run 20 is release 2.2).
+
+==== ============================================== ======== ============================================== ======================================
+No.  Failing case                                   Severity Fix, or reason for none                        Test or run
+==== ============================================== ======== ============================================== ======================================
+C1   The spine's rib inputs spread by 0.10 ns once  medium   The top-level nets are routed first on the top Run 20: rib inputs 0.047 to 0.060 ns
+     routed: the router took 320 and 203 um of the           metals, and the router reports any that leave  after the root, no top-level net off
+     spine to Metal4.                                        them. A root at the middle, fed by the pad     the top metals. The middle root
+                                                             over 1.2 mm, saw a 0.97 ns edge, so the root   trial: a 0.709 ns arrival at the
+                                                             stays at the pad.                              root's input.
+
+C2   Leaf trees of size-16 cells: 911               high     Both builder runs bar sizes 8 and 16, because  Run 20: 2,291 clock cells below the
+     ``sg13g2_inv_16`` for leaves of at most eight           the second run resized the gated trees from    taps, 28,403 um2 (2.1: 54,448), and
+     pins, and the utilization out of its window.            the whole library whatever buffer list it was  the core utilization 52.05%.
+                                                             given; regions sized by the registers below
+                                                             their pins; leaves aim at 0.18 ns of slew.
+
+C3   Tap means scatter by 0.255 ns on sign-off's    medium   One cause fixed: a rib beside a TopMetal2      Run 20: all top-level nets on the top
+     extraction after a balance within 0.10 ns on            strap band went down to Metal5 for 3.2 mm in   metals, tap means 1.733 to 1.904 ns on
+     the global routes.                                      a trial, so rib and tap cells stand clear of   the extraction (0.171 ns). Open:
+                                                             the straps. The leaf trees' routed wires       signoff/pending, ``clock_skew``.
+                                                             still differ from the estimate.
+
+C4   Hold cells between taps: 884 of a trial's      medium   Regions from the netlist were not tried. The   Run 20 hold census: 311 between two
+     flop-to-flop hold cells sat between taps.               census now counts them by tap.                 taps, 0 within one. Open:
+                                                                                                            ``hold_cells``.
+
+C5   The report outputs' hold was a zero-cycle      medium   Hold is checked one core period before the     ``make port-phase`` and
+     check, seven or eight hold cells on each                data leaves, in func and bist. The port phase  ``port-phase-gate``, seen to fail on
+     output data path.                                       run shows that the port changes only on the    three broken inputs. Run 20: no hold
+                                                             edge after ``out_clk`` rose, and stays in      cell on the output port (2.1: 71).
+                                                             reset while ``bist_en`` is high.
+
+C6   Own maps' worst drop 1.13% at size-16 clock    medium   A narrow TopMetal1 strap at every Metal1 rail  On release 2.1's layout 0.69%; run 20
+     cells on one-sided Metal1 stubs.                        end farther than 13 um from a stack of its     0.55%, no spot above 0.6%.
+                                                             net, checked in the grid stage.
+
+C7   Every trial reran the floorplan and            low      Settings split by stage, and each stage's      A clock setting reran the clock tree
+     placement, because one settings file fed                inputs list the files that it reads.           and later stages only (run record 20,
+     every stage.                                                                                           section 3).
+
+C8   The stricter antenna deck did not finish on    low      The deck starts on the release GDS as soon as  Run record 20, section 7.
+     release 2.1's GDS.                                      it exists, beside the sign-off command.
+
+C9   The README's results column named release      low      The column names release 2.2, and the README   README, section 1.
+     2.0 while giving release 2.1's figures.                 says which release meets every target.
+==== ============================================== ======== ============================================== ======================================

@@ -15,13 +15,15 @@ hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
 Every figure below names the layout run that produced it, and section 8
-gives its source. Release 2.1 is run 19, built from commit ``b379420`` in
-a clean checkout. It keeps the RTL, die, core and pads of release 2.0,
-replaces the core clock tree by a designed clock distribution, and
-changes every mask. Its whole sign-off, the project's own checks and the
-hand-off views come from that one build (Occupancy processor: run 19, a
-designed clock (release 2.1)). It behaves as releases 2.0 and 1.2
-(Interface description, sections 1.2 and 6.1).
+gives its source. Release 2.2 is run 20, built from commit ``1d6ca1e`` in
+a clean checkout. It keeps the RTL, die, core and pads of releases 2.0 and
+2.1 and release 2.1's designed clock distribution, builds its leaf trees
+of smaller cells, and changes every mask. Its whole sign-off, the
+project's own checks and the hand-off views come from that one build
+(Occupancy processor: run 20, the designed clock in its area (release
+2.2)). It behaves as releases 2.1, 2.0 and 1.2 (Interface description,
+sections 1.2 and 6.1). The pad table of section 2.1 and the pad shares of
+section 2.2 are run 19's and were not taken again.
 
 1 Views
 =======
@@ -58,16 +60,16 @@ sums of the release's files, and the GDS is the one that its sign-off
 read.
 
 ====================== ====================================================================
-File                   SHA-256, run 19
+File                   SHA-256, run 20
 ====================== ====================================================================
-``occupancy_chip.gds`` ``5347866b6f9aa7e18a49ba364c808f534237db09ff7b7c7a0f47ed3ceb8b2cc3``
-``occupancy_chip.v``   ``5482ff3fbe8268086c837153de6cb9c293e871327275fdd3adfc92754de59f2c``
+``occupancy_chip.gds`` ``a3692d5308d4e6dc6489f586dfa830c0f36666fd7cba17a79243e5c318dcf51c``
+``occupancy_chip.v``   ``6004e583c5abe1c99c251e2e62c74891e27cd458e179b7e025ff16331fb659fc``
 ====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
 keep-out, from (2,444.16, 2,440.50) to (2,744.16, 2,740.50) um, in which
-the GDS of run 19 has no shape below TopMetal1 (own check).
+the GDS of run 20 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
@@ -130,10 +132,10 @@ pads return the same current as the VDD pads.
 =================================== =============== ============== =================== ========
 Case                                Core power      Rail current   Each pad, estimate  Run
 =================================== =============== ============== =================== ========
-power virus, sign-off               64.21 mW        53.5 mA        8.92 mA             run 19
-power virus, own maps               55.97 mW        46.6 mA        7.77 mA             run 19
-sustained workload, own maps        31.37 mW        26.1 mA        4.36 mA             run 19
-memory BIST, own maps               42.42 mW        35.4 mA        5.89 mA             run 19
+power virus, sign-off               58.01 mW        48.3 mA        8.06 mA             run 20
+power virus, own maps               49.85 mW        41.5 mA        6.92 mA             run 20
+sustained workload, own maps        27.03 mW        22.5 mA        3.75 mA             run 20
+memory BIST, own maps               38.44 mW        32.0 mA        5.34 mA             run 20
 =================================== =============== ============== =================== ========
 
 The sharing is not equal in the layout. Sign-off's IR analysis of the virus
@@ -202,7 +204,7 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 19, from
+The table gives the worst slack of each interface in ns, run 20, from
 ``make interface-timing``. In func and bist the scan outputs are held low
 and carry no path. Setup includes recovery at the reset pins and hold
 includes removal. For every interface setup is worst at the slow corner and
@@ -214,30 +216,27 @@ pin is held.
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +1.179   +0.869   +1.179   +0.869   +20.361  +0.449
-link reset         ``link_rst_n``             +0.966   --       +0.966   --       +19.699  +0.461
-core reset         ``core_rst_n``             +1.552   --       +1.552   --       +14.312  +0.477
-report outputs     ``out_data, out_valid``    +5.411   +1.054   +5.411   +1.054   +10.295  +4.087
-output clock       ``out_clk``                --       --       --       --       +16.115  +2.326
-scan inputs        ``scan_in``                +4.856   --       +4.856   --       +20.618  +0.284
-scan enable        ``scan_en``                --       --       --       --       +13.652  +0.531
-scan outputs       ``scan_out``               --       --       --       --       +14.826  +2.308
-BIST flags         ``bist_done, bist_fail``   +3.948   --       +3.948   --       +15.851  +2.447
+link inputs        ``link_data, link_valid``  +2.138   +0.507   +2.138   +0.507   +20.992  +0.322
+link reset         ``link_rst_n``             +0.448   --       +0.448   --       +17.736  +0.400
+core reset         ``core_rst_n``             +1.453   --       +1.453   --       +14.241  +0.427
+report outputs     ``out_data, out_valid``    +12.391  +8.623   +12.391  +8.623   +16.970  +2.040
+output clock       ``out_clk``                --       --       --       --       +15.757  +2.305
+scan inputs        ``scan_in``                +5.163   --       +5.163   --       +20.930  +0.322
+scan enable        ``scan_en``                --       --       --       --       +15.236  +0.373
+scan outputs       ``scan_out``               --       --       --       --       +14.069  +2.171
+BIST flags         ``bist_done, bist_fail``   +2.816   --       +2.816   --       +14.833  +2.262
 ================== ========================== ======== ======== ======== ======== ======== ========
 
-The smallest setup slack at an interface in func and bist, +0.966 ns, is
+The smallest setup slack at an interface in func and bist, +0.448 ns, is
 the bound from ``link_rst_n``. It runs from the pin, 4.5 ns after
-``link_clk``, through hold cells to the reset pin of the first flop of the
-link reset synchronizer (``u_link_reset_sync``), within one core period,
-and ``core_rst_n`` reaches the scan bypass multiplexer of the same
-synchronizer (``u_link_reset_bypass``) with +1.552 ns. The hold cells on
-these paths serve the link budget's 0.0 ns minimum against the tree's
-insertion delay. The board must therefore keep ``link_rst_n`` within the
-link budget like the other link inputs. The worst setup slack of func and
-bist, +0.925 ns, is not at an interface but on a register path inside the
-core, from ``period[6]`` to ``remainder[2]`` of the configuration
-registers. In func ``out_clk`` is the clock of the report outputs and not
-a timed endpoint.
+``link_clk``, through hold cells to the scan input of the link reset
+synchronizer's bypass multiplexer (``u_link_reset_bypass``), within one
+core period. The hold cells on this path serve scan shift, where the pin is
+a tester input with a 0.0 ns minimum against the tree's insertion delay.
+The board must therefore keep ``link_rst_n`` within the link budget like
+the other link inputs. The report outputs carry no hold cells since the
+port's hold relation follows its launch phase (section 4.1). In func
+``out_clk`` is the clock of the report outputs and not a timed endpoint.
 
 4 Clocks, output port and resets
 ================================
@@ -249,29 +248,31 @@ a timed endpoint.
 low for two. ``out_data`` and ``out_valid`` leave on the core edge one cycle
 after ``out_clk`` rises and are captured by the receiver on the next rising
 ``out_clk``, three core cycles later (Interface description, section 5.1).
-The constraints time this with a multicycle of three core cycles for setup.
-For hold they check data that would leave on the same core edge as the
-rising ``out_clk``, one cycle earlier than the chip sends it, which is a
-pessimistic check.
+The constraints time this with a multicycle of three core cycles for setup,
+and check hold against the rising ``out_clk`` one core period before the
+data leave, since the port changes only on the edge after ``out_clk``
+rose. While ``bist_en`` is high the port is held in reset, so the memory
+BIST mode takes the same relation. The testbench asserts the phase in func,
+and the port phase run (``make port-phase``) in the BIST.
 
 The window at the pins follows from the worst report-output paths of
-run 19 in func, with the derates of the constraints and without the clock
+run 20 in func, with the derates of the constraints and without the clock
 uncertainty.
 
 =================================================== ============ =========== ========
 Figure                                              Value        Corner      Run
 =================================================== ============ =========== ========
-``core_clk`` pin to ``out_clk`` pin, early          6.76 ns      slow        run 19
-``core_clk`` pin to ``out_data[6]`` pin, late       13.35 ns     slow        run 19
-``core_clk`` pin to ``out_clk`` pin, late           3.09 ns      fast        run 19
-``core_clk`` pin to ``out_valid`` pin, early        4.12 ns      fast        run 19
-setup before the capturing ``out_clk`` edge         22.54 ns     slow        run 19
-hold after the capturing ``out_clk`` edge           10.74 ns     fast        run 19
+``core_clk`` pin to ``out_clk`` pin, early          7.09 ns      slow        run 20
+``core_clk`` pin to ``out_data[2]`` pin, late       6.67 ns      slow        run 20
+``core_clk`` pin to ``out_clk`` pin, late           3.12 ns      fast        run 20
+``core_clk`` pin to ``out_data[7]`` pin, early      2.07 ns      fast        run 20
+setup before the capturing ``out_clk`` edge         29.54 ns     slow        run 20
+hold after the capturing ``out_clk`` edge           8.66 ns      fast        run 20
 =================================================== ============ =========== ========
 
-The outputs change at the latest 9.708 + 13.35 - 6.76 = 16.30 ns after a
-rising ``out_clk``, which leaves 38.832 - 16.30 ns of setup before the next
-one. They change at the earliest 9.708 + 4.12 - 3.09 ns after a rising
+The outputs change at the latest 9.708 + 6.67 - 7.09 = 9.29 ns after a
+rising ``out_clk``, which leaves 38.832 - 9.29 ns of setup before the next
+one. They change at the earliest 9.708 + 2.07 - 3.12 ns after a rising
 ``out_clk``, and that is the hold after the edge that captured the previous
 byte. Board skew between ``out_clk`` and the data lines comes off both
 margins.
@@ -317,7 +318,7 @@ description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length within one flop. The scan flush check of run 19 shifted a
+equal length within one flop. The scan flush check of run 20 shifted a
 pattern through the final netlist and found the lengths below, with all
 6,797 flops of the design on the chains, the link reset flag of release
 1.2 among them, and no flop left without scan. The 100 spare flops are
@@ -326,10 +327,10 @@ scan cells as well but take no chain (section 5.3).
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,700            run 19
-1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 19
-2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 19
-3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 19
+0      ``scan_in[0]``   ``scan_out[0]``   1,700            run 20
+1      ``scan_in[1]``   ``scan_out[1]``   1,699            run 20
+2      ``scan_in[2]``   ``scan_out[2]``   1,699            run 20
+3      ``scan_in[3]``   ``scan_out[3]``   1,699            run 20
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -383,7 +384,7 @@ exit    ``bist_en`` falls after ``bist_done``                the chip restarts a
 ======= ==================================================== =========================================================
 
 The test takes 51,240 core cycles in the RTL testbench and in the
-gate-level run of run 19's final netlist, which is 497.4 us at 9.708 ns.
+gate-level run of run 20's final netlist, which is 497.4 us at 9.708 ns.
 ``bist_fail`` is set by the first
 miscompare and stays set until ``bist_en`` falls, and both flags are 0
 while ``bist_en`` is low. The flags are timed as asynchronous outputs, so
@@ -422,43 +423,40 @@ limit is 1.6% of the supply, 19.2 mV on each 1.2 V rail.
 ====================== ===================== ========== ========== ========= ================ ================ ========
 Case                   Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
 ====================== ===================== ========== ========== ========= ================ ================ ========
-virus, sign-off        86,157 to 110,898     66.07 mW   26.91 mW   1.87 mW   3.49 mV, 0.29%   2.67 mV, 0.22%   run 19
-virus, own maps        86,170 to 110,911     57.84 mW   26.93 mW   1.87 mW   11.90 mV, 0.99%  10.65 mV, 0.89%  run 19
-workload, own maps     1,547,305 to          33.25 mW   9.94 mW    1.88 mW   11.95 mV, 1.00%  7.73 mV, 0.64%   run 19
+virus, sign-off        86,157 to 110,898     59.88 mW   26.91 mW   1.87 mW   3.09 mV, 0.26%   2.27 mV, 0.19%   run 20
+virus, own maps        86,170 to 110,911     51.72 mW   26.93 mW   1.87 mW   5.69 mV, 0.47%   5.18 mV, 0.43%   run 20
+workload, own maps     1,547,305 to          28.91 mW   9.94 mW    1.88 mW   5.33 mV, 0.44%   4.44 mV, 0.37%   run 20
                        1,572,046
-BIST, own maps         137,135 to 162,376    42.46 mW   24.82 mW   0.04 mW   7.00 mV, 0.58%   7.76 mV, 0.65%   run 19
-virus scaled, own maps 86,170 to 110,911     66.07 mW   30.76 mW   2.13 mW   13.59 mV, 1.13%  12.16 mV, 1.01%  run 19
+BIST, own maps         137,135 to 162,376    38.48 mW   24.82 mW   0.04 mW   5.50 mV, 0.46%   4.78 mV, 0.40%   run 20
+virus scaled, own maps 86,170 to 110,911     59.88 mW   31.18 mW   2.16 mW   6.59 mV, 0.55%   6.00 mV, 0.50%   run 20
 ====================== ===================== ========== ========== ========= ================ ================ ========
 
-The virus draws more than the workload, but the workload has the worst
-drop of the own maps in the three windows, 11.95 mV on VDD against
-11.90 mV for the virus. The scaled virus reaches 1.13% of the supply on
-VDD, below the limit. The worst VDD pin is a flop of the divider
-(``u_point_transform.u_divider``) at the core's west edge in the virus and
-the workload, and the worst VSS pin a logic cell beside the spine. In the
-BIST both worst pins are cells of the clock distribution's top level.
+The virus draws more than the workload and has the worst drop of the own
+maps in the three windows, 5.69 mV on VDD. The scaled virus reaches 0.55%
+of the supply on VDD, below the limit. The worst pins of the own maps lie
+on Metal1 rails between two stacks, where a tap cell of the clock
+distribution and the first cells of its tree draw most of the current
+(run record 20, section 6).
 
 7 Known limitations
 ===================
 
 The open points of the chip's status bear on integration as follows.
 
-- The whole sign-off of run 19 passed, and so did every own check of the
-  release build but the floorplan check's utilization window. The core
-  utilization is 55.12%, outside the window of 51.5% to 52.5%, because the
-  cells on the clock nets below the taps, the clock gates among them, take
-  54,448 um2 on the outline of release 2.0, against 26,579 um2 in run 18,
-  and the hold cells 11,540 against 9,722 um2.
+- The whole sign-off of run 20 passed, and so did every own check of the
+  release build but the skew over flops and macro clock pins, 0.717 ns at
+  the slow corner against 0.7 ns. The earliest pin is an SRAM's BIST
+  clock, which the flow sets ahead of its registers for the SRAM inputs'
+  hold, and the flops alone spread by 0.369 ns.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
   driver, read no marker in any of its 31 rules on the GDS of release 2.0
-  (own run, run 18). It has not yet been run to the end on the GDS of
-  release 2.1.
+  (run 18) and of release 2.1 (run 19). Its run on the GDS of release 2.2 had not finished when these notes were written.
 - A link reset counts one packet in ``packet_errors`` where it loses
   several: a packet behind the packet in flight, or a second packet in the
   last link cycles before the fall (Interface description, section 6.1).
-- Hold is met against the input budgets at the pins, with 1,240 hold cells
-  in run 19 (857 in run 18, 879 in run 16, 1,352 in run 15, 4,583 in run
-  10). Sign-off covers only link inputs that change at or after their
+- Hold is met against the input budgets at the pins, with 893 hold cells
+  in run 20 (1,240 in run 19, 857 in run 18, 879 in run 16, 1,352 in run
+  15, 4,583 in run 10). Sign-off covers only link inputs that change at or after their
   ``link_clk`` edge at the pins, the 0.0 ns minimum of section 3.1.
 - Sign-off leaves out the pad cells' own current in the IR analysis and
   does not analyse IOVDD and IOVSS. It checks no antenna rule at the inputs
@@ -479,24 +477,24 @@ and rebuilding the pad table with ``make pad-table PAD_TABLE_RUN="run N"``.
 =============================== =========================================================================== ========
 Figures                         Read from                                                                   Run
 =============================== =========================================================================== ========
-views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 19
-sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 19
+views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 20
+sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 20
 pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 19
-keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 19
-sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 19
+keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 20
+sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 20
 and IR drop                     folders
 share of each supply pad        branch currents next to each feed point in VDD.current.csv and
                                 VSS.current.csv of that ir folder                                           run 19
-own power maps                  the power summary in doc/ir, from build/power                               run 19
-slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 19
+own power maps                  the power summary in doc/ir, from build/power                               run 20
+slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 20
 and output window               from or to each interface's pins in OpenROAD, one session a mode and
                                 corner, on the final DEF and sign-off's parasitics, with propagated
                                 clocks, on-chip variation and recovery checks as in sign-off
-hold cells                      build/layout/final.v, instances named ``hold``                              run 19
-spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 19
-scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 19
-outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 19
-BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 19
+hold cells                      build/layout/final.v, instances named ``hold``                              run 20
+spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 20
+scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 20
+outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 20
+BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 20
 =============================== =========================================================================== ========
 
 Where a class of the layout flow's final timing report holds a single

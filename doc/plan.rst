@@ -305,89 +305,108 @@ unchanged.
 
 **Top level.** The pad drives one root cell at the south end of the spine.
 The root drives one net up the spine, and that net carries the rib cells.
-Each rib cell drives one net that carries up to eight tap cells, and each
-tap cell sits at the centre of one region of sinks and drives that region's
-leaf tree. Every cell of the top level is ``sg13g2_buf_16``, and every way
-from the pad passes exactly one root, one rib and one tap cell. The nets of
-the top level, and every other clock net that reaches no register or macro
-pin, are routed on TopMetal1 and TopMetal2. A 2.35 mm net there has about
-30 Ω, so its wire delay is a few picoseconds, and every load of a net sees
-the edge at the same time. The routed layout of run 19 reads the rib
-inputs within 6 ps of each other.
+Each rib cell drives one net along a band between macro rows, which carries
+up to eight tap cells, and each tap cell sits in one region of sinks and
+drives that region's leaf tree. The root and the ribs are
+``sg13g2_buf_16`` and the taps ``sg13g2_buf_8``, and every way from the pad
+passes exactly one root, one rib and one tap cell. The nets of the top
+level are routed on TopMetal1 and TopMetal2 ahead of every other net, and
+the router reports any of them that leaves those layers. On the top metals
+a 2.35 mm net has about 30 Ω, so its wire delay is a few picoseconds, and
+the rib inputs of run 20 arrive within 15 ps of each other (release 2.1:
+0.10 ns, where the router took parts of the spine down to Metal4).
+
+A root at the middle of the spine was tried first, fed over 1.2 mm of
+trunk from the pad: the pad alone gave it a 0.97 ns edge, and a trunk cell
+would add a level to every way, so the root stays beside the pad. The rib
+and tap cells stand where TopMetal2 is free above them, at most 16 rows
+from their place. In run 20 one rib cell beside a TopMetal2 strap band
+could not reach the top metals, and the router took 3.2 mm of that rib down
+to Metal5 and Metal4, which made its taps 0.45 ns late.
 
 The taps are placed from the sinks on the pad net after the gate copies
-exist. These sinks are first taken to the band between macro rows nearest
-their height: the gaps of at least 30 µm between the macros of each
-column give seven bands (the strip under R1's background macros, C1, the
-gap between R2 and R3, C2, the gap between R4 and R5, the east end of R5
-and the north band). A region thus never spans a macro row, whose leaf
-wires would have to cross it. Each band is then cut at the median, across
-its longer side, until every region holds at most 128 pins within 600 µm,
-and a region of fewer than 24 pins joins the nearest one. Each tap stands
-at the sink nearest its region's centre, so it never lands on a macro.
-Each SRAM gets a tap of its own at its clock pins, and the link clock
-multiplexer gets one too, outside the regions, because it only times scan
+exist. These sinks, the SRAM clock pins among them, are first taken to the
+band between macro rows nearest their height: the gaps of at least 30 µm
+between the macros of each column give seven bands. A region thus never
+spans a macro row, whose leaf wires would have to cross it. Each pin counts
+with the registers and macro pins below it, so that a clock gate of 100
+registers weighs 100. Each band is then cut at the weighted median, across
+its longer side, until every region holds at most 192 sinks within 600 µm,
+and a region of fewer than 64 sinks joins the nearest one. With fanout 8,
+192 sinks need three levels and 64 two, so every leaf tree has two or three
+levels over its registers, besides its gates. The link clock multiplexer
+gets a tap of its own, outside the regions, because it only times scan
 shift through this input. The taps are cut in order of height into as few
-ribs as the fanout limit of 8 allows, and the rib cells stand on the spine
-at the mean height of their taps. The placement of release 2.0's outline
-gives 37 region taps, 14 SRAM taps and 7 ribs.
+ribs as the fanout limit of 8 allows, and each rib runs along the band
+nearest its taps' mean height. Release 2.0's outline gives 48 region taps
+and 7 ribs.
 
 **Leaf trees.** The tree builder first builds the nets behind the clock
-gates, the link clock's nets among them, and then each tap's net. In the
-second pass it sees the time behind the gates and balances the gated
-branches against the ungated registers of the same tap. A limit of 8 on
-every net's fanout is set for the builder, because the library's limit
-binds clock nets too and the builder would otherwise let a tap drive more.
-After the tree each scan chain is stitched again, tap by tap and leaf by
-leaf within a tap, so that neighbours in a chain share their clock down to
-the leaf and a chain passes from one tap to the next only once.
+gates, the link clock's nets among them, and then each tap's net, so that
+in the second run it sees the time behind the gates and balances the gated
+branches against the ungated registers of the same tap. A single run over
+all nets left the gated branches 0.95 ns behind the others within a tap.
+The builder's second run resizes the trees behind the gates from the whole
+library, whatever buffer list it is given, and in release 2.1 it made them
+of ``sg13g2_inv_16`` to meet the skew bound (911 such cells, 54,448 µm² of
+clock cells below the taps, leaves of at most eight pins within 60 µm).
+The cells of sizes 8 and 16 are therefore barred for both runs, and the
+leaf trees take sizes 2 and 4 alone, which gave 28,403 µm² of clock cells
+in run 20. The builder's skew bound of 0.15 ns holds within each
+tap's tree, and its leaves aim at 0.18 ns of slew at the slow corner, about
+0.13 ns typical, within sign-off's 150 ps. A limit of 8 on every net's
+fanout is set for the builder, because the library's limit binds clock nets
+too. After the tree each scan chain is stitched again, tap by tap and leaf
+by leaf within a tap.
 
-**Balance.** The leaf trees differ in depth with their sinks and gates,
-so the flow balances the taps once they stand. Each region tap whose flops
-see the edge earlier, on average, than the latest tap's gets
-``sg13g2_buf_2`` delay cells in front of it, as many as the difference
-holds the cell's delay. Such a cell adds 0.10 to 0.15 ns at the slow
-corner, since it also slows the tap cell's input edge. The first round
-counts with the upper value and later rounds with the delay measured in the
-round before, and cells are only added short of the target, because a tap
-pushed past the latest would raise every other. The SRAM taps are balanced
-to 0.10 ns before the latest region tap, because a macro's read data is
-captured by flops at its pins and the macro clock must not arrive later
-than those flops. The balance runs on the placement estimate after the
-tree, and again on the global routes, which read the leaf trees up to
-0.25 ns later (run 19). The cells of the top level and the delay cells are
-kept out of later repairs.
+**SRAM clock pins.** The SRAM inputs hold 0.3 to 0.5 ns at the fast
+corner, more with a slow clock edge, so each SRAM clock pin is moved up its
+leaf tree to the first net of its own polarity at least one cell above its
+leaf, never past a clock gate or the tap. The pins then see the edge one
+tree cell before the registers of their tap, and read data, which flops
+at the macro's pins capture, gains the same.
+
+**Balance.** The leaf trees differ in depth with their gates, so the flow
+balances the taps once they stand. Each region tap whose flops see the
+edge earlier, on average, than the latest tap's gets ``sg13g2_buf_1``
+delay cells in front of it, as many as the difference holds the cell's
+delay, in rounds measured again each time, and only short of the target.
+The balance runs on the placement estimate after the tree, and again on the
+global routes. The cells of the top level and the delay cells are kept out
+of later repairs.
 
 **Budget.** The budget of each segment is computed from the slow-corner
 Liberty and the wire lengths of the floorplan by ``flow/clock_budget.py``
 and compared with ``make clock-top`` after each layout. The table below is
-its output for release 2.0's outline, with seven ribs of eight taps and
+its output for release 2.0's outline, with seven ribs of seven taps and
 five cells on the slowest leaf way (a cell level over the gates, the gate,
-two levels and the cell into eight flops).
+two levels and the cell into eight flops), each modelled as a size-4
+buffer into eight loads over 60 µm.
 
 .. include:: clock_budget.txt
    :literal:
 
 **Settings.** Each setting of the stage has the following reason.
 
-=============================== ================== ===========================================================
-Setting                         Value              Reason
-=============================== ================== ===========================================================
-top-level cell                  ``sg13g2_buf_16``  The strongest buffer. It drives a 2.35 mm top-metal net and
-                                                   eight inputs in about 0.25 ns.
-clock layers above the leaves   TopMetal1, 2       Thick metal, whose resistance leaves the top level
-                                                   isochronous.
-bands                           gaps of 30 µm      No region spans a macro row.
-region size                     128 pins, 600 µm   At most three levels of eight below a tap, and few enough
-                                                   taps for two levels of ribs.
-least region                    24 pins            Lone groups of a few pins would get a shallow leaf tree and
-                                                   then need many delay cells.
-delay cell                      ``sg13g2_buf_2``   A small step (about 0.1 ns) for the balance.
-SRAM lead                       0.10 ns            Read data needs the macro clock no later than the flops,
-                                                   and the skew over flops and macro pins stays within 0.35 ns
-                                                   where the flops spread by 0.25 ns.
-skew bound of the builder       0.35 ns            Half the specification's 0.7 ns.
-=============================== ================== ===========================================================
+=============================== =================== ==========================================================
+Setting                         Value               Reason
+=============================== =================== ==========================================================
+root and rib cells              ``sg13g2_buf_16``   The strongest buffer. It drives a 2.35 mm top-metal net
+                                                    and eight inputs in about 0.25 ns.
+tap cell                        ``sg13g2_buf_8``    It drives at most eight size-4 inputs of its leaf tree.
+top-level layers                TopMetal1, 2        Thick metal, whose resistance leaves the top level
+                                                    isochronous. These nets are routed first.
+bands                           gaps of 30 µm       No region spans a macro row, and the ribs run along them.
+region size                     192 sinks, 600 µm   Three levels of eight below a tap, and 48 taps, few
+                                                    enough for one level of seven ribs.
+least region                    64 sinks            Two levels of eight. A smaller region gets a shallow
+                                                    leaf tree and then needs many delay cells.
+leaf cells                      sizes 2 and 4       The builder took size 16 for leaves of eight pins.
+leaf slew                       0.18 ns slow        Fewer and smaller leaf cells, about 0.13 ns typical.
+skew bound of the builder       0.15 ns             Within a tap's tree, beside the taps' balance.
+SRAM lead                       one tree cell       The SRAM inputs hold 0.3 to 0.5 ns at the fast corner.
+delay cell                      ``sg13g2_buf_1``    A step of about 0.1 ns for the balance.
+=============================== =================== ==========================================================
 
 The clock nets below the top level take the default routing rule. A rule
 of double spacing, alone or with double width on the trunk, lengthened the

@@ -12,10 +12,10 @@ straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
 the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
-sections 1 to 4 and 6 come from the release 2.1 build of run 19's layout,
-but for the SRAM table of section 3, which is run 18's,
-and those of section 5 from run 10, where the comparison with sign-off was
-made.
+sections 1 to 4 and 6 come from the release 2.2 build of run 20's layout,
+but for the SRAM table of section 3, which is run 18's, and those of
+section 5 from run 10, where the comparison with sign-off was made, and
+from run 20 for the timed run.
 
 1 Analysis
 ==========
@@ -50,12 +50,12 @@ solution must reproduce the router's own voltages. The check fails on any
 of the conditions below.
 
 ================================================ ==========================================
-Condition                                        Seen on run 19
+Condition                                        Seen on run 20
 ================================================ ==========================================
-a cell pin or SRAM pin drops more than 19.2 mV   worst 13.59 mV (virus_scaled, VDD, a cell)
-the virus draws no more than the workload        57.84 mW against 33.25 mW
+a cell pin or SRAM pin drops more than 19.2 mV   worst 6.59 mV (virus_scaled, VDD, a cell)
+the virus draws no more than the workload        51.72 mW against 28.91 mW
 an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
-deck and router differ by more than 0.01 mV      0.0014 mV on 108,313 common pins a rail
+deck and router differ by more than 0.01 mV      0.0010 mV on 110,846 common pins a rail
 a result, a solution or a picture is missing     none missing
 ================================================ ==========================================
 
@@ -72,40 +72,35 @@ removed stopped in the router's connectivity check.
 2 Results per window
 ====================
 
-The table lists the power of each window of run 19 and its worst drop, at
+The table lists the power of each window of run 20 and its worst drop, at
 a cell and at an SRAM pin, on each rail. The windows are those of run 10.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        57.84 mW  26.93 mW  11.90 mV     10.65 mV     3.10 mV      1.94 mV
-workload     33.25 mW  9.94 mW   11.95 mV     7.73 mV      1.36 mV      1.07 mV
-BIST         42.46 mW  24.82 mW  7.00 mV      7.76 mV      2.37 mV      1.49 mV
+virus        51.72 mW  26.93 mW  5.69 mV      5.18 mV      2.76 mV      1.73 mV
+workload     28.91 mW  9.94 mW   5.33 mV      4.44 mV      1.19 mV      0.87 mV
+BIST         38.48 mW  24.82 mW  5.50 mV      4.78 mV      2.22 mV      1.32 mV
 ============ ========= ========= ============ ============ ============ ============
 
 Run 16's maps, on release 1.1's layout, read 51.38, 28.69 and 38.44 mW for
 the three windows, with worst cell drops of 6.28, 6.70 and 7.20 mV on VDD.
 Run 18's maps, on release 2.0's layout, read 51.83, 29.29 and 39.06 mW,
-with worst cell drops of 8.29, 7.20 and 7.46 mV on VDD. On run 19 the
-clock draws 15.34, 11.75 and 10.97 mW of the three windows (run 18: 9.45,
-7.92 and 7.65 mW), because the leaf trees take large cells. In the virus
-and workload windows the worst VDD cell is a divider flop at (401.7,
-910.5 µm) on a Metal1 stub at the west core edge that is fed from one end
-only, where four clock inverters of size 16 draw most of the current; the
-worst VSS cells lie on similar stubs in the spine. In the BIST window the
-worst cells are the top level's ``clock_top_tap_30`` (VDD) and
-``clock_top_rib_5`` (VSS). Run record 19, section 6, traces these points.
-The worst SRAM pin drops 0.24% of
-the supply. A pin drops at most 0.01 mV more than the worst Metal5 strap over
-its macro, and up to 0.69 mV more than the TopMetal straps over it. At the
-worst pins, ``VDD!`` of ``u_count_b`` in the virus window, 2.42 of the
-2.90 mV are reached on the TopMetal straps.
+with worst cell drops of 8.29, 7.20 and 7.46 mV on VDD. Run 19's maps, on
+release 2.1's layout, read 57.84, 33.25 and 42.46 mW, with worst cell
+drops of 11.90, 11.95 and 7.00 mV on VDD, where size-16 clock cells stood
+at the dead ends of one-sided Metal1 stubs. On run 20 the clock draws
+9.38, 7.55 and 7.09 mW of the three windows (run 19: 15.34, 11.75 and
+10.97 mW; run 18: 9.45, 7.92 and 7.65 mW), and every Metal1 rail end lies
+within 13 µm of a stack of its net (run record 20, section 6). The worst
+cells lie on rails between two stacks, beside cells of the clock
+distribution. The worst SRAM pin drops 0.23% of the supply.
 
 3 SRAM supply pins
 ==================
 
 The table lists the worst drop at the Metal4 pins of each SRAM terminal
-of run 18, in mV; run 19's are in the summary report in this folder,
+of run 18, in mV; run 20's are in the summary report in this folder,
 which adds the worst drop on the Metal5 and TopMetal straps over each
 macro.
 
@@ -142,7 +137,7 @@ chip. In the BIST window the three macros of the first group
 
 Each window has four pictures on the scale of its own worst drop, and a
 drop over the limit would show white. The pictures in this folder are
-those of the release 2.1 build (run 19).
+those of the release 2.2 build (run 20).
 
 =========================== ================================================================
 Picture                     Content
@@ -159,15 +154,14 @@ Picture                     Content
 (section 6). The summary report holds the tables of sections 2 and 3 with
 two decimals and the verdict.
 
-The timed virus run (``make power-timed``) fails on runs 17, 18 and 19,
-where the bench's check of the output port fires ("out_valid/out_data
-changed ... not on the edge after out_clk rose", first at 43,841.3 ns), so
-the timed summary report in this folder stays run 10's (section 5). The
-locked bench samples the pins 4.854 ns after each core edge and accepts a
-change only after the second high sample of ``out_clk``. The pads put
-``out_clk`` before that mark and the data after it, so every change is seen
-one sample late, while the receiver's window is met (run record 19,
-section 6).
+The timed virus run (``make power-timed``) failed on runs 17, 18 and 19,
+where the bench's check of the output port fired, because the pads put
+``out_clk`` before the bench's sampling mark and the data, behind the hold
+cells of a zero-cycle hold check, after it (run record 19, section 6).
+With the output port's hold relation of release 2.2 the data carry no hold
+cells, and the timed run passes on run 20. The timed summary report in
+this folder is run 20's: 52.61 mW with the layout's delays against
+51.72 mW without (+0.89 mW, 1.7%).
 
 5 Power against sign-off (run 10)
 =================================
