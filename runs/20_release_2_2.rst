@@ -77,9 +77,10 @@ routes had read them within 0.104 ns (1.735 to 1.839 ns with derates).
 Each trial layout changed the one before it for a cause read from its
 paths, clock segments or census. Slack is the worst setup at the slow
 corner (register paths, and the reset-pin class where it was lower),
-arrivals are over flops on sign-off's extraction, and the utilization
-counts spare cells. Rows 7 to 12 restarted from the saved placement, since
-the settings are now split by stage.
+arrivals are over flops on sign-off's extraction, the spread is over
+flops and SRAM pins, and the utilization counts spare cells. Rows 7 to 13
+restarted from a saved placement or routed database, since the settings
+are now split by stage.
 
 ==== ============================================== ======== ============== ======= ======= ========
 Row  Change                                         Setup    Flop arrivals  Spread  Hold    Util.
@@ -112,9 +113,10 @@ it down to Metal5 and Metal4, so its five taps came 0.45 ns late; rows 3
 and 4 moved the rib to a band and still lost 3.2 mm, and row 5 put the rib
 and tap cells clear of the straps, after which no top-level net left the
 top metals. Row 9's ECO aim changed no cell area, and row 10's repair
-after the tree left the later stages to make up 22,000 µm². Row 13 is the
-first release run, whose layout equals row 13's trial; the release moves
-one SRAM pin fewer (section 1) and reads +0.448 ns and 52.05%.
+after the tree left the later stages to make up 22,000 µm². The first
+release run gave row 13's layout again, byte for byte in its timing; the
+release moves one SRAM pin to another net (section 1) and reads
++0.448 ns and 52.05%.
 
 Tree-only trials on release 2.1's placement, with no routing, found the
 cause of release 2.1's size-16 leaf cells. The builder's second run
@@ -160,9 +162,9 @@ total                                       893          1,240        857
 Release 2.0 had no taps, so its register paths are all counted as one.
 The output port's new hold relation freed its hold cells, and the SRAM
 inputs took 264 fewer than in release 2.1, whose SRAM taps led by 0.10 ns
-behind eight delay cells each. The register paths
-between taps share the clock only down to the rib, so the derates act on
-the taps' cells and leaf trees, and 311 remain.
+behind eight delay cells each. The register paths between taps share
+the clock only down to the rib, so the derates act on the taps' cells and
+leaf trees, and 311 remain.
 
 6 IR spots and the timed virus run
 ==================================
@@ -177,7 +179,8 @@ of the leaf trees and by ``clock_top_rib_2`` (91% of its piece on VSS).
 The grid stage now puts a 2 µm TopMetal1 strap of the rail's net beside
 every rail end farther than 13 µm from a stack, because 13 µm of rail
 (3.1 Ω/µm) under the densest 10 µm of cells (80 µA) drops 3.2 mV, half of
-what the 0.80% target leaves beside the stack itself (2.9 mV). Seven straps
+the 6.7 mV that the 0.80% target (9.6 mV) leaves for the rails beside the
+worst stack node (2.9 mV). Seven straps
 went in (west edge, both sides of the spine, the keep-out's west edge and
 the east edge), and the grid stage fails if a rail end is still farther
 than 13 µm from a via. On release 2.1's placement and clock the straps took
@@ -216,26 +219,26 @@ the others the project's own on sign-off's extraction.
 ==================================== ================= ================= ============== ============ =============
 Figure                               Release 2.2       Release 2.1       Release 2.0    Release 1.2  Source
 ==================================== ================= ================= ============== ============ =============
-worst setup, func and bist           +0.448 ns      +0.925 ns         +0.683 ns      +0.836 ns    sign-off
+worst setup, func and bist           +0.448 ns         +0.925 ns         +0.683 ns      +0.836 ns    sign-off
 register paths                       +0.528 ns         +0.923 ns         +0.682 ns      +0.838 ns    final timing
 reset-pin bound (``link_rst_n``)     +0.448 ns         +0.966 ns         +0.844 ns      +1.319 ns    final timing
 link inputs                          +2.137 ns         +1.179 ns         +1.541 ns      +1.635 ns    final timing
 shift setup                          +14.071 ns        +10.294 ns        +9.762 ns      +10.592 ns   final timing
-hold, fast corner, every mode        +0.119 ns       +0.111 ns         +0.120 ns      +0.086 ns    sign-off
-clock latency                        1.816 ns        1.940 ns          2.378 ns       1.988 ns     sign-off
-clock skew, registers                0.510 ns       0.552 ns          0.305 ns       --           sign-off
-skew with macro pins, slow and fast  0.717, 0.261 ns      0.401, 0.239 ns   0.320, 0.143   --           own check
-clock-pin slew                       104 ps       52 ps             67 ps          --           sign-off
+hold, fast corner, every mode        +0.119 ns         +0.111 ns         +0.120 ns      +0.086 ns    sign-off
+clock latency                        1.816 ns          1.940 ns          2.378 ns       1.988 ns     sign-off
+clock skew, registers                0.510 ns          0.552 ns          0.305 ns       --           sign-off
+skew with macro pins, slow and fast  0.717, 0.261 ns   0.401, 0.239 ns   0.320, 0.143   --           own check
+clock-pin slew                       104 ps            52 ps             67 ps          --           sign-off
 hold cells                           893               1,240             857            --           hold census
 clock cells below the taps           28,403 µm²        54,448 µm²        26,579 µm²     --           own count
-clock power, virus window            9.39 mW        15.35 mW          9.45 mW        --           sign-off
-clock power, workload window         7.55 mW      11.75 mW          7.92 mW        --           own maps
-virus power                          59.88 mW      66.07 mW          60.00 mW       --           sign-off
-IR drop, virus                       0.26%, 0.19%         0.29%, 0.22%      0.28%, 0.20%   --           sign-off
-own maps' worst drop                 0.55%, 0.50%        1.13%, 1.01%      0.80%          0.61%        own maps
+clock power, virus window            9.39 mW           15.35 mW          9.45 mW        --           sign-off
+clock power, workload window         7.55 mW           11.75 mW          7.92 mW        --           own maps
+virus power                          59.88 mW          66.07 mW          60.00 mW       --           sign-off
+IR drop, virus                       0.26%, 0.19%      0.29%, 0.22%      0.28%, 0.20%   --           sign-off
+own maps' worst drop                 0.55%, 0.50%      1.13%, 1.01%      0.80%          0.61%        own maps
 core utilization                     52.05%            55.12%            51.96%         51.08%       own check
-DRC, LVS                             0, clean        0 markers, clean  0, clean       0, clean     sign-off
-stricter antenna deck                not finished           0 markers         0 markers      --           own run
+DRC, LVS                             0, clean          0 markers, clean  0, clean       0, clean     sign-off
+stricter antenna deck                not finished      0 markers         0 markers      --           own run
 ==================================== ================= ================= ============== ============ =============
 
 Release 1.2's figures come from its own record; dashes mark figures that
