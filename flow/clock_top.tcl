@@ -574,11 +574,12 @@ proc clock_top_balance {tap_cells {parasitics -placement}} {
 }
 
 # SRAM clock pins lead the registers of their tap by the given number of
-# tree cells: each pin moves up the leaf tree to the first net at least that
-# many cells above its own, of the same polarity and with room under the
-# fanout limit, never past a clock gate or the tap. Run 20's release layout
-# broke the limit on one net when the room was not counted. Cells left with
-# no load are removed.
+# tree cells: each pin moves up the leaf tree to the first net that many
+# cells above its own and of the same polarity, never past a clock gate or
+# the tap, and stays on its leaf where that net has no room under the fanout
+# limit. Run 20's first release run broke the limit when the room was not
+# counted, and its release moved such pins further up, which took the skew
+# over flops and macro pins to 0.717 ns. Cells left with no load are removed.
 proc clock_top_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -614,8 +615,10 @@ proc clock_top_macro_lead {cells} {
         set current [[$driver findITerm A] getNet]
         incr passed
         set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
-        if {!$inverted && $passed >= $cells && [clock_top_loads $current] < $::clock_top_fanout} {
-          set target $current
+        if {!$inverted && $passed >= $cells} {
+          if {[clock_top_loads $current] < $::clock_top_fanout} {
+            set target $current
+          }
           break
         }
       }
