@@ -362,7 +362,10 @@ by leaf within a tap.
 **SRAM clock pins.** The SRAM inputs hold 0.3 to 0.5 ns at the fast
 corner, more with a slow clock edge, so each SRAM clock pin is moved up its
 leaf tree to the first net of its own polarity at least one cell above its
-leaf, never past a clock gate or the tap. The pins then see the edge one
+leaf, never past a clock gate or the tap. A pin stays on its leaf where
+that net has no room under the fanout limit, because release 2.2 moved
+such a pin further up and its lead took the skew over flops and macro pins
+to 0.717 ns (run record 20, section 9). The pins then see the edge one
 tree cell before the registers of their tap, and read data, which flops
 at the macro's pins capture, gains the same.
 

@@ -103,6 +103,8 @@ Row  Change                                         Setup    Flop arrivals  Spre
 11   row 7, delay cells of size 1                   +0.929   --             --      --      53.07%
 12   row 7, leaf slew 0.18 ns                       +0.448   1.665-1.953    0.463   --      52.21%
 13   rows 11 and 12                                 +0.653   --             --      --      52.18%
+14   release, a full net keeps the SRAM pin on its  +0.453   1.688-2.022    0.479   --      52.06%
+     leaf (after the release)
 ==== ============================================== ======== ============== ======= ======= ========
 
 Row 1's single builder run left the gated branches 0.95 ns behind the
@@ -116,7 +118,9 @@ top metals. Row 9's ECO aim changed no cell area, and row 10's repair
 after the tree left the later stages to make up 22,000 µm². The first
 release run gave row 13's layout again, byte for byte in its timing; the
 release moves one SRAM pin to another net (section 1) and reads
-+0.448 ns and 52.05%.
++0.448 ns and 52.05%. Row 14 ran after the release, on the fix that section
+9 names: its own skew check reads 0.503 ns at the slow corner in func, and
+the commit after the release holds that fix; no sign-off was run on it.
 
 Tree-only trials on release 2.1's placement, with no routing, found the
 cause of release 2.1's size-16 leaf cells. The builder's second run
@@ -278,9 +282,10 @@ bist (0.261 ns fast) against the limit of 0.7 ns, so ``make signoff``
 exits 2. The earliest pin is ``u_height_b``'s ``B_BIST_CLK`` at 1.425 ns:
 where the net one cell above an SRAM pin had no room under the fanout
 limit, the release's fix moved the pin further up, and the latest flop
-arrives at 2.143 ns. Leaving such a pin on its leaf would bound the lead
-at one cell; that was not tried, since a further release run would not
-have finished. The other misses stand in signoff/pending and the README
+arrives at 2.143 ns. Leaving such a pin on its leaf bounds the lead at
+one cell: trial 14 read 0.503 ns with it (section 3), and the commit after
+the release holds the fix, but a further release run and sign-off would
+not have finished in this job. The other misses stand in signoff/pending and the README
 with their best figures: setup against release 1.2's +0.836 ns (+0.528 ns
 on register paths, +0.448 ns at the reset-pin class against the plan's
 +1.2 ns), the hold cells (893 against 857), the skew against the plan's

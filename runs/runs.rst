@@ -76,7 +76,7 @@ out release 2.0's placement with a clock distribution designed from the
 floorplan, and its area is that of the final layout with 13,971 um2 of
 spare cells; its eleven tree trials are listed in its own record. Run 20
 keeps that distribution and takes its cost back, with the area of the final
-layout and 13,971 um2 of spare cells; its thirteen trial layouts are
+layout and 13,971 um2 of spare cells; its fourteen trial layouts are
 listed in its own record. Run 7 built the working tree of run 8 with 194 um channels and was not
 committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
 Runs 11 to 15 are timed by the flow on sign-off's extraction, which
