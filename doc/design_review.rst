@@ -196,7 +196,7 @@ C7   Every trial reran the floorplan and            low      Settings split by s
      placement, because one settings file fed                inputs list the files that it reads.           and later stages only (run record 20,
      every stage.                                                                                           section 3).
 
-C8   The stricter antenna deck did not finish on    low      The deck starts on the release GDS as soon as  Run record 20, section 7.
+C8   The stricter antenna deck did not finish on    low      The deck starts on the release GDS as soon as  Run record 20, section 8.
      release 2.1's GDS.                                      it exists, beside the sign-off command.
 
 C9   The README's results column named release      low      The column names release 2.2, and the README   README, section 1.

@@ -450,7 +450,7 @@ The open points of the chip's status bear on integration as follows.
   hold, and the flops alone spread by 0.369 ns.
 - The kit's stricter antenna deck, which counts only a diode as an antenna
   driver, read no marker in any of its 31 rules on the GDS of release 2.0
-  (run 18) and of release 2.1 (run 19). Its run on the GDS of release 2.2 had not finished when these notes were written.
+  (run 18) and of release 2.1 (run 19). It read no marker on the GDS of release 2.2 (run 20) either.
 - A link reset counts one packet in ``packet_errors`` where it loses
   several: a packet behind the packet in flight, or a second packet in the
   last link cycles before the fall (Interface description, section 6.1).
