@@ -110,10 +110,12 @@ module link_receiver #(
   // reset. A link reset clears the capture stages and the write pointer, so
   // this flag is what tells the parser that the reset discarded such words.
   // The parser reads it only in the first cycle that it sees the reset,
-  // behind the FIFO's reset synchronizer, while it holds still.
+  // behind the FIFO's reset synchronizer, while it holds still. The first
+  // edge after a release sets it for a burst that is still running, whose
+  // marker is written only on the edge after.
   always_ff @(posedge link_clk) begin
     if (link_rst_n) begin
-      capture_pending <= word_take | fifo_write | (link_valid & ~sample_valid);
+      capture_pending <= word_take | fifo_write | (link_valid & ~(sample_valid & sampled));
     end
   end
 
@@ -258,6 +260,7 @@ module link_receiver #(
   logic [7:0]   last_line_next;
   logic         frame_complete_next;
   logic         length_increment;
+  logic         length_opening;
   logic         packet_increment;
   logic         open_frame;
   logic         close_now;
@@ -278,6 +281,7 @@ module link_receiver #(
     last_line_next      = last_line;
     frame_complete_next = frame_complete;
     length_increment    = 1'b0;
+    length_opening      = 1'b0;
     packet_increment    = 1'b0;
     open_frame          = 1'b0;
     close_now           = 1'b0;
@@ -332,9 +336,11 @@ module link_receiver #(
           packet_kind_next    = KIND_LINE;
         end
 
-        // a header alone is a line of no pixels
+        // A header alone is a line of no pixels. Where line 0 also ends a
+        // frame, its own error opens the new frame's count.
         if (head_last && packet_kind_next == KIND_LINE) begin
           length_increment    = 1'b1;
+          length_opening      = close_now;
           frame_complete_next = 1'b0;
           if (head_field == height - 8'd1) begin
             close_later   = 1'b1;
@@ -426,7 +432,7 @@ module link_receiver #(
 
       if (closing) begin
         report_bank    <= ~report_bank;
-        length_errors  <= '0;
+        length_errors  <= {7'd0, length_opening};
         packet_errors  <= '0;
         fifo_overflows <= '0;
       end else begin
@@ -442,7 +448,7 @@ module link_receiver #(
       end
 
       if (open_frame) begin
-        spacing <= '0;
+        spacing <= 6'd1;
       end else if (spacing != 6'(FRAME_SPACING)) begin
         spacing <= spacing + 6'd1;
       end
