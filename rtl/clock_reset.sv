@@ -13,7 +13,8 @@ module clock_reset (
   output logic link_clock,
   output logic core_unit_rst_n,
   output logic core_bist_rst_n,
-  output logic link_domain_rst_n
+  output logic link_domain_rst_n,
+  output logic link_core_rst_n
 );
 
   // link clock
@@ -41,6 +42,7 @@ module clock_reset (
   logic core_bist_synchronized_n;
   logic core_unit_synchronized_n;
   logic link_synchronized_n;
+  logic link_core_synchronized_n;
 
   synchronizer u_core_bist_reset_sync (
     .clk      (core_clk),
@@ -63,6 +65,14 @@ module clock_reset (
     .data_out (link_synchronized_n)
   );
 
+  // core reset alone, on the link clock
+  synchronizer u_link_core_reset_sync (
+    .clk      (link_clock),
+    .rst_n    (core_unit_source_n),
+    .data_in  (1'b1),
+    .data_out (link_core_synchronized_n)
+  );
+
   // scan bypass
   test_mux u_core_bist_reset_bypass (
     .in0    (core_bist_synchronized_n),
@@ -83,6 +93,13 @@ module clock_reset (
     .in1    (link_pins_n),
     .select (scan_mode),
     .out    (link_domain_rst_n)
+  );
+
+  test_mux u_link_core_reset_bypass (
+    .in0    (link_core_synchronized_n),
+    .in1    (core_rst_n),
+    .select (scan_mode),
+    .out    (link_core_rst_n)
   );
 
   // hold checks

@@ -7,6 +7,7 @@ module link_fifo #(
 ) (
   input  logic             link_clk,
   input  logic             link_rst_n,
+  input  logic             link_core_rst_n,
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             scan_en,
@@ -46,8 +47,6 @@ module link_fifo #(
     if (!link_rst_n) begin
       write_binary    <= '0;
       write_gray      <= '0;
-      overflow_binary <= '0;
-      overflow_gray   <= '0;
       write_in_reset  <= 1'b1;
     end else begin
       write_in_reset <= 1'b0;
@@ -55,10 +54,18 @@ module link_fifo #(
         write_binary <= write_binary + 5'd1;
         write_gray   <= (write_binary + 5'd1) ^ ((write_binary + 5'd1) >> 1);
       end
-      if (write_valid && write_full) begin
-        overflow_binary <= overflow_binary + 4'd1;
-        overflow_gray   <= (overflow_binary + 4'd1) ^ ((overflow_binary + 4'd1) >> 1);
-      end
+    end
+  end
+
+  // The overflow count is cleared by the core reset only, so that a link
+  // reset does not drop the losses still on their way to the core.
+  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      overflow_binary <= '0;
+      overflow_gray   <= '0;
+    end else if (write_valid && write_full) begin
+      overflow_binary <= overflow_binary + 4'd1;
+      overflow_gray   <= (overflow_binary + 4'd1) ^ ((overflow_binary + 4'd1) >> 1);
     end
   end
 
@@ -168,12 +175,11 @@ module link_fifo #(
       read_overflows       <= '0;
     end else begin
       overflow_binary_last <= overflow_binary_core;
+      read_overflows       <= overflow_binary_core - overflow_binary_last;
       if (blocked_sync) begin
         read_binary    <= '0;
         read_gray      <= '0;
-        read_overflows <= '0;
       end else begin
-        read_overflows <= overflow_binary_core - overflow_binary_last;
         if (read_take) begin
           read_binary <= read_binary + 5'd1;
           read_gray   <= (read_binary + 5'd1) ^ ((read_binary + 5'd1) >> 1);

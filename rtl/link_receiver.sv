@@ -13,6 +13,7 @@ module link_receiver #(
   input  logic             core_rst_n,
   input  logic             link_clk,
   input  logic             link_rst_n,
+  input  logic             link_core_rst_n,
   input  logic             scan_en,
 
   input  logic             link_valid,
@@ -119,6 +120,20 @@ module link_receiver #(
     end
   end
 
+  // Toggled on a first edge after a release that finds a burst running, and
+  // cleared only by the core reset. A link reset that falls before the core
+  // has seen the release leaves no reset edge for the parser, so the toggle
+  // is what reports that burst.
+  logic burst_release;
+
+  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      burst_release <= 1'b0;
+    end else if (link_rst_n && !sampled && link_valid) begin
+      burst_release <= ~burst_release;
+    end
+  end
+
   // ==========================================================================
   // FIFO
   // ==========================================================================
@@ -135,6 +150,7 @@ module link_receiver #(
   ) u_fifo (
     .link_clk       (link_clk),
     .link_rst_n     (link_rst_n),
+    .link_core_rst_n (link_core_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
@@ -225,6 +241,35 @@ module link_receiver #(
   logic         start_allowed;
 
   assign blocked_start = blocked & ~blocked_last;
+
+  // burst left by a release that the parser never saw
+  logic       burst_release_core;
+  logic       burst_release_late;
+  logic       burst_release_last;
+  logic       release_seen;
+  logic       unseen_burst;
+
+  // one flop more than the FIFO's reset flag
+  synchronizer u_burst_release_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .data_in  (burst_release),
+    .data_out (burst_release_core)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      burst_release_late <= 1'b0;
+      burst_release_last <= 1'b0;
+      release_seen       <= 1'b0;
+    end else begin
+      burst_release_late <= burst_release_core;
+      burst_release_last <= burst_release_late;
+      release_seen       <= ~blocked | (release_seen & ~blocked_start);
+    end
+  end
+
+  assign unseen_burst = (burst_release_late != burst_release_last) & blocked & ~release_seen;
   assign frame_header  = head_first & ~head_skipped & (head_type == 4'd1) & (head_field == 8'd0);
   assign start_allowed = (spacing == 6'(FRAME_SPACING)) & ~register_write;
   assign stall         = frame_header & ~start_allowed;
@@ -302,6 +347,8 @@ module link_receiver #(
                        | (~in_packet & (head_valid | fifo_waiting | capture_pending));
       in_packet_next   = 1'b0;
       in_frame_next    = 1'b0;
+    end else if (unseen_burst) begin
+      packet_increment = 1'b1;
     end else if (consume && head_skipped) begin
       packet_increment = 1'b1;
     end else if (consume && head_first) begin

@@ -35,6 +35,7 @@ module occupancy_core
   logic core_unit_rst_n;
   logic core_bist_rst_n;
   logic link_domain_rst_n;
+  logic link_core_rst_n;
   logic bist_hold;
 
   clock_reset u_clock_reset (
@@ -47,7 +48,8 @@ module occupancy_core
     .link_clock        (link_clock),
     .core_unit_rst_n   (core_unit_rst_n),
     .core_bist_rst_n   (core_bist_rst_n),
-    .link_domain_rst_n (link_domain_rst_n)
+    .link_domain_rst_n (link_domain_rst_n),
+    .link_core_rst_n   (link_core_rst_n)
   );
 
   // memory BIST
@@ -163,6 +165,7 @@ module occupancy_core
     .core_rst_n            (core_unit_rst_n),
     .link_clk              (link_clock),
     .link_rst_n            (link_domain_rst_n),
+    .link_core_rst_n       (link_core_rst_n),
     .scan_en               (scan_en),
     .link_valid            (link_valid),
     .link_data             (link_data),

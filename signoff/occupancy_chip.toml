@@ -100,6 +100,12 @@ scheme = "qualified"
 from   = ["*.u_fifo.g_entry*.entry_data"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
+# Release toggle of a burst that a reset left running
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.u_link_receiver.burst_release"]
+reason = "toggle through a two-flop synchronizer and one more flop, cleared by the core reset alone"
+
 # Link reset flag, read by the parser in the first cycle that shows the
 # reset
 [[crossing]]
