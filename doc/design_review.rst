@@ -144,10 +144,12 @@ S5   Scan capture was untimed where the link and    medium   The ``shift`` const
 
 S6   A frame cut short had no defined end and no    medium   A frame ends when the line number does not     ``+test=frame_gap``
      safe bank exchange.                                     increase. A frame that ends while the other
-                                                             bank is still busy is an overrun, whose points
-                                                             are dropped and whose grid is cleared after
-                                                             the scan (interface description, sections 2.3
-                                                             and 4.5).
+                                                             bank is still busy is an overrun, which
+                                                             reports the points that its grid took and no
+                                                             peaks. Unless it is a learning or points-lost
+                                                             frame, both grids are cleared after the scan
+                                                             (interface description, sections 2.3 and
+                                                             4.5).
 ==== ============================================== ======== ============================================== ======================================
 
 3 Release 2.1 findings

@@ -292,24 +292,24 @@ Reset              Minimum low time           Clears
 ``link_rst_n``     8 ``link_clk`` cycles      the link domain, the link FIFO and the packet in flight, and the current frame ends as incomplete
 ================== ========================== ==================================================================
 
-Leaving BIST restarts the chip as ``core_rst_n`` does (section 5.2). At
-power-up both clocks must run before ``core_rst_n`` rises, and the mode
-pins must be at func. ``link_rst_n`` can stay high, because ``core_rst_n``
-clears the link domain too. What a link reset does to a packet that is
-crossing the link FIFO is given in the Interface description, section 6.1.
+Leaving BIST restarts the chip as ``core_rst_n`` does, with a later start
+of the link (sections 4.3 and 5.2). At power-up both clocks must run before
+``core_rst_n`` rises, and the mode pins must be at func. ``link_rst_n`` can
+stay high, because ``core_rst_n`` clears the link domain too. What a link
+reset does to a packet that is crossing the link FIFO is given in the
+Interface description, section 6.1.
 
 4.3 Link restart
 ----------------
 
-After ``core_rst_n``, after ``link_rst_n`` and after BIST the receiver takes
-no word until it has seen ``link_valid`` low for one ``link_clk`` cycle, so
-a burst that runs across the release is never parsed and is counted once
-in ``packet_errors``. After ``link_rst_n`` rises the matcher must also hold
-``link_valid`` low for three ``link_clk`` cycles (Interface description,
-section 6.1). A matcher that holds ``link_valid`` low for three cycles after
-every reset therefore meets both rules. After ``core_rst_n`` and after BIST
-the chip learns the background before it reports points (Interface
-description, section 3.2).
+What the receiver does with a burst that runs across the release of a
+reset, and how long the matcher must then hold ``link_valid`` low, is given
+in the Interface description, sections 2.3, 6.1 and 6.2. A matcher that
+holds ``link_valid`` low for three ``link_clk`` cycles after ``core_rst_n``
+or ``link_rst_n`` rises meets these rules. After a BIST it must hold
+``link_valid`` low for longer, counted from the restart of ``core_clk``.
+After ``core_rst_n`` and after BIST the chip learns the background before
+it reports points (Interface description, section 3.2).
 
 5 Test
 ======
@@ -356,7 +356,7 @@ cycles at the same 40 ns period, and then high again to unload while the
 next pattern is loaded. The shift constraints leave ``scan_en`` free, so
 the shift and capture paths are timed alike (section 3.2).
 
-In scan mode both reset synchronizers are bypassed (Interface description,
+In scan mode every reset synchronizer is bypassed (Interface description,
 section 6.3), so a reset pin that falls clears the flops at once.
 
 The ``scan_out`` pins follow the chains only while ``scan_mode`` is high.
@@ -380,16 +380,15 @@ Step    Pins                                                 Rule
 entry   ``scan_mode`` 0, ``scan_en`` 0, ``bist_en`` rises    at least 8 ``link_clk`` cycles after ``core_rst_n`` rises
 run     ``bist_en`` high, both clocks running                every unit but the BIST held in reset, the link takes no word
 done    ``bist_done`` rises                                  ``bist_fail`` high when a memory miscompared
-exit    ``bist_en`` falls after ``bist_done``                the chip restarts as after ``core_rst_n`` (section 4.3)
+exit    ``bist_en`` falls after ``bist_done``                the chip restarts when ``core_clk`` runs again (section 4.3)
 ======= ==================================================== =========================================================
 
 The test takes 51,240 core cycles in the RTL testbench and in the
 gate-level run of run 20's final netlist, which is 497.4 us at 9.708 ns.
-``bist_fail`` is set by the first
-miscompare and stays set until ``bist_en`` falls, and both flags are 0
-while ``bist_en`` is low. The flags are timed as asynchronous outputs, so
-the tester should read them as levels once ``bist_done`` is high. After
-BIST the memories hold the test's last pattern.
+The flags are timed as asynchronous outputs, so the tester should read
+them as levels once ``bist_done`` is high. They keep their levels after
+``bist_en`` falls until ``core_clk`` runs again (Interface description,
+section 6.2). After BIST the memories hold the test's last pattern.
 
 5.3 Spare cells
 ---------------

@@ -121,22 +121,32 @@ happens:
   the next line 0;
 - ``link_rst_n`` is asserted. The frame ends at once.
 
-Line packets that arrive outside a frame (after a frame has ended and before
-the next line 0) are dropped and counted in ``length_errors``. The length
-error of a header that ends a frame is reported with the frame that it ends,
-and a line 0 header that restarts a frame counts one length error.
+A line at or above ``HEIGHT`` is dropped, and the frame goes on as if it had
+not arrived. Line packets that arrive outside a frame (after a frame has ended
+and before the next line 0) are dropped and counted in ``length_errors``. The
+length error of a header that ends a frame is reported with the frame that it
+ends, and a line 0 header that restarts a frame counts one length error there.
+The length error of the line 0 itself, a header alone included, is reported
+with the frame that it opens.
 
 A line 0 header is held in the receiver until 32 core cycles have passed since
-the previous frame start. Frames that restart faster than that, which only a
-faulty matcher sends, can fill the link FIFO, and the lost words are counted
-in ``fifo_overflows``. A frame is
-complete when every line from 0 to ``HEIGHT - 1`` arrived in it with exactly
-``WIDTH`` pixels, and incomplete otherwise.
+the previous frame start, so two frame starts are at least 32 core cycles
+apart. Frames that restart faster than that, which only a faulty matcher
+sends, can fill the link FIFO, and the lost words are counted in
+``fifo_overflows``. A frame is complete when every line from 0 to
+``HEIGHT - 1`` arrived in it with exactly ``WIDTH`` pixels, and incomplete
+otherwise.
 
-The receiver takes no word after ``core_rst_n``, ``link_rst_n`` or BIST until it
-has seen ``link_valid`` low for one ``link_clk`` cycle, so a burst in progress at
-the end of a reset is never parsed as a packet. Such a burst is counted once in
-``packet_errors``.
+The receiver takes no word after ``core_rst_n`` or ``link_rst_n`` until it has
+seen ``link_valid`` low for one ``link_clk`` cycle, counted from the third
+rising ``link_clk`` edge after the reset pin rises, so a burst in progress at
+the end of a reset is never parsed as a packet. That edge is the first on
+which the receiver samples the link. After a BIST the same rule holds from
+the edge given in section 6.2. A ``link_clk`` edge that nearly coincides with
+the rise of the pin can count either way. Such a burst is counted once in
+``packet_errors`` when ``link_valid`` is high on the first edge, also where
+``link_rst_n`` falls again right after that edge. A burst that ends before the
+first edge is not seen and is not counted.
 
 2.4 Throughput
 --------------
@@ -193,9 +203,10 @@ as 1.
 The background is learned in a learning frame, which produces no points and
 whose report carries no peaks. Learning is requested by ``core_rst_n``, by
 leaving BIST, and by a frame whose ``WIDTH`` or ``HEIGHT`` differs from the
-previous frame's. While learning is requested, each frame is a learning frame.
-The request is withdrawn at the end of a learning frame that was complete
-(section 2.3), so every pixel has been learned before it is compared.
+previous frame's, which is itself a learning frame. While learning is
+requested, each frame is a learning frame. The request is withdrawn at the
+end of a learning frame that was complete (section 2.3), so every pixel has
+been learned before it is compared.
 
 4 Processing
 ============
@@ -263,18 +274,20 @@ clears both grids, after the scan of the previous frame has finished, in
 1,024 cycles. With the smallest window (64 x 64) a frame lasts longer than
 both together.
 
-A frame of any kind that ends while the previous frame's grid is still
-waiting for its scan, being scanned, or waiting for or undergoing a full clear
-is an overrun. Its report has the overrun bit set and no peaks, and its grid
-is cleared after the current scan. A normal frame that starts while a full
-clear is pending or running reports the points lost bit and 0 points and is
-not scanned. A frame that receives no points is scanned as usual.
+A frame that ends while a scan or a full clear is pending or running, its own
+learning clear included, is an overrun. Its report has the overrun bit set,
+the points that its grid took and no peaks, and, unless it is a learning or
+points-lost frame, both grids get a full clear after the current scan. A
+normal frame that starts while a full clear is pending or running reports the
+points lost bit and 0 points and is not scanned. A learning frame is not
+scanned, and its report follows its end. A normal frame that receives no
+points is scanned as usual.
 
 The scan of a grid starts once the previous frame's peak list has been
-sent. Up to four reports wait for the output port. A frame that ends while
-four reports wait gets no report, which shows as a gap in the frame numbers,
-and its grid is treated as an overrun. With windows of at least 64 x 64 this
-never happens.
+sent. Up to four reports, the one being sent included, wait for the output
+port. A frame that ends while four reports wait gets no report, which shows
+as a gap in the frame numbers, and its grid is treated as an overrun. With
+windows of at least 64 x 64 this never happens.
 
 5 Reports
 =========
@@ -331,13 +344,17 @@ Reset          Minimum low time          Effect
 ``link_rst_n`` 8 ``link_clk`` cycles      the link domain; the core drops the packet in flight and empties the FIFO
 ============== ========================= ===========================================================
 
-After ``link_rst_n`` rises the matcher must leave ``link_valid`` low for three
-``link_clk`` cycles. A ``link_rst_n`` pulse ends the current frame as incomplete
-and counts the packet in flight, if any, once in ``packet_errors``. It changes
-no register, background or grid. Pixels of a cut line that were already
-accepted stay processed, as for a short line. No word is accepted while the
-link or the core is in reset. The first word after a reset may arrive in the
-first cycle after the rule of section 2.3 allows it.
+After ``core_rst_n`` or ``link_rst_n`` rises the matcher must leave
+``link_valid`` low for three ``link_clk`` cycles (after a BIST, see section
+6.2). A ``link_rst_n`` pulse ends the current frame as incomplete and counts
+the packet in flight, if any, once in ``packet_errors``. It changes no
+register, background or grid. Pixels of a cut line that were already accepted
+stay processed, as for a short line. A cut line is counted in
+``packet_errors`` only. Words that the link FIFO lost before the fall are
+still counted in ``fifo_overflows``, with the frame that the reset ends or,
+where they reach the parser later, with the next frame that ends. No word is
+accepted while the link or the core is in reset. The first word after a reset
+may arrive in the first cycle after the rule of section 2.3 allows it.
 
 A word crosses the link FIFO before the packet parser sees it, and the words
 still on their way when ``link_rst_n`` falls are discarded. The rising edges of
@@ -374,9 +391,9 @@ A reset counts at most one packet in ``packet_errors``, and never one that
 - With no packet in flight, the reset counts one packet if it discards any
   word that the parser has not taken: a word of a packet in the capture
   stages (sampled on edge 1 or 2), the word written into the link FIFO on edge 1 (sampled on
-  edge 3), a word waiting in the FIFO or at the parser's head, or the marker
-  of a burst in progress at the end of an earlier reset (section 2.3)
-  written on edge 1 or waiting.
+  edge 3), a word waiting in the FIFO or at the parser's head, or a burst in
+  progress at the end of an earlier reset that section 2.3 counts and whose
+  marker the parser has not taken.
 
 So every packet that a reset loses is counted where it is the only one, as
 in normal operation, where the shortest packet takes two ``link_clk``
@@ -403,14 +420,37 @@ and reset paths inside the chip differ in delay.
 6.2 Memory BIST
 ---------------
 
-While ``bist_en`` is high every unit but the BIST is held in reset and the link
-takes no word. The BIST runs March C- on all 14 memories, in groups, in about
-51,000 core cycles, and then raises ``bist_done``. ``bist_fail`` is set by the
-first miscompare and stays set until ``bist_en`` falls. Both outputs are 0 while
-``bist_en`` is low. When ``bist_en`` falls the chip restarts as after
-``core_rst_n``, with learning requested, and its memories hold the test's last
-pattern. ``bist_en`` must stay low for at least 8 ``link_clk`` cycles after
-``core_rst_n`` rises before it may rise, and stay high until ``bist_done``.
+``bist_en`` changes only while ``core_clk`` is stopped (section 1.2), so the
+edges below are counted from the restart of the clock. From the third rising
+``core_clk`` edge after ``bist_en`` rises, every unit but the BIST is held in
+reset and the link takes no word. The BIST runs March C- on all 14 memories,
+in groups, in about 51,000 core cycles, and then raises ``bist_done``.
+``bist_fail`` is set by the first miscompare and stays set. Both outputs fall
+on the third rising ``core_clk`` edge after ``bist_en`` falls, and stay 0
+until ``bist_en`` rises again. ``bist_en`` must stay low for at least 8
+``link_clk`` cycles after ``core_rst_n`` rises before it may rise, and stay
+high until ``bist_done``.
+
+After ``bist_en`` falls the chip restarts as after ``core_rst_n``, with
+learning requested, and its memories hold the test's last pattern. The
+restart takes longer than after ``core_rst_n``. The hold of the other units
+ends on the seventh rising ``core_clk`` edge after the clock restarts. The
+core units leave reset two ``core_clk`` edges later and the link domain two
+``link_clk`` edges later, so the receiver first samples the link on the third
+rising ``link_clk`` edge after the hold ends (section 2.3). The matcher must
+hold ``link_valid`` low on the first ten rising ``link_clk`` edges after the
+first rising ``core_clk`` edge of the restart, and can send the first word on
+the eleventh.
+
+The ten edges are derived as follows. Because ``core_clk`` runs faster than
+``link_clk`` (section 2.4), at most six ``link_clk`` edges fall between the
+first and the seventh rising ``core_clk`` edge. The first ``link_clk`` edge
+after the end of the hold is then at most the seventh, or the eighth where
+the end of the hold nearly coincides with a ``link_clk`` edge, because the
+link reset synchronizer resolves either way. The synchronizer releases the
+link domain on the next edge, and the edge after that, at most the tenth, is
+the first edge of section 2.3. The ``bist_en`` synchronizer adds no
+uncertainty, because ``bist_en`` is static when the clock restarts.
 
 The memories are tested in five groups, one after another. A group is sized
 so that its memories together draw at most 429 pJ a cycle, the grid bank's
@@ -434,5 +474,5 @@ Background memory i holds words 1024 i to 1024 i + 1023 of the pixel map
 6.3 Scan
 --------
 
-In ``scan_mode`` both reset synchronizers are bypassed, so the reset pins
+In ``scan_mode`` every reset synchronizer is bypassed, so the reset pins
 reach the flops directly, and the link domain runs on ``core_clk``.

@@ -212,7 +212,10 @@ macro) must stay within 0.7 ns.
 
 Link words are written into a 16-entry FIFO on ``link_clk`` and read on
 ``core_clk``. The write and read pointers cross in Gray code through
-two-flop synchronizers. All paths between the domains are bounded by a
+two-flop synchronizers, as do the FIFO's overflow count and its write-side
+reset flag. A toggle that marks a burst running at a link release takes one
+flop more than the reset flag, so the parser reads it after the reset that it
+belongs to. All paths between the domains are bounded by a
 maximum delay of one core period, measured without clock latency, so a word
 is stable before the synchronized pointer that points past it. Hold is not
 checked on these paths.
@@ -237,7 +240,9 @@ asserts at the pins, so the memory BIST mode takes the same relation.
 ----------
 
 Both resets are asserted asynchronously and released through a synchronizer
-in each domain that they clear.
+in each domain that they clear. The core reset has a synchronizer of its own
+on the link clock for the FIFO's overflow count and the burst toggle, which a
+link reset keeps.
 
 ================ ========================================== ==================================================
 Reset            Clears                                     Release
