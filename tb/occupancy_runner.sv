@@ -94,6 +94,10 @@ package occupancy_runner_pkg;
     // Packets that the next report may count or not
     int          packet_slack_next;
 
+    // Reports that the chip may drop for a full report queue
+    bit          report_gaps;
+    int          reports_skipped;
+
     // Words that the link FIFO may lose, and the losses reported
     int          lossy_words;
     int          overflows_reported;
@@ -110,6 +114,7 @@ package occupancy_runner_pkg;
 
     // packet_errors of each report checked, for the link reset summaries
     string        packet_log;
+    int           last_packet_errors;
 
     // Throughput
     real         pixel_time_ns;
@@ -221,7 +226,20 @@ package occupancy_runner_pkg;
         return;
       end
       entry = expected.pop_front();
-      want  = entry.report;
+
+      // A frame that ends while four reports wait gets none. Skip to the
+      // frame received, but never back.
+      if (report_gaps && got.size() >= 2 && field(got, 0, 2) != int'(entry.report.frame)) begin
+        foreach (expected[i])
+          if (int'(expected[i].report.frame) == field(got, 0, 2)) begin
+            reports_skipped += i + 1;
+            repeat (i) void'(expected.pop_front());
+            entry = expected.pop_front();
+            carry = '{0, 0, 0};
+            break;
+          end
+      end
+      want = entry.report;
       reports_checked++;
       // +plant_mismatch expects one pixel more in the first report, a planted
       // failure that shows the verdict and the exit status of a failed run
@@ -305,6 +323,7 @@ package occupancy_runner_pkg;
       end
       check_counter(0, "length_errors", got[9], want.length_errors, want.ended_by_length_error, want.frame);
       check_counter(1, "packet_errors", got[10], want.packet_errors, 1'b0, want.frame);
+      last_packet_errors = got[10];
       packet_log = {packet_log, $sformatf(" frame %0d %0d (expected %0d)", want.frame, got[10],
                                           want.packet_errors)};
       check_counter(2, "fifo_overflows", overflows, want.fifo_overflows, 1'b0, want.frame);
@@ -1267,7 +1286,8 @@ package occupancy_runner_pkg;
     endtask
 
     task test_frame_gap();
-      real end_ns;
+      real         end_ns;
+      int unsigned words [$];
 
       write_column_calibration(128, 64, 20);
       write_register(PEAK_THRESHOLD, 1);
@@ -1300,6 +1320,29 @@ package occupancy_runner_pkg;
       repeat (2)
         for (int line = 0; line < 64; line++)
           send_gap_line(line);
+
+      // Frame starts 32 core cycles apart, the fewest the hold allows. The
+      // settings written between them must not reach the first frame, and
+      // the second must read the background that the first stepped, where
+      // a background of 0 would make its first 12 words points. A shorter
+      // first line would hold the second header long enough for its pixels
+      // to fill the FIFO.
+      wait_reports();
+      write_register(UPDATE_PERIOD, 1);
+      words = '{line_header(0)};
+      for (int x = 0; x < 12; x++)
+        words.push_back(column_word(gap_cells[x % 4]));
+      send(words);
+      write_register(GRID_OFFSET, (40 << 8) | 'hC0);
+      write_register(FG_THRESHOLD, 3);
+      words = '{line_header(0)};
+      for (int x = 0; x < 128; x++)
+        words.push_back(x < 12 ? 16 * 4 : 0);
+      send(words);
+      for (int line = 1; line < 64; line++)
+        send_gap_line(line);
+      write_register(UPDATE_PERIOD, 0);
+      write_register(FG_THRESHOLD, 4);
 
       // Overruns that end as the scan before them ends, with points still
       // in flight when the full clear starts. The next frame shares their
@@ -1494,12 +1537,16 @@ package occupancy_runner_pkg;
     // Packet errors
     // ------------------------------------------------------------------------
 
-    task send_short_line(int line, int length);
+    // Enough restarts to lose words at every link phase with a 33-cycle
+    // hold, which takes 310
+    localparam int RESTARTS = 320;
+
+    task send_short_line(int line, int length, int gap = 1);
       int unsigned words [$];
       words = '{line_header(line)};
       for (int x = 0; x < length; x++)
         words.push_back(scene_word(x % scene_width, line));
-      send(words);
+      send(words, gap);
     endtask
 
     task test_errors();
@@ -1543,6 +1590,27 @@ package occupancy_runner_pkg;
       send_scene_frame();
       send_scene_frame(5, 6);
       send_scene_frame();
+
+      // A header alone on line 0 ends a frame and opens the next, which
+      // reports its own empty line
+      send_scene_line(0, 61);
+      send('{line_header(0)}, 61);
+      send_scene_line(63);
+      wait_reports();
+
+      // Both frames were overruns, and their grid clears run on after the
+      // last report, so the restarts begin on a quiet chip
+      repeat (4000) idle(1);
+
+      // Line 0 restarts one every 32 link cycles, slower than the hold, so
+      // the FIFO loses nothing. Most reports are dropped for a full queue.
+      report_gaps     = 1;
+      reports_skipped = 0;
+      repeat (RESTARTS) send_short_line(0, 20, 11);
+      send_scene_frame();
+      wait_reports();
+      report_gaps = 0;
+      $display("errors restarts: %0d frames, %0d reports dropped for a full queue", RESTARTS, reports_skipped);
 
       // Packets of other types with field 0 right after a frame start are
       // not held like a line 0 header, so nothing overflows
@@ -2197,15 +2265,53 @@ package occupancy_runner_pkg;
       end_reset_case("register write in flight and a header behind it", earlier_failures);
     endtask
 
-    // A burst that outlasts a core reset is dropped and counted once. A link
-    // reset that falls while it still runs must leave it counted once in all,
-    // whether the receiver's mark of the burst was parsed before the fall or
-    // is discarded by it. 'rises' is the number of link_clk rising edges from
-    // the core reset's release to edge 1 of the link reset.
-    task reset_after_dropped_burst(int rises);
-      int earlier_failures;
+    // Time of rising edge 'count' of link_clk (core_clk where 'core' is
+    // set) after time_ns, -1 if none was recorded
+    function real edge_after(bit core, real time_ns, int count = 1);
+      real rises [$];
+      rises = core ? core_rises : link_rises;
+      foreach (rises[i])
+        if (rises[i] > time_ns) begin
+          count--;
+          if (count == 0)
+            return rises[i];
+        end
+      return -1.0;
+    endfunction
+
+    // A burst that outlasts a core reset is counted once with the next frame
+    // that ends where the link domain sampled it high on the third link_clk
+    // edge after core_rst_n rose, however soon link_rst_n falls after that
+    // edge. A fall before it counts nothing. The fall stops the burst and
+    // comes fall_ns after the rise, or after that link_clk edge where
+    // after_sample is set. An edge within EDGE_WINDOW_NS of the fall counts
+    // either way.
+    task reset_after_dropped_burst(real fall_ns, bit after_sample, ref string summary);
+      int    earlier_failures;
+      bit    stop;
+      real   rise_ns;
+      real   sample_early;
+      real   sample_late;
+      bit    must_count;
+      bit    may_count;
+      string allowed;
 
       begin_reset_case(earlier_failures);
+      recording = 1;
+      link_rises.delete();
+      core_rises.delete();
+      fork
+        while (recording) begin
+          @(posedge pins.link_clk);
+          link_rises.push_back($realtime);
+        end
+        while (recording) begin
+          @(posedge pins.core_clk);
+          core_rises.push_back($realtime);
+        end
+      join_none
+
+      // Core reset of the minimum low time in the middle of the burst
       drive(1'b1, 12'(line_header(9)));
       repeat (5) drive(1'b1, 12'($urandom));
       #2.0;
@@ -2215,29 +2321,94 @@ package occupancy_runner_pkg;
       repeat (8) drive(1'b1, 12'($urandom));
       #2.0;
       pins.core_rst_n      = 1;
+      rise_ns              = $realtime;
       previous_end_ns      = $realtime;
       previous_may_overrun = 0;
       collecting           = 1;
-      model.dropped_packet();
 
-      repeat (rises - 1) drive(1'b1, 12'($urandom));
-      @(posedge pins.link_clk);
-      link_reset_fall(valid_word($urandom));
+      // link_clk is exactly periodic, so the third edge is known ahead
+      if (after_sample)
+        fall_ns += link_rises[$] + 3.0 * LINK_PERIOD_NS - rise_ns;
+
+      // Burst on up to the link reset
+      stop = 0;
+      fork
+        while (!stop) begin
+          @(negedge pins.link_clk);
+          if (!stop)
+            pins.link_data = 12'($urandom);
+        end
+      join_none
+      #(fall_ns);
+      stop            = 1;
+      pins.link_rst_n = 0;
+      pins.link_valid = 0;
+
+      // A fall on a link_clk edge would put the rise on one too, and the
+      // three idle cycles after it would then be two
+      #(8 * LINK_PERIOD_NS);
+      @(negedge pins.link_clk);
+      pins.link_rst_n = 1;
+      wait_link_rises(3);
+      recording = 0;
+
+      // Expected count
+      sample_early = edge_after(1'b0, rise_ns - EDGE_WINDOW_NS, 3);
+      sample_late  = edge_after(1'b0, rise_ns + EDGE_WINDOW_NS, 3);
+      must_count   = rise_ns + fall_ns > sample_late + EDGE_WINDOW_NS;
+      may_count    = rise_ns + fall_ns > sample_early - EDGE_WINDOW_NS;
+      if (must_count) begin
+        model.dropped_packet();
+        allowed = "1";
+      end else if (may_count) begin
+        packet_slack_next = 1;
+        allowed = "0 or 1";
+      end else begin
+        allowed = "0";
+      end
       model.link_reset(1'b0);
       take_reports();
-      link_reset_release();
 
       // Frames of the core's reset values would take too long
       write_register(WIDTH, 64);
       write_register(HEIGHT, 64);
       open_short_frame();
       reset_when_idle();
-      end_reset_case($sformatf("burst dropped after a core reset, link reset %0d edges after it", rises),
+      end_reset_case($sformatf("burst dropped after a core reset, link reset %0.2f ns after it (edge 3 at %0.2f), expected %s",
+                               fall_ns, sample_late - rise_ns, allowed),
                      earlier_failures);
+      summary = {summary, $sformatf(" %0.2f:%0d", fall_ns, last_packet_errors)};
+      if (failures != earlier_failures)
+        summary = {summary, "!"};
+    endtask
+
+    // A line 0 header held behind the frame start before it, with 22 data
+    // words written behind it: the FIFO loses the last six, the last of them
+    // on edge 1, and the reset must not drop the losses still on their way
+    task reset_during_overflow();
+      int unsigned stream [$];
+      int          earlier_failures;
+
+      begin_reset_case(earlier_failures);
+      lossy_words        = 16;
+      overflows_reported = 0;
+      stream = '{valid_word(line_header(0)), 0, valid_word(line_header(0))};
+      repeat (24) stream.push_back(valid_word(0));
+      feed('{line_header(0)});
+      reset_after_stream(stream, 0, 1'b1);
+      open_short_frame();
+      reset_when_idle();
+      wait_reports();
+      lossy_words = 0;
+      if (overflows_reported != 6)
+        fail($sformatf("a link reset with the FIFO losing words left %0d losses in fifo_overflows, expected 6",
+                       overflows_reported));
+      end_reset_case("held header with the FIFO overflowing", earlier_failures);
     endtask
 
     task test_link_reset();
-      int first_rises;
+      string burst_summary;
+      real   late_falls [3] = '{60.0, 75.0, 90.0};
 
       learned_people(64, 64, 2);
       send_scene_frame();
@@ -2247,11 +2418,19 @@ package occupancy_runner_pkg;
       reset_pulse_cases();
       reset_saturation_cases();
       reset_waiting_cases();
-      // +burst_rises starts the sweep earlier than 4 edges after the release
-      if (!$value$plusargs("burst_rises=%d", first_rises) || first_rises < 1)
-        first_rises = 4;
-      for (int rises = first_rises; rises <= 9; rises++)
-        reset_after_dropped_burst(rises);
+      reset_during_overflow();
+      // Link reset from 0 to 4.5 link cycles after the core reset's release,
+      // three later ones, and four 1 ns after the link_clk edge that samples
+      // the burst, mostly before the core can see the release
+      burst_summary = "";
+      for (int step = 0; step <= 45; step++)
+        reset_after_dropped_burst(1.0 * step, 1'b0, burst_summary);
+      foreach (late_falls[i])
+        reset_after_dropped_burst(late_falls[i], 1'b0, burst_summary);
+      repeat (4)
+        reset_after_dropped_burst(1.0, 1'b1, burst_summary);
+      $display("link_reset burst trials, fall in ns after core_rst_n rose:packet_errors (! failed):%s",
+               burst_summary);
       wait_reports();
       send_scene_frame();
     endtask
