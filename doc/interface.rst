@@ -133,9 +133,12 @@ A line 0 header is held in the receiver until 32 core cycles have passed since
 the previous frame start, so two frame starts are at least 32 core cycles
 apart. Frames that restart faster than that, which only a faulty matcher
 sends, can fill the link FIFO, and the lost words are counted in
-``fifo_overflows``. A frame is complete when every line from 0 to
-``HEIGHT - 1`` arrived in it with exactly ``WIDTH`` pixels, and incomplete
-otherwise.
+``fifo_overflows``. A loss counts in the frame that is open when the parser
+learns of it, up to five core cycles after the word was lost, so the words
+lost behind a held header are reported with the frame that the header ends,
+and those of its last few cycles with the frame that it opens. A frame is
+complete when every line from 0 to ``HEIGHT - 1`` arrived in it with exactly
+``WIDTH`` pixels, and incomplete otherwise.
 
 The receiver takes no word after ``core_rst_n`` or ``link_rst_n`` until it has
 seen ``link_valid`` low for one ``link_clk`` cycle, counted from the third
