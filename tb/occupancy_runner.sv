@@ -2377,7 +2377,7 @@ package occupancy_runner_pkg;
       end_reset_case($sformatf("burst dropped after a core reset, link reset %0.2f ns after it (edge 3 at %0.2f), expected %s",
                                fall_ns, sample_late - rise_ns, allowed),
                      earlier_failures);
-      summary = {summary, $sformatf(" %0.2f:%0d", fall_ns, last_packet_errors)};
+      summary = {summary, $sformatf(" %0.2f/%0d", fall_ns, last_packet_errors)};
       if (failures != earlier_failures)
         summary = {summary, "!"};
     endtask
@@ -2408,6 +2408,7 @@ package occupancy_runner_pkg;
 
     task test_link_reset();
       string burst_summary;
+      int    burst_failures;
       real   late_falls [3] = '{60.0, 75.0, 90.0};
 
       learned_people(64, 64, 2);
@@ -2422,15 +2423,17 @@ package occupancy_runner_pkg;
       // Link reset from 0 to 4.5 link cycles after the core reset's release,
       // three later ones, and four 1 ns after the link_clk edge that samples
       // the burst, mostly before the core can see the release
-      burst_summary = "";
+      burst_summary  = "";
+      burst_failures = failures;
       for (int step = 0; step <= 45; step++)
         reset_after_dropped_burst(1.0 * step, 1'b0, burst_summary);
       foreach (late_falls[i])
         reset_after_dropped_burst(late_falls[i], 1'b0, burst_summary);
       repeat (4)
         reset_after_dropped_burst(1.0, 1'b1, burst_summary);
-      $display("link_reset burst trials, fall in ns after core_rst_n rose:packet_errors (! failed):%s",
-               burst_summary);
+      // One line for the gate run's log reader, in the form of a reset case
+      $display("link_reset burst trials, ns after core_rst_n rose/packet_errors, ! failed:%s: %s",
+               burst_summary, failures == burst_failures ? "pass" : "FAIL");
       wait_reports();
       send_scene_frame();
     endtask
