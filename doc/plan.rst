@@ -318,7 +318,7 @@ passes exactly one root, one rib and one tap cell. The nets of the top
 level are routed on TopMetal1 and TopMetal2 ahead of every other net, and
 the router reports any of them that leaves those layers. On the top metals
 a 2.35 mm net has about 30 Ω, so its wire delay is a few picoseconds, and
-the rib inputs of run 20 arrive within 15 ps of each other (release 2.1:
+the rib inputs of run 21 arrive within 11 ps of each other (release 2.1:
 0.10 ns, where the router took parts of the spine down to Metal4).
 
 A root at the middle of the spine was tried first, fed over 1.2 mm of
@@ -343,8 +343,8 @@ levels over its registers, besides its gates. The link clock multiplexer
 gets a tap of its own, outside the regions, because it only times scan
 shift through this input. The taps are cut in order of height into as few
 ribs as the fanout limit of 8 allows, and each rib runs along the band
-nearest its taps' mean height. Release 2.0's outline gives 48 region taps
-and 7 ribs.
+nearest its taps' mean height. Release 2.0's outline gives 7 ribs, with
+48 region taps on run 20's placement and 53 on run 21's.
 
 **Leaf trees.** The tree builder first builds the nets behind the clock
 gates, the link clock's nets among them, and then each tap's net, so that
@@ -357,7 +357,7 @@ of ``sg13g2_inv_16`` to meet the skew bound (911 such cells, 54,448 µm² of
 clock cells below the taps, leaves of at most eight pins within 60 µm).
 The cells of sizes 8 and 16 are therefore barred for both runs, and the
 leaf trees take sizes 2 and 4 alone, which gave 28,403 µm² of clock cells
-in run 20. The builder's skew bound of 0.15 ns holds within each
+in run 20 and 26,419 µm² in run 21. The builder's skew bound of 0.15 ns holds within each
 tap's tree, and its leaves aim at 0.18 ns of slew at the slow corner, about
 0.13 ns typical, within sign-off's 150 ps. A limit of 8 on every net's
 fanout is set for the builder, because the library's limit binds clock nets

@@ -36,6 +36,7 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 18   new outline, 2.0         f2d3f7a    +0.683   0        +0.120 f   0        0         752,591
 19   designed clock, 2.1      b379420    +0.925   0        +0.111 f   0        0         798,478
 20   clock in its area, 2.2   1d6ca1e    +0.448   0        +0.119 f   0        0         753,999
+21   link receiver, 2.3       aaffe41    +0.810   0        +0.108 f   0        0         758,902
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -65,6 +66,7 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: run 18, a new outline (release 2.0)
 - Occupancy processor: run 19, a designed clock (release 2.1)
 - Occupancy processor: run 20, the designed clock in its area (release 2.2)
+- Occupancy processor: run 21, link receiver mends (release 2.3)
 
 Run 16's area includes 14,530 um2 of spare cells, and its trials are
 listed in its own record. Run 17 is run 16's layout rebuilt and patched in
@@ -77,8 +79,10 @@ floorplan, and its area is that of the final layout with 13,971 um2 of
 spare cells; its eleven tree trials are listed in its own record. Run 20
 keeps that distribution and takes its cost back, with the area of the final
 layout and 13,971 um2 of spare cells; its fourteen trial layouts are
-listed in its own record. Run 7 built the working tree of run 8 with 194 um channels and was not
-committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
+listed in its own record. Run 21 lays out the mended RTL on the same flow,
+with the area of the final layout and 15,368 um2 of spare cells; its three
+trial layouts are listed in its own record. Run 7 built the working tree
+of run 8 with 194 um channels and was not committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
 Runs 11 to 15 are timed by the flow on sign-off's extraction, which
 reads the same slack as the sign-off command (section 1 of their record);
 runs 12 and 15 give sign-off's own figures. runs/signoff.csv holds the main
