@@ -920,7 +920,7 @@ scan shift simulation           a pattern passes through each of the four chains
                                 netlist, every chain of the same length within one flop
 four-state check after reset    no control output, and no ``out_data`` bit, is unknown after reset
 BIST on the final netlist       the testbench's BIST run passes in 51,240 cycles, as on the RTL
-clock skew                      section 3.1, in ``func`` and ``bist`` at both corners
+clock skew                      section 3.1, in ``func``, ``shift`` and ``bist`` at both corners
 floorplan (CI, placement)       utilization at most 52%, regions at most 70%, keep-out empty, pin
                                 sides, macro orientation, ``CLK`` and ``BIST_CLK`` on one net,
                                 chains, routing layers

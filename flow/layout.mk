@@ -162,7 +162,7 @@ doc/clock_top.png: $(LAYOUT_DIR)/clock_top.png
 # Own sign-off scripts on the final layout
 # -----------------------------------------------------------------------------
 
-SKEW_RUNS := func-slow func-fast bist-slow bist-fast
+SKEW_RUNS := func-slow func-fast shift-slow shift-fast bist-slow bist-fast
 
 $(LAYOUT_DIR)/skew_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.spef flow/clock_skew.tcl
 	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SPEF_DIR=$(LAYOUT_DIR)/final_rc \
