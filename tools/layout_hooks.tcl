@@ -36,3 +36,9 @@ proc clock_top_routing {nets layers} {
 proc clock_top_routing_report {} {
   report_net_routing -violators
 }
+
+# Hold repair that brings the ends under the margin up to it, and pads no
+# end that already meets it
+proc hold_repair_options {} {
+  return [list -hold_missed_only]
+}
