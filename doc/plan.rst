@@ -341,10 +341,13 @@ and a region of fewer than 64 sinks joins the nearest one. With fanout 8,
 192 sinks need three levels and 64 two, so every leaf tree has two or three
 levels over its registers, besides its gates. The link clock multiplexer
 gets a tap of its own, outside the regions, because it only times scan
-shift through this input. The taps are cut in order of height into as few
-ribs as the fanout limit of 8 allows, and each rib runs along the band
-nearest its taps' mean height. Release 2.0's outline gives 7 ribs, with
-48 region taps on run 20's placement and 53 on run 21's.
+shift through this input. The taps, the multiplexer's among them, are cut
+in order of height into as few ribs as the fanout limit of 8 allows, with
+counts that differ by one at most, and each rib runs along the band nearest
+its taps' mean height. The multiplexer's tap thus joins the rib of its own
+band. In scan shift every link flop lies that far behind it, and run 21's
+ribs of eight taps left room only in the northern rib, 660 µm away. Release 2.0's outline gives 7 ribs, with
+48 region taps on run 20's placement, 53 on run 21's and 54 on run 22's.
 
 **Leaf trees.** The tree builder first builds the nets behind the clock
 gates, the link clock's nets among them, and then each tap's net, so that
@@ -559,6 +562,14 @@ the supply pads. C1 has room for about 900 more cells below 70%. If
 ``PEAK_COUNT`` grows the peak finder by more than that, part of its list
 moves to the region east of R5, with a register stage each way. The placer
 is kept out of channel mouths where global routing shows crowding.
+
+Every register and clock gate on the link clock, but the registers that
+capture a pad, is held to a region at the west end of C2, beside the link
+clock multiplexer. The region spans the channel's height and is as long as
+these cells need at the placement density, about 180 µm, and other cells
+stay out of it. In scan shift the link tree hangs below one core tap, so a
+link register placed among the core's logic delays every link flop and
+widens the skew over registers of section 3.1.
 
 5.3 Die and pads
 ----------------

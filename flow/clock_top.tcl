@@ -316,42 +316,23 @@ proc clock_top_build {} {
 
   # Ribs: taps in order of height, cut into as few ribs of equal counts as
   # the fanout limit allows, so that the root drives every rib and each rib
-  # the taps of one band of the floorplan
+  # the taps of one band of the floorplan. The link multiplexer's tap takes
+  # its place by height too. Its rib then runs beside it, since in scan
+  # shift every link flop is that far behind its tap.
+  foreach mux $mux_pins {
+    lassign $mux iterm mx my
+    lappend taps [list link $mx $my [list $mux]]
+  }
   set taps [lsort -integer -index 2 $taps]
-  set parts [expr {int(ceil(double([llength $taps] + [llength $mux_pins]) / $::clock_top_fanout))}]
+  set parts [expr {int(ceil(double([llength $taps]) / $::clock_top_fanout))}]
   if {$parts > $::clock_top_fanout} {
     error "clock top: [llength $taps] taps, over two levels of the fanout limit"
   }
-  set size [expr {int(ceil(double([llength $taps]) / $parts))}]
   set ribs {}
-  for {set first 0} {$first < [llength $taps]} {incr first $size} {
-    lappend ribs [lsort -integer -index 1 [lrange $taps $first [expr {$first + $size - 1}]]]
-  }
-
-  # The link multiplexer's tap joins the rib nearest to it with room
-  foreach mux $mux_pins {
-    lassign $mux iterm mx my
-    set best -1
-    set best_distance inf
-    set index 0
-    foreach rib $ribs {
-      if {[llength $rib] < $::clock_top_fanout} {
-        foreach tap $rib {
-          set distance [expr {abs([lindex $tap 1] - $mx) + abs([lindex $tap 2] - $my)}]
-          if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $index
-          }
-        }
-      }
-      incr index
-    }
-    if {$best < 0} {
-      error "clock top: no rib with room for the link multiplexer"
-    }
-    set rib [lindex $ribs $best]
-    lappend rib [list link $mx $my [list $mux]]
-    lset ribs $best $rib
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $taps] / $parts}]
+    set last  [expr {($part + 1) * [llength $taps] / $parts - 1}]
+    lappend ribs [lsort -integer -index 1 [lrange $taps $first $last]]
   }
 
   # Root at the south end of the spine, beside the pad. A root at the

@@ -87,8 +87,10 @@ repair_design -slew_margin 5 -cap_margin 5
 # only 0.38 ns at the SRAM inputs, and such a wire of 360 um came to 0.39 ns.
 # Every input net whose driver lies farther than this from its macro pin
 # gets a buffer at the pin, which the placer then moves onto the nearest row.
+# It drives only the stub to the pin, so the smallest buffer serves (run 22:
+# 280 such buffers, 2,017 um2 less than in size 4).
 set pin_buffer_distance 300.0
-set pin_buffer_cell     sg13g2_buf_4
+set pin_buffer_cell     sg13g2_buf_1
 set dbu [$block getDbUnitsPerMicron]
 set far_pins {}
 foreach inst [$block getInsts] {
@@ -156,9 +158,10 @@ puts "ECO pin buffers [llength $far_pins]"
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Hold repair may use the kit's delay cells, which give in one cell what a
-# chain of small buffers gives
+# chain of small buffers gives. Ends that meet the margin get no padding,
+# which took 230 cells for four ends under it (run 22).
 unset_dont_use sg13g2_dlygate*
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 set_dont_use sg13g2_dlygate*
 detailed_placement
 global_route -end_incremental

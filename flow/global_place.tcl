@@ -60,6 +60,46 @@ foreach inst [$block getInsts] {
 }
 puts "Low-activity cells  $members"
 
+# Link domain at the west end of channel C2
+# Every register and clock gate on the link clock stays beside the link
+# clock mux. In scan shift the link tree hangs below one core tap, so its
+# depth adds to the skew over registers, and one register left among the
+# core's logic or at a far pad drags the whole tree late. Other cells stay
+# out of the region, so it is only as long as these cells need.
+set link_nets [list [[[$block findInst u_core.u_clock_reset.u_link_clock_mux.u_cell] findITerm X] getNet]]
+set link_cells {}
+for {set index 0} {$index < [llength $link_nets]} {incr index} {
+  foreach iterm [[lindex $link_nets $index] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend link_nets [[$inst findITerm GCLK] getNet]
+    }
+    lappend link_cells $inst
+  }
+}
+
+set link_area 0
+foreach inst $link_cells {
+  set master [$inst getMaster]
+  set link_area [expr {$link_area + [$master getWidth] * double([$master getHeight])}]
+}
+set link_bottom [expr {[$store(4) yMax] + $halo_dbu}]
+set link_top    [expr {[$store(6) yMin] - $halo_dbu}]
+set link_length [expr {int(ceil($link_area / $link_density / ($link_top - $link_bottom)))}]
+
+set link_region [odb::dbRegion_create $block link_domain]
+$link_region setRegionType INCLUSIVE
+odb::dbBox_create $link_region [$core xMin] $link_bottom [expr {[$core xMin] + $link_length}] $link_top
+set link_group [odb::dbGroup_create $link_region link_domain]
+foreach inst $link_cells {
+  $link_group addInst $inst
+}
+puts [format "Link domain cells  %d, %.0f um2, region %.1f um long" [llength $link_cells] \
+  [expr {$link_area / $dbu / $dbu}] [expr {double($link_length) / $dbu}]]
+
 # Soft blockages where the channels meet the spine
 set spine_left  [expr {[$store(1) xMax] + $halo_dbu}]
 set spine_right [expr {[$grid(u_height_a) xMin] - $halo_dbu}]

@@ -8,6 +8,10 @@
 
 set place_density       0.62
 set mouth_height        50.0
+
+# The link domain's region holds its registers and clock gates at this
+# density, and the hold and repair cells that the flow adds beside them
+set link_density        0.55
 set scan_chain_count    4
 set scan_buffer         sg13g2_buf_4
 set scan_fanout         8

@@ -46,21 +46,25 @@ proc nearest_logic {x y} {
 }
 
 # The two known changes: the link receiver's lost-packet count, and the
-# scan outputs held low outside scan mode, at the scan output pads
+# scan outputs held low outside scan mode, at the scan output pads. The
+# link receiver's group is clocked in the link domain, so it joins the
+# link domain's region.
+set link_group [$block findGroup link_domain]
+if {$link_group eq "NULL"} {
+  error "no link domain group"
+}
 set anchors {}
 set sum_x 0
 set sum_y 0
 set count 0
-foreach inst [$block getInsts] {
-  if {[string match u_core.u_link_receiver.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-    lassign [centre_of $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
+foreach inst [$link_group getInsts] {
+  lassign [centre_of $inst] x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
 }
 if {$count == 0} {
-  error "no link receiver cells found"
+  error "no link domain cells found"
 }
 lappend anchors [list link_receiver {*}[nearest_logic [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
 
@@ -287,6 +291,9 @@ foreach site $sites {
       }
       $inst setLocation $cursor [expr {$y + $row * $row_height_dbu}]
       $inst setPlacementStatus PLACED
+      if {$group == 0} {
+        $link_group addInst $inst
+      }
       incr cursor [$lib_master getWidth]
       incr cells
       set area [expr {$area + double([$lib_master getWidth]) * [$lib_master getHeight] / $dbu / $dbu}]
@@ -303,6 +310,9 @@ foreach site $sites {
           set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_${group}_tie_[llength $ties]]
           $tie setLocation $cursor [expr {$y + $row * $row_height_dbu}]
           $tie setPlacementStatus PLACED
+          if {$group == 0} {
+            $link_group addInst $tie
+          }
           incr cursor [[$tie getMaster] getWidth]
           set tie_net [odb::dbNet_create $block spare_${group}_low_[llength $ties]]
           [$tie findITerm L_LO] connect $tie_net
