@@ -154,6 +154,38 @@ foreach far $far_pins {
 }
 puts "ECO pin buffers [llength $far_pins]"
 
+# -----------------------------------------------------------------------------
+# Buffers at the mode pins' pads
+# -----------------------------------------------------------------------------
+
+# Every mode holds scan_mode and bist_en by case analysis, so repair never
+# sees their nets, while sign-off holds the input pad's output to its own
+# slew limit of 1.2 ns. A pad whose loads lie farther than the pin buffer
+# distance drives them through a buffer beside it (run 22: bist_en ran
+# 2,989 um to its synchronizer and read 1.218 ns at the pad).
+set mode_buffer_cell sg13g2_buf_4
+set mode_buffers 0
+foreach pad_name {u_pad_scan_mode u_pad_bist_en} {
+  set pad_pin [[$block findInst $pad_name] findITerm p2c]
+  lassign [$pad_pin getAvgXY] found pad_x pad_y
+  set loads {}
+  set farthest 0.0
+  foreach iterm [[$pad_pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set farthest [expr {max($farthest, double(abs($x - $pad_x) + abs($y - $pad_y)) / $dbu)}]
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$farthest > $pin_buffer_distance} {
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell $mode_buffer_cell \
+      -location [list [expr {double($pad_x) / $dbu}] [expr {double($pad_y) / $dbu}]] \
+      -buffer_name mode_buffer -net_name mode_net
+    incr mode_buffers
+  }
+}
+puts "ECO mode pin buffers $mode_buffers"
+
 # Setup aims at the margin in every path group
 repair_timing -setup -setup_margin $eco_setup_margin
 
