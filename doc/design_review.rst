@@ -204,3 +204,34 @@ C8   The stricter antenna deck did not finish on    low      The deck starts on 
 C9   The README's results column named release      low      The column names release 2.2, and the README   README, section 1.
      2.0 while giving release 2.1's figures.                 says which release meets every target.
 ==== ============================================== ======== ============================================== ======================================
+
+4 Release 2.3 findings
+======================
+
+Release 2.3's layout was read against the plan's skew bound in every mode
+(L1 to L3), and the first release run of release 2.4 failed sign-off's
+electrical check (L4). Each finding below has its failing case, the fix,
+and the run that shows it (run 22 is release 2.4).
+
+==== ============================================== ======== ============================================== ======================================
+No.  Failing case                                   Severity Fix, or reason for none                        Test or run
+==== ============================================== ======== ============================================== ======================================
+L1   Skew over registers 1.502 ns in scan shift     high     Every register and clock gate on the link      Own ``clock-skew`` in shift: 1.502 ns
+     (own check, macro pins in): the FIFO's                  clock, and the link receiver's spare group,    on release 2.3's layout (fails), 0.586
+     overflow count stood 600 um east of the link            is held to a region beside the multiplexer     ns on run 22.
+     domain, and the pad registers spread the link           (plan, section 5.2).
+     tree over 1.3 mm of pads.
+
+L2   The link multiplexer's tap joined the          medium   The taps and the multiplexer's tap are cut     Run 22: the tap on the rib of channel
+     northern rib, 660 um away, because 53 taps              by height into ribs of counts within one       C2.
+     filled the other ribs of eight.                         (plan, section 3.7).
+
+L3   ``make signoff`` passed with the skew over     high     The own skew check runs in every mode at both  ``clock-skew`` on release 2.3's layout
+     the bound: the own check ran in func and bist           corners (plan, section 8.3).                   exits 1.
+     only.
+
+L4   The pad of ``bist_en`` drove 2,989 um to its   medium   In the routed round, a pad of ``scan_mode`` or Sign-off's electrical check on run 22,
+     synchronizer, 1.218 ns of slew against its              ``bist_en`` whose loads lie farther than 300   28 of 28 items.
+     own 1.2 ns, since every mode holds the pin by           um drives them through a buffer beside it.
+     case analysis and no repair sees its net.
+==== ============================================== ======== ============================================== ======================================

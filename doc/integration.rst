@@ -15,16 +15,14 @@ hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
 Every figure below names the layout run that produced it, and section 8
-gives its source. Release 2.3 is run 21, built from commit ``aaffe41`` in
-a clean checkout. It keeps the die, core, pads and clock distribution of
-release 2.2, mends the link receiver's counts and hold, and changes every
-mask. Its whole sign-off, the project's own checks and the hand-off views
-come from that one build (Occupancy processor: run 21, link receiver
-mends (release 2.3)). At the pins it behaves as the interface description
-states, which differs from release 2.2 in the link receiver's counts of
-sections 2.3 and 6.1 and in the line 0 hold. The pad table of section 2.1
-and the pad shares of section 2.2 are run 19's and were not taken again;
-the pads have not moved since.
+gives its source. Release 2.4 is run 22, built from commit ``56d71cb`` in
+a clean checkout. It keeps the RTL, die, core and pads of release 2.3,
+places the link domain together beside its clock multiplexer, and changes
+every mask. Its whole sign-off, the project's own checks and the hand-off
+views come from that one build (Occupancy processor: run 22, link domain
+placement (release 2.4)). At the pins it behaves as release 2.3 and as the
+interface description states. The pad table of section 2.1 is run 19's
+and was not taken again; the pads have not moved since.
 
 1 Views
 =======
@@ -61,16 +59,16 @@ sums of the release's files, and the GDS is the one that its sign-off
 read.
 
 ====================== ====================================================================
-File                   SHA-256, run 21
+File                   SHA-256, run 22
 ====================== ====================================================================
-``occupancy_chip.gds`` ``734a94deb32095ec8e1dff25572f44f9b5e5a4f82eee03f349bcafc7949b41d3``
-``occupancy_chip.v``   ``28c7dd3c9dd6256cae535c2c2d100493b275b4764217d69b44e5fe1df93de793``
+``occupancy_chip.gds`` ``9b08c2abb92a42fe45bca2f24bf4ee309791bd4528b5530e0ed41b4dcb43207a``
+``occupancy_chip.v``   ``73a6e02daebaae4f39dfaf6620d0884f077b44060bb6cf1157dd74dd122287be``
 ====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
 keep-out, from (2,444.16, 2,440.50) to (2,744.16, 2,740.50) um, in which
-the GDS of run 21 has no shape below TopMetal1 (own check).
+the GDS of run 22 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
@@ -133,10 +131,10 @@ pads return the same current as the VDD pads.
 =================================== =============== ============== =================== ========
 Case                                Core power      Rail current   Each pad, estimate  Run
 =================================== =============== ============== =================== ========
-power virus, sign-off               57.79 mW        48.2 mA        8.03 mA             run 21
-power virus, own maps               49.59 mW        41.3 mA        6.89 mA             run 21
-sustained workload, own maps        27.09 mW        22.6 mA        3.76 mA             run 21
-memory BIST, own maps               38.57 mW        32.1 mA        5.36 mA             run 21
+power virus, sign-off               57.73 mW        48.1 mA        8.02 mA             run 22
+power virus, own maps               49.54 mW        41.3 mA        6.88 mA             run 22
+sustained workload, own maps        27.35 mW        22.8 mA        3.80 mA             run 22
+memory BIST, own maps               38.70 mW        32.3 mA        5.38 mA             run 22
 =================================== =============== ============== =================== ========
 
 The sharing is not equal in the layout. Sign-off's IR analysis of the virus
@@ -205,7 +203,7 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 21, from
+The table gives the worst slack of each interface in ns, run 22, from
 ``make interface-timing``. In func and bist the scan outputs are held low
 and carry no path. Setup includes recovery at the reset pins and hold
 includes removal. For every interface setup is worst at the slow corner and
@@ -217,27 +215,25 @@ pin is held.
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +0.810   +0.500   +0.810   +0.500   +19.791  +0.258
-link reset         ``link_rst_n``             +0.879   --       +0.879   --       +18.472  +0.242
-core reset         ``core_rst_n``             +4.409   --       +4.409   --       +16.379  +0.385
-report outputs     ``out_data, out_valid``    +11.851  +8.757   +11.851  +8.757   +16.514  +2.080
-output clock       ``out_clk``                --       --       --       --       +15.858  +2.288
-scan inputs        ``scan_in``                +4.989   --       +4.989   --       +20.802  +0.341
-scan enable        ``scan_en``                --       --       --       --       +15.618  +0.278
-scan outputs       ``scan_out``               --       --       --       --       +14.468  +2.101
-BIST flags         ``bist_done, bist_fail``   +3.078   --       +3.078   --       +15.187  +2.322
+link inputs        ``link_data, link_valid``  +1.573   +0.626   +1.573   +0.626   +20.785  +0.304
+link reset         ``link_rst_n``             +1.541   --       +1.541   --       +18.595  +0.424
+core reset         ``core_rst_n``             +3.913   --       +3.913   --       +15.615  +0.463
+report outputs     ``out_data, out_valid``    +12.962  +8.382   +12.962  +8.382   +16.557  +2.106
+output clock       ``out_clk``                --       --       --       --       +14.688  +2.604
+scan inputs        ``scan_in``                +4.268   --       +4.268   --       +20.218  +0.148
+scan enable        ``scan_en``                --       --       --       --       +15.192  +0.291
+scan outputs       ``scan_out``               --       --       --       --       +14.319  +2.059
+BIST flags         ``bist_done, bist_fail``   +2.974   --       +2.974   --       +14.969  +2.326
 ================== ========================== ======== ======== ======== ======== ======== ========
 
-The smallest setup slack at an interface in func and bist, +0.810 ns, is
-at the link inputs. The path runs from ``link_data[7]``, 4.5 ns after
-``link_clk``, through eight delay cells to the receiver's sampling flop.
-The delay cells serve scan shift, where the link domain runs on
+The smallest setup slack at an interface in func and bist, +1.541 ns, is
+the bound from ``link_rst_n`` to the link reset synchronizer's first
+stage, and the link inputs follow at +1.573 ns (``link_valid``). Both
+paths carry delay cells for scan shift, where the link domain runs on
 ``core_clk`` and the pins are tester inputs with a 0.0 ns minimum against
-the tree's insertion delay (shift hold +0.258 ns). The bound from
-``link_rst_n`` (+0.879 ns) ends at the link reset synchronizer's first
-stage and carries hold cells for the same reason. The board must
-therefore keep ``link_rst_n`` within the link budget like the other link
-inputs. The report outputs carry no hold cells since the
+the tree's insertion delay (shift hold +0.304 ns at the link inputs). The
+board must therefore keep ``link_rst_n`` within the link budget like the
+other link inputs. The report outputs carry no hold cells since the
 port's hold relation follows its launch phase (section 4.1). In func
 ``out_clk`` is the clock of the report outputs and not a timed endpoint.
 
@@ -259,23 +255,23 @@ BIST mode takes the same relation. The testbench asserts the phase in func,
 and the port phase run (``make port-phase``) in the BIST.
 
 The window at the pins follows from the worst report-output paths of
-run 21 in func, with the derates of the constraints and without the clock
+run 22 in func, with the derates of the constraints and without the clock
 uncertainty.
 
 =================================================== ============ =========== ========
 Figure                                              Value        Corner      Run
 =================================================== ============ =========== ========
-``core_clk`` pin to ``out_clk`` pin, early          6.99 ns      slow        run 21
-``core_clk`` pin to ``out_data[6]`` pin, late       7.13 ns      slow        run 21
-``core_clk`` pin to ``out_clk`` pin, late           3.08 ns      fast        run 21
-``core_clk`` pin to ``out_data[4]`` pin, early      2.11 ns      fast        run 21
-setup before the capturing ``out_clk`` edge         28.99 ns     slow        run 21
-hold after the capturing ``out_clk`` edge           8.74 ns      fast        run 21
+``core_clk`` pin to ``out_clk`` pin, early          8.05 ns      slow        run 22
+``core_clk`` pin to ``out_data[6]`` pin, late       7.09 ns      slow        run 22
+``core_clk`` pin to ``out_clk`` pin, late           3.48 ns      fast        run 22
+``core_clk`` pin to ``out_data[5]`` pin, early      2.14 ns      fast        run 22
+setup before the capturing ``out_clk`` edge         30.09 ns     slow        run 22
+hold after the capturing ``out_clk`` edge           8.36 ns      fast        run 22
 =================================================== ============ =========== ========
 
-The outputs change at the latest 9.708 + 7.13 - 6.99 = 9.85 ns after a
-rising ``out_clk``, which leaves 38.832 - 9.85 ns of setup before the next
-one. They change at the earliest 9.708 + 2.11 - 3.08 ns after a rising
+The outputs change at the latest 9.708 + 7.09 - 8.05 = 8.74 ns after a
+rising ``out_clk``, which leaves 38.832 - 8.74 ns of setup before the next
+one. They change at the earliest 9.708 + 2.14 - 3.48 ns after a rising
 ``out_clk``, and that is the hold after the edge that captured the previous
 byte. Board skew between ``out_clk`` and the data lines comes off both
 margins.
@@ -321,19 +317,19 @@ it reports points (Interface description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length within one flop. The scan flush check of run 21 shifted a
+equal length within one flop. The scan flush check of run 22 shifted a
 pattern through the final netlist and found the lengths below, with all
 6,805 flops of the design on the chains, the link reset flag of release
-1.2 among them, and no flop left without scan. The 110 spare flops are
+1.2 among them, and no flop left without scan. The 100 spare flops are
 scan cells as well but take no chain (section 5.3).
 
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,702            run 21
-1      ``scan_in[1]``   ``scan_out[1]``   1,701            run 21
-2      ``scan_in[2]``   ``scan_out[2]``   1,701            run 21
-3      ``scan_in[3]``   ``scan_out[3]``   1,701            run 21
+0      ``scan_in[0]``   ``scan_out[0]``   1,702            run 22
+1      ``scan_in[1]``   ``scan_out[1]``   1,701            run 22
+2      ``scan_in[2]``   ``scan_out[2]``   1,701            run 22
+3      ``scan_in[3]``   ``scan_out[3]``   1,701            run 22
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -387,7 +383,7 @@ exit    ``bist_en`` falls after ``bist_done``                the chip restarts w
 ======= ==================================================== =========================================================
 
 The test takes 51,240 core cycles in the RTL testbench and in the
-gate-level run of run 21's final netlist, which is 497.4 us at 9.708 ns.
+gate-level run of run 22's final netlist, which is 497.4 us at 9.708 ns.
 The flags are timed as asynchronous outputs, so the tester should read
 them as levels once ``bist_done`` is high. They keep their levels after
 ``bist_en`` falls until ``core_clk`` runs again (Interface description,
@@ -396,16 +392,16 @@ section 6.2). After BIST the memories hold the test's last pattern.
 5.3 Spare cells
 ---------------
 
-The netlist and the GDS of run 21 hold 55 groups of spare cells for
-metal-only changes (plan, section 5.5), 1,045 cells and 15,368 um2 in all. Their
+The netlist and the GDS of run 22 hold 50 groups of spare cells for
+metal-only changes (plan, section 5.5), 950 cells and 13,971 um2 in all. Their
 instances are named ``spare_*``, for example ``spare_0_sdfrbpq_1_1``, and
 each group holds two flops, thirteen gates and buffers and four tie cells.
 Every input of a spare is tied low and every output is left open, so no
-spare drives a net of the design. The 110 spare flops are held in reset
+spare drives a net of the design. The 100 spare flops are held in reset
 with their scan enable and scan input low. They take no place in a scan
 chain, so the chains of section 5.1 and any test patterns stay as they
 are. They hang on the clock tree like any other register, 2 of them in
-the link domain and the rest on ``core_clk``, and their clock pins are
+the link domain, within its region, and the rest on ``core_clk``, and their clock pins are
 counted in the power of section 6. The unused spare cells change nothing
 at the pins, and the timing models and constraints of the hand-off carry
 no entry for them.
@@ -425,38 +421,38 @@ limit is 1.6% of the supply, 19.2 mV on each 1.2 V rail.
 ====================== ===================== ========== ========== ========= ================ ================ ========
 Case                   Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
 ====================== ===================== ========== ========== ========= ================ ================ ========
-virus, sign-off        86,157 to 110,898     59.66 mW   26.91 mW   1.87 mW   2.97 mV, 0.25%   2.31 mV, 0.19%   run 21
-virus, own maps        86,170 to 110,911     51.46 mW   26.93 mW   1.87 mW   4.99 mV, 0.42%   4.71 mV, 0.39%   run 21
-workload, own maps     1,547,305 to          28.96 mW   9.94 mW    1.87 mW   4.62 mV, 0.39%   4.43 mV, 0.37%   run 21
+virus, sign-off        86,157 to 110,898     59.60 mW   26.91 mW   1.87 mW   3.57 mV, 0.30%   2.44 mV, 0.20%   run 22
+virus, own maps        86,170 to 110,911     51.41 mW   26.93 mW   1.87 mW   7.97 mV, 0.66%   4.79 mV, 0.40%   run 22
+workload, own maps     1,547,305 to          29.22 mW   9.94 mW    1.87 mW   6.88 mV, 0.57%   4.79 mV, 0.40%   run 22
                        1,572,046
-BIST, own maps         137,135 to 162,376    38.60 mW   24.82 mW   0.03 mW   4.63 mV, 0.39%   4.18 mV, 0.35%   run 21
-virus scaled, own maps 86,170 to 110,911     59.66 mW   31.22 mW   2.17 mW   5.79 mV, 0.48%   5.46 mV, 0.46%   run 21
+BIST, own maps         137,135 to 162,376    38.73 mW   24.82 mW   0.03 mW   7.03 mV, 0.59%   5.14 mV, 0.43%   run 22
+virus scaled, own maps 86,170 to 110,911     59.60 mW   31.22 mW   2.17 mW   9.24 mV, 0.77%   5.56 mV, 0.46%   run 22
 ====================== ===================== ========== ========== ========= ================ ================ ========
 
 The virus draws more than the workload and has the worst drop of the own
-maps in the three windows, 4.99 mV on VDD. The scaled virus reaches 0.48%
+maps in the three windows, 7.97 mV on VDD. The scaled virus reaches 0.77%
 of the supply on VDD, below the limit. The worst pins of the scaled virus
-lie beside cells of the clock's top level, ``clock_top_rib_3`` on VDD and
-``clock_top_tap_1`` on VSS.
+lie at rib cells of the clock's top level, ``clock_top_rib_5`` on VDD and
+``clock_top_rib_3`` on VSS, which stand together on the spine.
 
 7 Known limitations
 ===================
 
 The open points of the chip's status bear on integration as follows.
 
-- The whole sign-off of run 21 passed, and so did every own check of the
-  release build. Sign-off's clock skew over registers reads 1.275 ns in
-  scan shift, where the link domain runs on ``core_clk`` and arrives up to
-  1.5 ns after the core's earliest pin. Shift is timed with that skew and
-  meets setup and hold at its 40 ns period (section 3.2).
+- The whole sign-off of run 22 passed, and so did every own check of the
+  release build. The skew over flops and macro clock pins reads 0.586 ns
+  in every mode at the slow corner against the specification's 0.7 ns.
+  Scan shift no longer stands out, as it did in release 2.3 (1.502 ns).
 - The kit's stricter antenna deck, which counts only a diode as an antenna
   driver, read no marker in any of its 31 rules on the GDS of releases 2.0
-  (run 18), 2.1 (run 19) and 2.2 (run 20). It read 0 markers on the GDS of release 2.3 (run 21) as well.
+  (run 18), 2.1 (run 19), 2.2 (run 20) and 2.3 (run 21). On the GDS of
+  run 22 it had not finished when these notes were written.
 - A link reset counts one packet in ``packet_errors`` where it loses
   several: a packet behind the packet in flight, or a second packet in the
   last link cycles before the fall (Interface description, section 6.1).
-- Hold is met against the input budgets at the pins, with 922 hold cells
-  in run 21 (893 in run 20, 1,240 in run 19, 857 in run 18, 879 in run 16,
+- Hold is met against the input budgets at the pins, with 504 hold cells
+  in run 22 (922 in run 21, 893 in run 20, 1,240 in run 19, 857 in run 18, 879 in run 16,
   1,352 in run 15, 4,583 in run 10). Sign-off covers only link inputs that
   change at or after their ``link_clk`` edge at the pins, the 0.0 ns
   minimum of section 3.1.
@@ -479,24 +475,24 @@ and rebuilding the pad table with ``make pad-table PAD_TABLE_RUN="run N"``.
 =============================== =========================================================================== ========
 Figures                         Read from                                                                   Run
 =============================== =========================================================================== ========
-views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 21
-sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 21
+views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 22
+sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 22
 pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 19
-keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 21
-sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 21
+keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 22
+sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 22
 and IR drop                     folders
 share of each supply pad        branch currents next to each feed point in VDD.current.csv and
                                 VSS.current.csv of that ir folder                                           run 19
-own power maps                  the power summary in doc/ir, from build/power                               run 21
-slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 21
+own power maps                  the power summary in doc/ir, from build/power                               run 22
+slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 22
 and output window               from or to each interface's pins in OpenROAD, one session a mode and
                                 corner, on the final DEF and sign-off's parasitics, with propagated
                                 clocks, on-chip variation and recovery checks as in sign-off
-hold cells                      build/layout/final.v, instances named ``hold``                              run 21
-spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 21
-scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 21
-outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 21
-BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 21
+hold cells                      build/layout/final.v, instances named ``hold``                              run 22
+spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 22
+scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 22
+outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 22
+BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 22
 =============================== =========================================================================== ========
 
 Where a class of the layout flow's final timing report holds a single

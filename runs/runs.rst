@@ -37,6 +37,7 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 19   designed clock, 2.1      b379420    +0.925   0        +0.111 f   0        0         798,478
 20   clock in its area, 2.2   1d6ca1e    +0.448   0        +0.119 f   0        0         753,999
 21   link receiver, 2.3       aaffe41    +0.810   0        +0.108 f   0        0         758,902
+22   link domain together 2.4 56d71cb    +0.928   0        +0.067 f   0        0         757,721
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -67,6 +68,7 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: run 19, a designed clock (release 2.1)
 - Occupancy processor: run 20, the designed clock in its area (release 2.2)
 - Occupancy processor: run 21, link receiver mends (release 2.3)
+- Occupancy processor: run 22, link domain placement (release 2.4)
 
 Run 16's area includes 14,530 um2 of spare cells, and its trials are
 listed in its own record. Run 17 is run 16's layout rebuilt and patched in
@@ -81,7 +83,10 @@ keeps that distribution and takes its cost back, with the area of the final
 layout and 13,971 um2 of spare cells; its fourteen trial layouts are
 listed in its own record. Run 21 lays out the mended RTL on the same flow,
 with the area of the final layout and 15,368 um2 of spare cells; its three
-trial layouts are listed in its own record. Run 7 built the working tree
+trial layouts are listed in its own record. Run 22 lays out the same RTL
+with the link domain in one region, with the area of the final layout and
+13,971 um2 of spare cells; its nine trial layouts are listed in its own
+record. Run 7 built the working tree
 of run 8 with 194 um channels and was not committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
 Runs 11 to 15 are timed by the flow on sign-off's extraction, which
 reads the same slack as the sign-off command (section 1 of their record);

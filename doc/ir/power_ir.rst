@@ -12,10 +12,10 @@ straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
 the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
-sections 1 to 4 and 6 come from the release 2.3 build of run 21's layout,
+sections 1 to 4 and 6 come from the release 2.4 build of run 22's layout,
 but for the SRAM table of section 3, which is run 18's, and those of
 section 5 from run 10, where the comparison with sign-off was made, and
-from run 21 for the timed run.
+from run 21 for the timed run, which fails on run 22 (section 4).
 
 1 Analysis
 ==========
@@ -50,12 +50,12 @@ solution must reproduce the router's own voltages. The check fails on any
 of the conditions below.
 
 ================================================ ==========================================
-Condition                                        Seen on run 21
+Condition                                        Seen on run 22
 ================================================ ==========================================
-a cell pin or SRAM pin drops more than 19.2 mV   worst 5.79 mV (virus_scaled, VDD, a cell)
-the virus draws no more than the workload        51.46 mW against 28.96 mW
+a cell pin or SRAM pin drops more than 19.2 mV   worst 9.24 mV (virus_scaled, VDD, a cell)
+the virus draws no more than the workload        51.41 mW against 29.22 mW
 an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
-deck and router differ by more than 0.01 mV      0.0012 mV on 110,566 common pins a rail
+deck and router differ by more than 0.01 mV      0.0010 mV on 111,231 common pins a rail
 a result, a solution or a picture is missing     none missing
 ================================================ ==========================================
 
@@ -72,15 +72,15 @@ removed stopped in the router's connectivity check.
 2 Results per window
 ====================
 
-The table lists the power of each window of run 21 and its worst drop, at
+The table lists the power of each window of run 22 and its worst drop, at
 a cell and at an SRAM pin, on each rail. The windows are those of run 10.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        51.46 mW  26.93 mW  4.99 mV      4.71 mV      2.71 mV      1.68 mV
-workload     28.96 mW  9.94 mW   4.62 mV      4.43 mV      1.21 mV      0.92 mV
-BIST         38.60 mW  24.82 mW  4.63 mV      4.18 mV      2.21 mV      1.33 mV
+virus        51.41 mW  26.93 mW  7.97 mV      4.79 mV      2.76 mV      1.73 mV
+workload     29.22 mW  9.94 mW   6.88 mV      4.79 mV      1.21 mV      0.88 mV
+BIST         38.73 mW  24.82 mW  7.03 mV      5.14 mV      2.23 mV      1.33 mV
 ============ ========= ========= ============ ============ ============ ============
 
 Run 16's maps, on release 1.1's layout, read 51.38, 28.69 and 38.44 mW for
@@ -91,18 +91,22 @@ release 2.1's layout, read 57.84, 33.25 and 42.46 mW, with worst cell
 drops of 11.90, 11.95 and 7.00 mV on VDD, where size-16 clock cells stood
 at the dead ends of one-sided Metal1 stubs. Run 20's maps, on release
 2.2's layout, read 51.72, 28.91 and 38.48 mW, with worst cell drops of
-5.69, 5.33 and 5.50 mV on VDD. On run 21 the clock draws 9.11, 7.58 and
-7.20 mW of the three windows (run 20: 9.38, 7.55 and 7.09 mW; run 18:
-9.45, 7.92 and 7.65 mW), and every Metal1 rail end lies within 13 µm of a
-stack of its net (run record 20, section 6). The worst cells lie beside
-cells of the clock's top level. The worst SRAM pin drops 0.23% of the
-supply.
+5.69, 5.33 and 5.50 mV on VDD. Run 21's maps, on release 2.3's layout,
+read 51.46, 28.96 and 38.60 mW, with worst cell drops of 4.99, 4.62 and
+4.63 mV on VDD. On run 22 the clock draws 9.32, 7.78 and 7.37 mW of the
+three windows (run 21: 9.11, 7.58 and 7.20 mW; run 18: 9.45, 7.92 and
+7.65 mW), and every Metal1 rail end lies within 13 µm of a stack of its
+net (run record 20, section 6). The worst VDD cell of every window is the
+rib cell ``clock_top_rib_5``, one of three ``sg13g2_buf_16`` rib cells
+that stand together on the spine at the band of channel C2, since run
+22's ribs 3 to 5 all follow that band. The worst SRAM pin drops 0.23% of
+the supply.
 
 3 SRAM supply pins
 ==================
 
 The table lists the worst drop at the Metal4 pins of each SRAM terminal
-of run 18, in mV; run 21's are in the summary report in this folder,
+of run 18, in mV; run 22's are in the summary report in this folder,
 which adds the worst drop on the Metal5 and TopMetal straps over each
 macro.
 
@@ -139,7 +143,7 @@ chip. In the BIST window the three macros of the first group
 
 Each window has four pictures on the scale of its own worst drop, and a
 drop over the limit would show white. The pictures in this folder are
-those of the release 2.3 build (run 21).
+those of the release 2.4 build (run 22).
 
 =========================== ================================================================
 Picture                     Content
@@ -161,8 +165,11 @@ where the bench's check of the output port fired, because the pads put
 ``out_clk`` before the bench's sampling mark and the data, behind the hold
 cells of a zero-cycle hold check, after it (run record 19, section 6).
 With the output port's hold relation of release 2.2 the data carry no hold
-cells, and the timed run passes on runs 20 and 21. The timed summary
-report in this folder is run 21's: 52.23 mW with the layout's delays
+cells, and the timed run passes on runs 20 and 21. It fails on run 22,
+where ``out_clk`` rises at its pin 5.40 ns after the core edge at the
+typical corner, after the bench's sampling mark at 4.854 ns, and falls
+4.60 ns after it, before the mark. The timed summary report in this
+folder therefore stays run 21's: 52.23 mW with the layout's delays
 against 51.46 mW without (+0.77 mW, 1.5%).
 
 5 Power against sign-off (run 10)
