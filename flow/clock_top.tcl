@@ -366,10 +366,22 @@ proc clock_top_build {} {
   set root_net [clock_top_net clock_top_root $root]
   set top_nets [list [$pad_net getName] clock_top_root_clock]
 
+  # Rib cells that share a band stand the rib pitch apart along the spine,
+  # centred on the band, so that their edges draw current from different
+  # stretches of the grid.
+  set rib_cell_ys {}
+  set rib_index 0
+  foreach rib_y $rib_ys {
+    set sharing [llength [lsearch -all -exact $rib_ys $rib_y]]
+    set ordinal [llength [lsearch -all -exact [lrange $rib_ys 0 [expr {$rib_index - 1}]] $rib_y]]
+    lappend rib_cell_ys [expr {$rib_y + int(round(($ordinal - ($sharing - 1) / 2.0) * $::clock_rib_pitch * $dbu))}]
+    incr rib_index
+  }
+
   set tap_nets {}
   set rib_index 0
-  foreach rib $ribs rib_y $rib_ys {
-    set rib_cell [clock_top_cell clock_top_rib_$rib_index $spine_x $rib_y]
+  foreach rib $ribs rib_y $rib_ys rib_cell_y $rib_cell_ys {
+    set rib_cell [clock_top_cell clock_top_rib_$rib_index $spine_x $rib_cell_y]
     [$rib_cell findITerm A] connect $root_net
     set rib_net [clock_top_net clock_top_rib_$rib_index $rib_cell]
     lappend top_nets clock_top_rib_${rib_index}_clock
@@ -390,7 +402,8 @@ proc clock_top_build {} {
         $rib_index [llength $region] [clock_top_weight $region] [expr {double([clock_top_span $region]) / $dbu}] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    puts [format "Clock rib %d  %d taps at y %7.1f" $rib_index [llength $rib] [expr {double($rib_y) / $dbu}]]
+    puts [format "Clock rib %d  %d taps at y %7.1f, cell at y %7.1f" $rib_index [llength $rib] \
+      [expr {double($rib_y) / $dbu}] [expr {double([lindex [$rib_cell getLocation] 1]) / $dbu}]]
     incr rib_index
   }
   puts [format "Clock top  %d sinks, %d taps (widest %.0f um, largest %d sinks), %d ribs" $sink_count \
@@ -633,6 +646,87 @@ proc clock_top_macro_lead {cells} {
     }
   }
   puts "Clock macro lead  $moved macro clock pins moved up $cells cells, $removed cells removed"
+}
+
+# A macro clock pin that leads the registers of its tap by more than the
+# bound, at the slow corner on the placement estimate, gets delay cells in
+# front of it, one at a time and measured again, until it is within the
+# bound. Where the leaf tree is shallow, one cell above the leaf is the
+# tap's own net, and the builder fills the nets below to the fanout limit,
+# so no later net has room. The pins of one macro on one net share their
+# cells.
+proc clock_top_macro_lead_of {pins} {
+  set iterm [lindex $pins 0]
+  set tap {}
+  set current [$iterm getNet]
+  while {1} {
+    set driver [clock_top_driver $current]
+    if {[regexp {^clock_top_tap_[0-9]+$} [$driver getName]]} {
+      set tap $driver
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] && ![string match clock_top_* [$driver getName]]} {
+      return {}
+    }
+    set current [[$driver findITerm A] getNet]
+  }
+  set total 0.0
+  set count 0
+  foreach name [clock_top_sinks_below [[$tap findITerm X] getNet]] {
+    if {[[[$::block findInst [file dirname $name]] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  set earliest inf
+  foreach pin $pins {
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set earliest [expr {min($earliest, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return [expr {$total / $count - $earliest}]
+}
+
+proc clock_top_macro_bound {most most_cells} {
+  set groups [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+        dict lappend groups "[$inst getName] [$net getName]" $iterm
+      }
+    }
+  }
+  set added 0
+  dict for {key pins} $groups {
+    estimate_parasitics -placement
+    set lead [clock_top_macro_lead_of $pins]
+    if {$lead eq {} || $lead <= $most} {
+      continue
+    }
+    set first $lead
+    set cells 0
+    while {$lead > $most && $cells < $most_cells} {
+      lassign [[lindex $pins 0] getAvgXY] found x y
+      insert_buffer -buffer_cell $::clock_delay_cell \
+        -load_pins [lmap pin $pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name clock_top_macro_delay -net_name clock_top_macro_delay_clock
+      incr cells
+      incr added
+      estimate_parasitics -placement
+      set lead [clock_top_macro_lead_of $pins]
+    }
+    puts [format "Clock macro bound  %s: %d pins led by %.3f ns, %d delay cells, now %.3f ns" \
+      [lindex $key 0] [llength $pins] $first $cells $lead]
+  }
+  puts [format "Clock macro bound  %d delay cells, lead at most %.2f ns" $added $most]
 }
 
 # Region taps of the top level in a database

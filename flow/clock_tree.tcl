@@ -43,7 +43,9 @@ proc report_scenes {} {
 # A gate whose registers spread wider than the span is copied, one copy for
 # each region of its registers, and each copy drives the registers of its
 # region from their centre. Copies share the gate's clock, enable and test
-# enable.
+# enable. A gate whose registers spread less moves to the register nearest
+# their centre, since the placer puts it by its enable and its whole leaf
+# tree would otherwise start that far from the registers.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set gate_span_dbu   [expr {int(round($clock_gate_span * $dbu))}]
@@ -53,6 +55,34 @@ proc sink_spread {points} {
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
   expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The sink nearest the centre of the sinks, so that a gate moved there never
+# lands on a macro
+proc sink_nearest_centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  set cx [expr {$sum_x / [llength $points]}]
+  set cy [expr {$sum_y / [llength $points]}]
+  set best {}
+  set best_distance inf
+  foreach point $points {
+    set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [lrange $point 1 2]
+    }
+  }
+  return $best
 }
 
 # k-means on the sinks, seeded by the farthest point from the seeds so far
@@ -116,6 +146,9 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
+set moved 0
+set moved_by 0.0
+set moved_most 0.0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set points {}
@@ -125,7 +158,17 @@ foreach gate $gates {
       lappend points [list $iterm $x $y]
     }
   }
+  if {[llength $points] == 0} {
+    continue
+  }
   if {[llength $points] < 2 || [sink_spread $points] <= $gate_span_dbu} {
+    lassign [sink_nearest_centre $points] x y
+    set distance [expr {abs($x - [lindex [centre_of $gate] 0]) + abs($y - [lindex [centre_of $gate] 1])}]
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+    $gate setPlacementStatus PLACED
+    incr moved
+    set moved_by [expr {$moved_by + double($distance) / $dbu}]
+    set moved_most [expr {max($moved_most, double($distance) / $dbu)}]
     continue
   }
   set count 2
@@ -173,6 +216,7 @@ foreach gate $gates {
     [llength $points] [expr {double([sink_spread $points]) / $dbu}] [llength $groups] [expr {double($widest) / $dbu}]]
 }
 puts "Clock gate copies  $copies"
+puts [format "Clock gates moved to their registers  %d, by %.0f um in all, at most %.0f um" $moved $moved_by $moved_most]
 detailed_placement
 check_placement
 
@@ -227,6 +271,8 @@ clock_tree_synthesis {*}[clock_tree_options $clock_max_skew $clock_leaf_slew] -s
   -apply_ndr none -buf_list $clock_leaf_cells -clk_nets $tap_names
 unset_dont_use $clock_barred_cells
 clock_top_macro_lead $clock_macro_lead_cells
+clock_top_macro_bound $clock_macro_lead_most $clock_macro_lead_cells_most
+detailed_placement
 clock_top_balance [lmap net $tap_nets {clock_top_driver $net}]
 
 # Repairs leave the top level and its delay cells as built
@@ -251,11 +297,6 @@ if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY) ne ""} {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set band  [expr {int(100.0 * $dbu)}]
-
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # Leaves in the order of their taps, so that a chain passes from one tap's
 # leaves to the next tap's only once, since a hop between taps shares only

@@ -29,6 +29,10 @@ set clock_tap_least    64
 set clock_tap_span     600.0
 set clock_tap_gap      30.0
 
+# Rib cells on one band stand this far apart along the spine, half the
+# pitch of the grid's straps, so that no two draw on one stretch of it
+set clock_rib_pitch    60.0
+
 # Balance of the taps. A buffer of one into a tap cell's input adds 0.10 to
 # 0.15 ns at the slow corner, since it also slows the tap cell's input edge.
 # The first round counts with the upper value, so that no tap is pushed
@@ -52,6 +56,11 @@ set clock_leaf_slew    0.18
 # SRAM clock pins hang one tree cell above the registers of their tap, since
 # their inputs hold 0.3 to 0.5 ns at the fast corner
 set clock_macro_lead_cells 1
+
+# A pin that then leads the registers of its tap by more than about one
+# leaf cell and its net gets delay cells in front of it, at most these
+set clock_macro_lead_most       0.25
+set clock_macro_lead_cells_most 4
 
 # Clock nets that reach no register or macro pin, the top level among them,
 # take the top metals, where a 2.35 mm net has about 30 ohm. Rules of double
