@@ -100,6 +100,54 @@ foreach inst $link_cells {
 puts [format "Link domain cells  %d, %.0f um2, region %.1f um long" [llength $link_cells] \
   [expr {$link_area / $dbu / $dbu}] [expr {double($link_length) / $dbu}]]
 
+# Output stage at the east end of channel C1, by the east pads
+# The registers that drive the output port's pads stand beside them, so
+# that out_clk and the data leave the core together and the pins follow
+# the core clock closely, wherever the placer puts the rest of the port.
+# The region keeps to the middle of the channel, since the rows along its
+# edges serve the pins of the grid macros. Other cells stay out of it.
+set output_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pad_out_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm c2p] getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      error "output stage: pad [$inst getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {[$driver findITerm CLK] eq "NULL"} {
+      error "output stage: pad [$inst getName] is driven by [$driver getName] ($master), not a register"
+    }
+    lappend output_cells $driver
+    break
+  }
+}
+set output_middle [expr {([$grid(u_height_a) yMax] + [$grid(u_count_a) yMin]) / 2}]
+set output_half   [expr {int(round($output_stage_height / 2 * $dbu))}]
+set output_length [expr {int(round($output_stage_length * $dbu))}]
+set output_region [odb::dbRegion_create $block output_stage]
+$output_region setRegionType INCLUSIVE
+odb::dbBox_create $output_region [expr {[$core xMax] - $output_length}] [expr {$output_middle - $output_half}] \
+  [$core xMax] [expr {$output_middle + $output_half}]
+set output_group [odb::dbGroup_create $output_region output_stage]
+foreach inst $output_cells {
+  $output_group addInst $inst
+}
+puts [format "Output stage registers  %d, region %.1f x %.1f um" [llength $output_cells] $output_stage_length \
+  $output_stage_height]
+
 # Soft blockages where the channels meet the spine
 set spine_left  [expr {[$store(1) xMax] + $halo_dbu}]
 set spine_right [expr {[$grid(u_height_a) xMin] - $halo_dbu}]

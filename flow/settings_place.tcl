@@ -12,6 +12,11 @@ set mouth_height        50.0
 # The link domain's region holds its registers and clock gates at this
 # density, and the hold and repair cells that the flow adds beside them
 set link_density        0.55
+
+# The output stage's region at the east end of C1 holds the ten registers
+# that drive the output pads, with room for the cells that repair adds
+set output_stage_length 40.0
+set output_stage_height 60.0
 set scan_chain_count    4
 set scan_buffer         sg13g2_buf_4
 set scan_fanout         8
