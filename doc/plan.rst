@@ -306,7 +306,9 @@ drives the registers of one region from their centre. The regions come from
 clustering the registers' pins, with as many regions as are needed to bring
 each within 500 µm, and no more than one region for every 16 registers. The
 copies share the gate's clock, enable and test enable, so the logic is
-unchanged.
+unchanged. Every other gate is moved to the register nearest the centre of
+its registers, since the placer puts a gate by its enable, and a gate left
+there starts its whole leaf tree that far from the registers.
 
 **Top level.** The pad drives one root cell at the south end of the spine.
 The root drives one net up the spine, and that net carries the rib cells.
@@ -344,10 +346,12 @@ gets a tap of its own, outside the regions, because it only times scan
 shift through this input. The taps, the multiplexer's among them, are cut
 in order of height into as few ribs as the fanout limit of 8 allows, with
 counts that differ by one at most, and each rib runs along the band nearest
-its taps' mean height. The multiplexer's tap thus joins the rib of its own
+its taps' mean height. Rib cells whose ribs share a band stand 60 µm apart
+along the spine, centred on the band, half the pitch of the grid's straps,
+so that no two draw their edge current from one stretch of the grid. The multiplexer's tap thus joins the rib of its own
 band. In scan shift every link flop lies that far behind it, and run 21's
 ribs of eight taps left room only in the northern rib, 660 µm away. Release 2.0's outline gives 7 ribs, with
-48 region taps on run 20's placement, 53 on run 21's and 54 on run 22's.
+48 region taps on run 20's placement, 53 on run 21's, 54 on run 22's and 51 on run 23's.
 
 **Leaf trees.** The tree builder first builds the nets behind the clock
 gates, the link clock's nets among them, and then each tap's net, so that
@@ -375,7 +379,14 @@ that net has no room under the fanout limit, because release 2.2 moved
 such a pin further up and its lead took the skew over flops and macro pins
 to 0.717 ns (run record 20, section 9). The pins then see the edge one
 tree cell before the registers of their tap, and read data, which flops
-at the macro's pins capture, gains the same.
+at the macro's pins capture, gains the same. Where a tap's leaf tree is
+shallow, one cell above the leaf can be the tap's own net, far ahead of
+the registers below the deeper branches, and the builder fills the nets
+between to the fanout limit. A pin that then leads the mean of its tap's
+registers by more than 0.25 ns at the slow corner, on the placement
+estimate, gets ``sg13g2_buf_1`` delay cells in front of it, one at a time
+and measured again, until it is within 0.25 ns (at most four); the pins of
+one macro on one net share them.
 
 **Balance.** The leaf trees differ in depth with their gates, so the flow
 balances the taps once they stand. Each region tap whose flops see the
@@ -542,10 +553,12 @@ above 70% in the channels and the spine.
 ====================== ============ =========================================================== ======== =========
 Region                 Area mm²     Units                                                       Cells    Density
 ====================== ============ =========================================================== ======== =========
-C1                     0.446        background (R1, R2 ports) 1,500, scatter bank A 1,500,        9,800    64%
-                                    peak finder 5,000, point transform 1,000, output port 800
-C2                     0.446        link receiver 2,000 (west end), background 3,000, point      10,500   68%
-                                    transform 4,000, scatter bank B 1,500
+C1                     0.446        background (R1, R2 ports) 1,500, scatter bank A 1,500,        9,000    59%
+                                    peak finder 5,000, point transform 1,000, output pads'
+                                    registers (east end)
+C2                     0.446        link receiver 2,000 (west end), background 3,000, point      11,300   73%
+                                    transform 4,000, scatter bank B 1,500, output port 800
+                                    (east end)
 spine                  0.137        point transform 3,000                                        3,000    63%
 band T                 0.080        background (R5 ports) 1,000                                  1,000    36%
 background strips      0.315        memory BIST 4,000, clock and reset 300 (R1, by the south     4,300    40%
@@ -553,23 +566,36 @@ background strips      0.315        memory BIST 4,000, clock and reset 300 (R1, 
 east of R5             0.232        configuration registers 800                                  800      10%
 ====================== ============ =========================================================== ======== =========
 
-The link pads face the west end of C2, the output port sits at the east end
-of C1 by the east pads, and the scatter accumulator and peak finder sit at
+The link pads face the west end of C2. The output port sits at the east
+end of C2, between the peak finder and the scatter accumulator that feed
+it, and the registers that drive its pads at the east end of C1 by the east
+pads (below). The scatter accumulator and peak finder sit at
 the east ends of C1 and C2, where the pins of both grid banks open, joined
 along the spine. The strips and the area east of R5 take only low-activity
 logic, because they are farthest from the channels and, in the north, from
-the supply pads. C1 has room for about 900 more cells below 70%. If
+the supply pads. C1 has room for about 1,700 more cells below 70%. C2's planned figure,
+73%, is over that bound; the placed channels of run 23 hold cells on 48.7% (C1) and
+51.2% (C2) of their area, measured on a trial layout equal to the release. If
 ``PEAK_COUNT`` grows the peak finder by more than that, part of its list
 moves to the region east of R5, with a register stage each way. The placer
 is kept out of channel mouths where global routing shows crowding.
 
-Every register and clock gate on the link clock, but the registers that
-capture a pad, is held to a region at the west end of C2, beside the link
-clock multiplexer. The region spans the channel's height and is as long as
-these cells need at the placement density, about 180 µm, and other cells
-stay out of it. In scan shift the link tree hangs below one core tap, so a
+Every register and clock gate on the link clock, the registers that
+capture a pad among them, is held to a region at the west end of C2,
+beside the link clock multiplexer, with the link receiver's spare group.
+The region spans the channel's height and is as long as these registers
+and gates need at a density of 0.55, 207 µm on release 2.4's netlist, and
+other cells stay out of it. In scan shift the link tree hangs below one core tap, so a
 link register placed among the core's logic delays every link flop and
 widens the skew over registers of section 3.1.
+
+The ten registers that drive the output pads (``out_clk``, ``out_valid``
+and ``out_data``) are held to a region of 40 by 60 µm at the east end of
+C1, in the middle of the channel's height, beside the east pads, and other
+cells stay out of it. The pins then follow the core clock by the clock's
+latency, the register and the pad alone, and ``out_clk`` and the data
+leave the core side by side. The rows along the channel's edges stay free
+for the logic at the grid macros' pins.
 
 5.3 Die and pads
 ----------------

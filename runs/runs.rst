@@ -38,6 +38,7 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 20   clock in its area, 2.2   1d6ca1e    +0.448   0        +0.119 f   0        0         753,999
 21   link receiver, 2.3       aaffe41    +0.810   0        +0.108 f   0        0         758,902
 22   link domain together 2.4 56d71cb    +0.928   0        +0.067 f   0        0         757,721
+23   gates at registers, 2.5  8ad82f8    +0.899   0        +0.053 f   0        0         750,924
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -69,6 +70,7 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: run 20, the designed clock in its area (release 2.2)
 - Occupancy processor: run 21, link receiver mends (release 2.3)
 - Occupancy processor: run 22, link domain placement (release 2.4)
+- Occupancy processor: run 23, gates at their registers (release 2.5)
 
 Run 16's area includes 14,530 um2 of spare cells, and its trials are
 listed in its own record. Run 17 is run 16's layout rebuilt and patched in
@@ -86,7 +88,10 @@ with the area of the final layout and 15,368 um2 of spare cells; its three
 trial layouts are listed in its own record. Run 22 lays out the same RTL
 with the link domain in one region, with the area of the final layout and
 13,971 um2 of spare cells; its nine trial layouts are listed in its own
-record. Run 7 built the working tree
+record. Run 23 lays out the same RTL with the clock gates at their
+registers and the output pads' registers beside the pads, with the area of
+the final layout and 14,250 um2 of spare cells; its four trial layouts are
+listed in its own record. Run 7 built the working tree
 of run 8 with 194 um channels and was not committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
 Runs 11 to 15 are timed by the flow on sign-off's extraction, which
 reads the same slack as the sign-off command (section 1 of their record);
