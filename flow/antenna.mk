@@ -12,9 +12,11 @@ ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict
 
 # The kit's deck passes a net whose driver only a higher metal joins, because
-# it counts that driver's diffusion as a diode. This run-time copy counts no
-# diode of a driver, so the antennas of nets into macros and pads show. It
-# runs for hours on the whole die, so it stays outside CI and make signoff.
+# it counts that driver's diffusion as a diode on every layer. This run-time
+# copy counts a driver's or a diode's diffusion only from the layer whose
+# metal joins it to the gate. It reads the GDS as drawn, so its ratios differ
+# from the router's check, and it runs for hours on the whole die, so it
+# stays outside CI and make signoff.
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl    last timing repair on the routed database
+# eco.tcl    last timing and antenna repair on the routed database
 # =============================================================================
 
 source flow/settings.tcl
@@ -195,20 +195,46 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 set_dont_use sg13g2_dlygate*
+
+# The inputs of the SRAMs and pad cells, and the loads of the pad cells, get
+# their diodes once the round's buffers have set their nets, so a pin that
+# has a buffer beside it needs none (flow/antenna_diodes.tcl)
+source flow/antenna_diodes.tcl
+antenna_block_diodes $block
 detailed_placement
 global_route -end_incremental
 
 set changed [expr {[llength [$block getInsts]] + $fill_count - $cells_before}]
 puts "ECO cells added $changed"
 
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
-  -output_drc [file rootname $output_db].drc -verbose 1
-puts "router violations [drt::detailed_route_num_drvs]"
+proc eco_detailed_route {} {
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
+    -output_drc [file rootname $::output_db].drc -verbose 1
+  puts "router violations [drt::detailed_route_num_drvs]"
+}
+eco_detailed_route
+
+# Gates that the routes bring near the antenna limit get diodes, and the
+# router connects them; two more rounds take the gates that this moves
+set antenna_report [file rootname $output_db]_antenna.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set added [antenna_ratio_diodes $block $antenna_report]
+  if {$added > 0} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {$added == 0} {
+    break
+  }
+  eco_detailed_route
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_placement
 check_antennas
+antenna_diode_report $block $antenna_report
 
 write_db $output_db
 write_def [file rootname $output_db].def

@@ -4,7 +4,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: clock-tree route eco finish gds layout final-timing check-final keepout-check
+.PHONY: clock-tree route eco finish gds layout final-timing check-final keepout-check diode-check
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -13,9 +13,9 @@ PYTHON_EXE ?= python3
 $(eval $(call stamp,clock_tree,flow/clock_tree.tcl flow/clock_top.tcl flow/settings_place.tcl flow/settings_clock.tcl $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,route,flow/route.tcl flow/clock_top.tcl flow/settings_clock.tcl $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,route_rc,flow/extract.tcl $(LAYOUT_DIR)/5_route.def))
-$(eval $(call stamp,eco,flow/eco.tcl flow/settings_clock.tcl flow/settings_route.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/antenna_diodes.tcl flow/antenna_ratios.py flow/settings_clock.tcl flow/settings_route.tcl $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef $(LAYOUT_DIR)/5_route_rc/fast.spef $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,eco_rc,flow/extract.tcl $(LAYOUT_DIR)/6_eco.def))
-$(eval $(call stamp,eco_again,flow/eco.tcl flow/settings_clock.tcl flow/settings_route.tcl $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco_rc/slow.spef $(LAYOUT_DIR)/6_eco_rc/fast.spef $(LAYOUT_SDC_ALL)))
+$(eval $(call stamp,eco_again,flow/eco.tcl flow/antenna_diodes.tcl flow/antenna_ratios.py flow/settings_clock.tcl flow/settings_route.tcl $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco_rc/slow.spef $(LAYOUT_DIR)/6_eco_rc/fast.spef $(LAYOUT_SDC_ALL)))
 $(eval $(call stamp,finish,flow/finish.tcl $(LAYOUT_DIR)/6_eco_again.odb))
 $(eval $(call stamp,gds,flow/gds.py $(LAYOUT_DIR)/final.def))
 $(eval $(call stamp,final_rc,flow/extract.tcl $(LAYOUT_DIR)/final.def))
@@ -103,6 +103,12 @@ check-final: $(LAYOUT_DIR)/final.odb
 	@status=0; CHECK_STAGE=final $(PNR) flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_final.log 2>&1 || status=$$?; \
 	grep -v '^\[\|^read \|^generated-by' $(LAYOUT_DIR)/check_final.log; \
 	exit $$status
+
+# The antenna diode rules of flow/antenna_diodes.tcl on the final layout
+diode-check: $(LAYOUT_DIR)/final.odb flow/check_diodes.tcl flow/antenna_diodes.tcl flow/antenna_ratios.py
+	@status=0; $(PNR) flow/check_diodes.tcl > $(LAYOUT_DIR)/diode_check.log 2>&1 || status=$$?; \
+	grep -E '^(antenna|DIODE)' $(LAYOUT_DIR)/diode_check.log | tee $(LAYOUT_DIR)/diode_check.rpt; \
+	grep -q 'DIODE CHECK PASSED' $(LAYOUT_DIR)/diode_check.log && exit $$status || exit 1
 
 # Keep-out of the final GDS, every shape below TopMetal1
 keepout-check: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds flow/check_keepout.py
