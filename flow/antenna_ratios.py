@@ -13,6 +13,9 @@
 
 import sys
 
+# Limits that the report gives besides the cumulative area's, read past
+KINDS = ("(Gate area)", "(Side area)", "(Cumulative side area)")
+
 
 def main():
     if len(sys.argv) != 3:
@@ -27,14 +30,21 @@ def main():
             words = line.split()
             if not words:
                 continue
-            if words[0] == "Pin:":
+            text = line.strip()
+            if words[0] == "Net:":
+                pin = None
+            elif words[0] == "Pin:":
                 pin = words[1]
                 pins += 1
             elif words[0] == "Layer:":
                 layer, ratio = words[1], None
-            elif line.strip().startswith("Cumulative area ratio:"):
+            elif text.startswith("Cumulative area ratio:") or text.startswith("Partial area ratio:"):
                 ratio = float(words[-1])
-            elif line.strip().startswith("Required ratio:") and line.rstrip().endswith("(Cumulative area)"):
+            elif text.startswith("Required ratio:") and not text.endswith("(Cumulative area)"):
+                if not any(text.endswith(kind) for kind in KINDS):
+                    sys.exit(f"antenna ratios: an unknown limit: {text}")
+                ratio = None
+            elif text.startswith("Required ratio:"):
                 if ratio is None or pin is None:
                     sys.exit(f"antenna ratios: a limit without its ratio: {line.strip()}")
                 limit = float(words[2])
@@ -43,6 +53,8 @@ def main():
                     if value > worst.get(pin, (0.0, ""))[0]:
                         worst[pin] = (value, layer)
                 ratio = None
+            else:
+                sys.exit(f"antenna ratios: an unknown line: {text}")
     if pins == 0:
         sys.exit(f"antenna ratios: no pin in {report}")
     over = 0
