@@ -235,3 +235,28 @@ L4   The pad of ``bist_en`` drove 2,989 um to its   medium   In the routed round
      own 1.2 ns, since every mode holds the pin by           um drives them through a buffer beside it.
      case analysis and no repair sees its net.
 ==== ============================================== ======== ============================================== ======================================
+
+5 Release 2.5 findings
+======================
+
+Release 2.5's GDS was reported with an antenna fault that neither the
+router's check nor the sign-off command's shows (A1), and the README
+described the stricter antenna deck incompletely (A2). Each finding below has
+its failing case, the fix, and the run that shows it (run 24 is release
+2.6).
+
+==== ============================================== ======== ============================================== ======================================
+No.  Failing case                                   Severity Fix, or reason for none                        Test or run
+==== ============================================== ======== ============================================== ======================================
+A1   ``load_slew10348/A`` read 237 against 200 on   high     Each routed ECO round gives every SRAM and pad ``make diode-check`` on release 2.5's
+     TopMetal1 in a measure of the GDS with the              input a diode or driver within 50 um, every    layout: 1,323 block pins unprotected,
+     macros' own metal and gates; the router's               pad load a diode, and every gate past 0.70 of  450 gates past 0.70 (fails). Run 24:
+     check reads 182 there, and 450 gates past               its limit a diode, an SRAM pin a buffer, up    passes.
+     0.70 of the limit. The SRAMs and pads are               to three rounds (plan, section 5.8).
+     abstracts to the router.
+
+A2   The README said only that the stricter      low      The README and the deck's make include say     README, section 3.
+     antenna deck counts no driver's diffusion as            that the deck counts a driver's or a diode's
+     a diode; it counts a driver or diode from the           diffusion only from the layer whose metal
+     layer whose metal joins it to the gate.                 joins it to the gate.
+==== ============================================== ======== ============================================== ======================================

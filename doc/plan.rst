@@ -802,6 +802,49 @@ regions of section 5.2 stay below 70% in it. The pads keep their edges and
 order, and are placed again from the new channel centres on the 3,137.28 µm
 edge.
 
+5.8 Antenna diodes
+------------------
+
+The router's antenna check reads every net of the routed layout, but the
+SRAMs and the pad cells only as abstracts, and it holds each gate to the
+limit of 200 itself. Release 2.5 passed it and the sign-off command's
+antenna check, yet a measure of its GDS that counts the metal and gates
+inside the macros was reported to read the input of buffer
+``load_slew10348`` at 237 against 200 on TopMetal1, where the router's
+check reads 182 (0.91 of the limit): the net reaches the buffer through
+two TopMetal2 jumpers, and the TopMetal1 pieces left between them and the
+buffer, 1.64 µm wide, weigh heavily on a size-1 input of 0.18 µm² of gate.
+On release 2.5's layout the router's check reads 450 gates above 0.70 of
+their limit, most of them just under it, since detailed routing repairs a
+net only until it passes. Two rules, applied in each routed ECO round
+(``flow/antenna_diodes.tcl``), give such gates a diode:
+
+- **Block pins.** Every input of an SRAM or a pad cell has a diode within
+  50 µm, or a standard-cell driver as near, whose diffusion serves as a
+  diode and holds the net to a short route. Every standard-cell load of a
+  pad cell has a diode within 50 µm, since the pad's driver joins the net
+  only through the pad's own metal. An SRAM pin stands behind a 10 µm
+  halo, and a route of 50 µm on Metal2 or Metal3 adds about 50 to the
+  ratio of its 0.2 µm² of gate, 0.25 of the limit, to the SRAM's own
+  wire of at most 0.41 (the abstract's largest ANTENNAMAXAREACAR, 82.4).
+  The pad pins stand some 75 µm outside the core, so for them the 50 µm
+  count from the nearest row.
+- **Ratios.** After each detailed route, every gate past 0.70 of its
+  limit in the router's check gets a diode beside it, and an SRAM pin a
+  buffer beside it, whose driver holds the short net to the pin. The
+  check already counts an SRAM pin's own wire, from the abstract's
+  ANTENNAPARTIALMETALAREA. A signal net whose gate stays past 0.70 with a
+  diode beside it is routed anew, since the router then joined the diode
+  too high (one scan input at 0.96 beside four diodes was reached by a
+  900 µm detour on Metal1 and Metal2). Three rounds at most. The
+  reported gate reads 1.30 times its figure in the router's check, and a
+  gate held to 0.70 stays below the limit at that factor (0.91).
+
+The block rule runs after the round's buffers, so an SRAM input that has
+a pin buffer beside it needs no diode. ``make diode-check`` holds the final
+layout to both rules (section 8.3). Run record 24 compares the rules that
+were tried on release 2.5's routed layout.
+
 6 Power
 =======
 
@@ -965,6 +1008,9 @@ floorplan (final layout)        utilization 52% within 0.5 points, and the place
                                 the macro clock nets, which the tree splits
 keep-out (final GDS)            no shape below TopMetal1 inside the keep-out, fill included
 TopMetal2 spacing               the rule of section 6.2, in straps and ring
+antenna diodes (final layout)   both rules of section 5.8: no SRAM or pad input without a diode or
+                                driver within 50 µm, no pad load without a diode, no gate past 0.70
+                                of its limit in the router's check
 IR maps                         virus, workload and BIST within section 6.3, and the virus
                                 drawing more power than the workload
 =============================== ===================================================================

@@ -39,6 +39,7 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 21   link receiver, 2.3       aaffe41    +0.810   0        +0.108 f   0        0         758,902
 22   link domain together 2.4 56d71cb    +0.928   0        +0.067 f   0        0         757,721
 23   gates at registers, 2.5  8ad82f8    +0.899   0        +0.053 f   0        0         750,924
+24   antenna diodes, 2.6      623e3b8    +0.899   0        +0.061 f   0        0         758,064
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the

@@ -12,7 +12,7 @@ straps cross the core, Metal1 rails feed the standard cells, and Metal5
 straps over each SRAM reach its Metal4 supply pins ``VDD!``, ``VDDARRAY!``
 and ``VSS!``. The static drop may reach 1.6% of the supply on each rail at
 the virus power, 19.2 mV at 1.2 V and the typical corner. The figures of
-sections 1 to 4 and 6 come from the release 2.5 build of run 23's layout,
+sections 1 to 4 and 6 come from the release 2.6 build of run 24's layout,
 but for the SRAM table of section 3, which is run 18's, and those of
 section 5 from run 10, where the comparison with sign-off was made.
 
@@ -49,12 +49,12 @@ solution must reproduce the router's own voltages. The check fails on any
 of the conditions below.
 
 ================================================ ==========================================
-Condition                                        Seen on run 23
+Condition                                        Seen on run 24
 ================================================ ==========================================
-a cell pin or SRAM pin drops more than 19.2 mV   worst 5.86 mV (bist, VDD, a cell)
-the virus draws no more than the workload        51.53 mW against 29.12 mW
+a cell pin or SRAM pin drops more than 19.2 mV   worst 5.22 mV (bist, VDD, a cell)
+the virus draws no more than the workload        51.55 mW against 29.13 mW
 an SRAM terminal has no node on its Metal4 pins  all 42 terminals found in each window
-deck and router differ by more than 0.01 mV      0.0010 mV on 110,382 common pins a rail
+deck and router differ by more than 0.01 mV      0.0010 mV on 111,498 common pins a rail
 a result, a solution or a picture is missing     none missing
 ================================================ ==========================================
 
@@ -71,15 +71,15 @@ removed stopped in the router's connectivity check.
 2 Results per window
 ====================
 
-The table lists the power of each window of run 23 and its worst drop, at
+The table lists the power of each window of run 24 and its worst drop, at
 a cell and at an SRAM pin, on each rail. The windows are those of run 10.
 
 ============ ========= ========= ============ ============ ============ ============
 Window       Power     SRAMs     VDD cells    VSS cells    VDD SRAMs    VSS SRAMs
 ============ ========= ========= ============ ============ ============ ============
-virus        51.53 mW  26.93 mW  4.93 mV      4.12 mV      2.74 mV      1.71 mV
-workload     29.12 mW  9.94 mW   4.05 mV      3.90 mV      1.20 mV      0.86 mV
-BIST         38.70 mW  24.82 mW  5.86 mV      4.79 mV      2.21 mV      1.31 mV
+virus        51.55 mW  26.93 mW  4.93 mV      4.11 mV      2.74 mV      1.71 mV
+workload     29.13 mW  9.94 mW   4.05 mV      3.88 mV      1.20 mV      0.86 mV
+BIST         38.69 mW  24.82 mW  5.22 mV      4.81 mV      2.21 mV      1.31 mV
 ============ ========= ========= ============ ============ ============ ============
 
 Run 16's maps, on release 1.1's layout, read 51.38, 28.69 and 38.44 mW for
@@ -94,22 +94,24 @@ at the dead ends of one-sided Metal1 stubs. Run 20's maps, on release
 read 51.46, 28.96 and 38.60 mW, with worst cell drops of 4.99, 4.62 and
 4.63 mV on VDD. Run 22's maps, on release 2.4's layout, read 51.41, 29.22
 and 38.73 mW, with worst cell drops of 7.97, 6.88 and 7.03 mV on VDD, all
-at one of three rib cells that stood together on the spine. On run 23 the
-clock draws 9.33, 7.83 and 7.29 mW of the three windows (run 22: 9.32,
-7.78 and 7.37 mW; run 18: 9.45, 7.92 and 7.65 mW), and every Metal1 rail
+at one of three rib cells that stood together on the spine. Run 23's maps,
+on release 2.5's layout, read 51.53, 29.12 and 38.70 mW, with worst cell
+drops of 4.93, 4.05 and 5.86 mV on VDD. On run 24 the clock draws 9.34,
+7.84 and 7.30 mW of the three windows (run 23: 9.33, 7.83 and 7.29 mW;
+run 18: 9.45, 7.92 and 7.65 mW), and every Metal1 rail
 end lies within 13 µm of a stack of its net (run record 20, section 6).
 The rib cells that share a band stand 60 µm apart along the spine (plan,
 section 3.7). The worst VDD cell is a leaf cell in the spine at the band
 of C2 for the virus (``clkbuf_0__01019_``), the tap cell
 ``clock_top_tap_43`` for the workload and a BIST register in the strip
-north of row R4 for the BIST; the worst VSS cell of the virus is the rib
+north of row R4 for the BIST (``bist_read``); the worst VSS cell of the virus is the rib
 cell ``clock_top_rib_2``. The worst SRAM pin drops 0.23% of the supply.
 
 3 SRAM supply pins
 ==================
 
 The table lists the worst drop at the Metal4 pins of each SRAM terminal
-of run 18, in mV; run 23's are in the summary report in this folder,
+of run 18, in mV; run 24's are in the summary report in this folder,
 which adds the worst drop on the Metal5 and TopMetal straps over each
 macro.
 
@@ -146,7 +148,7 @@ chip. In the BIST window the three macros of the first group
 
 Each window has four pictures on the scale of its own worst drop, and a
 drop over the limit would show white. The pictures in this folder are
-those of the release 2.5 build (run 23).
+those of the release 2.6 build (run 24).
 
 =========================== ================================================================
 Picture                     Content
@@ -174,8 +176,9 @@ the pin rose after the bench's sampling mark at 4.854 ns after the core
 edge. From run 23 the registers that drive the output pads stand beside
 them (plan, section 5.2), and the pin rises 3.747 ns after the core
 clock's edge at its pad at the typical corner (static timing on sign-off's
-extraction). The timed summary report in this folder is run 23's: 52.43
-mW with the layout's delays against 51.53 mW without (+0.90 mW, 1.7%).
+extraction; release 2.5). The timed summary report in this folder is run
+24's: 52.45 mW with the layout's delays against 51.55 mW without (+0.90
+mW, 1.7%), and the timed run passes on run 24 too.
 
 5 Power against sign-off (run 10)
 =================================
