@@ -135,9 +135,14 @@ pins whose diodes stood beyond reach, and the second round gave them 30
 more and found no gate past the share. The router left no violation after
 any of its runs.
 
-The kit's stricter antenna deck started on trial E's GDS, equal to the
-release GDS (``323936ee...``), as soon as it existed, on six threads
-beside the release run; it had not finished when this was written.
+The kit's stricter antenna deck ran on trial E's GDS, equal to the
+release GDS (``323936ee...``), started as soon as it existed, on six
+threads beside the release run: 0 markers in all 31 rules in 3 h 15 min::
+
+    Ant.b_TopMetal1        0
+    Ant.e_TopMetal1        0
+    total               0
+    ANTENNA STRICT PASSED
 
 6 Figures
 =========
@@ -172,7 +177,7 @@ core utilization                     52.33%            51.84%            52.31% 
 final cell area                      758,064 um2       750,924 um2       757,721 um2       own check
 logic cells                          27,177            27,177            27,177            sign-off
 DRC, LVS                             0, clean          0, clean          0, clean          sign-off
-stricter antenna deck                not finished      0 markers         0 markers         own run
+stricter antenna deck                0 markers         0 markers         0 markers         own run
 ==================================== ================= ================= ================= =============
 
 The interface timing of the release build (``make interface-timing``):
