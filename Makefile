@@ -60,7 +60,7 @@ check-design:
 	signoff run $(SIGNOFF_CONFIG) --only $(DESIGN_CHECKS) --out build/signoff/ci -j $(SIGNOFF_CORES)
 
 # The project's own checks of what the sign-off command leaves out
-OWN_CHECKS := check-final diode-check keepout-check clock-skew clock-segments clock-top topmetal2-spacing \
+OWN_CHECKS := check-final diode-check keepout-check clock-skew eco-skew-check clock-segments clock-top topmetal2-spacing \
               scan-flush scan-out reset-x bist-gate port-phase-gate link-reset-gate power-maps
 
 # The sign-off command, then every own check, each run even after a failure.

@@ -398,12 +398,23 @@ global routes. The cells of the top level and the delay cells are kept out
 of later repairs.
 
 **Budget.** The budget of each segment is computed from the slow-corner
-Liberty and the wire lengths of the floorplan by ``flow/clock_budget.py``
-and compared with ``make clock-top`` after each layout. The table below is
-its output for release 2.0's outline, with seven ribs of seven taps and
-five cells on the slowest leaf way (a cell level over the gates, the gate,
-two levels and the cell into eight flops), each modelled as a size-4
-buffer into eight loads over 60 µm.
+Liberty, the wire lengths of the floorplan and the leaf trees that this
+section designs by ``flow/clock_budget.py``, and compared with ``make
+clock-top`` after each layout. It gives the mean arrival over the
+registers, which is sign-off's clock latency. The top level is modelled
+from its cells and the top-metal wires of the outline. Below a tap, the
+slowest way is that of the deepest region: at most 192 sinks within
+600 µm, all behind one gate, so a cell over the gates drives eight gates
+over an eighth of the region, the gate one cell beside it, that cell eight
+cells over the whole region, the next level eight over an eighth, and the
+last cell eight flops over a sixty-fourth, each cell a size-4 buffer. An
+eight-pin net over a square of side *a* is taken as 0.75 · √8 · *a*, the
+usual estimate of a rectilinear Steiner tree over random pins, on the top
+metals for nets that reach no register and on the lower metals into the
+flops. The balance brings every other tap up to the latest one only
+short of it, by up to one delay cell, so the mean lies half a delay
+cell's step below the slowest way. The table below is the output for
+release 2.0's outline, with seven ribs of seven taps.
 
 .. include:: clock_budget.txt
    :literal:
@@ -840,6 +851,16 @@ net only until it passes. Two rules, applied in each routed ECO round
   reported gate reads 1.30 times its figure in the router's check, and a
   gate held to 0.70 stays below the limit at that factor (0.91).
 
+The ECO rounds come after the clock tree was balanced, so a diode on a
+clock net adds load that the balance did not see, and a new route
+changes a balanced wire. A clock net whose gate passes 0.70 of its limit
+is therefore first cured with metal bridges, which the router's antenna
+repair puts in while every other net is held, and which add no load; only
+a clock gate that the bridges leave past the share gets a diode, and no
+clock net is routed anew. ``make eco-skew-check`` holds the final layout's
+skew of each clock, in every mode at both corners, to that of the routed
+layout before the ECO rounds (section 8.3).
+
 The block rule runs after the round's buffers, so an SRAM input that has
 a pin buffer beside it needs no diode. ``make diode-check`` holds the final
 layout to both rules (section 8.3). Run record 24 compares the rules that
@@ -1011,6 +1032,9 @@ TopMetal2 spacing               the rule of section 6.2, in straps and ring
 antenna diodes (final layout)   both rules of section 5.8: no SRAM or pad input without a diode or
                                 driver within 50 µm, no pad load without a diode, no gate past 0.70
                                 of its limit in the router's check
+skew after the ECO rounds       every clock's skew over flops and macro clock pins, in every mode
+                                at both corners, at most that of the routed layout before the ECO
+                                rounds (section 5.8)
 IR maps                         virus, workload and BIST within section 6.3, and the virus
                                 drawing more power than the workload
 =============================== ===================================================================

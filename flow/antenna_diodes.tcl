@@ -17,7 +17,9 @@
 # - Ratios. Every gate whose cumulative ratio in the router's check passes
 #   antenna_ratio_most of its limit gets a diode beside it. An SRAM pin,
 #   whose own wire the check counts from the abstract, gets a buffer beside
-#   it instead, whose driver holds the short net to the pin.
+#   it instead, whose driver holds the short net to the pin. A clock gate
+#   gets metal bridges first, which add no load to the balanced tree, and
+#   a diode only where they leave it past the share.
 #
 # "Beside" is within antenna_diode_reach of the pin, or of the nearest row
 # for a pad cell, whose pins stand some 75 um outside the core. A driver as
@@ -218,6 +220,43 @@ proc antenna_ratio_pins {block report} {
     lappend pins [list $iterm [lindex $line 1] [lindex $line 2]]
   }
   return $pins
+}
+
+# Clock nets past their share get metal bridges first, which add no load to
+# the balanced tree: the router's repair runs with every other net held,
+# and only a clock gate that it leaves past the share gets a diode. Returns
+# the clock pins past the share before the bridges.
+proc antenna_clock_bridges {block report} {
+  set clock_pins 0
+  foreach pin [antenna_ratio_pins $block $report] {
+    if {[[[lindex $pin 0] getNet] getSigType] eq "CLOCK"} {
+      incr clock_pins
+    }
+  }
+  if {$clock_pins == 0} {
+    puts "antenna clock gates past the share 0, bridges not run"
+    return 0
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {CLOCK POWER GROUND} && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set margin [expr {int(round((1.0 - $::antenna_ratio_most) * 100))}]
+  repair_antennas $::antenna_diode_cell -jumper_only -ratio_margin $margin -spare_given
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set left 0
+  foreach pin [antenna_ratio_pins $block $report] {
+    if {[[[lindex $pin 0] getNet] getSigType] eq "CLOCK"} {
+      incr left
+    }
+  }
+  puts "antenna clock gates past the share $clock_pins, after bridges $left"
+  return $clock_pins
 }
 
 # Gates past their share get a diode, and SRAM pins a buffer. A signal net

@@ -215,16 +215,18 @@ proc eco_detailed_route {} {
 eco_detailed_route
 
 # Gates that the routes bring near the antenna limit get diodes, and the
-# router connects them; two more rounds take the gates that this moves
+# router connects them; two more rounds take the gates that this moves.
+# Clock gates get bridges first, since the tree is balanced by now.
 set antenna_report [file rootname $output_db]_antenna.rpt
 for {set round 1} {$round <= 3} {incr round} {
+  set bridged [antenna_clock_bridges $block $antenna_report]
   global_route -start_incremental
   set added [antenna_ratio_diodes $block $antenna_report]
   if {$added > 0} {
     detailed_placement
   }
   global_route -end_incremental
-  if {$added == 0} {
+  if {$added == 0 && $bridged == 0} {
     break
   }
   eco_detailed_route

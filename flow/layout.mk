@@ -172,6 +172,18 @@ $(LAYOUT_DIR)/skew_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.sp
 .PHONY: clock-skew
 clock-skew: $(foreach run,$(SKEW_RUNS),$(LAYOUT_DIR)/skew_$(run).rpt)
 
+# The same on the routed layout before the ECO rounds, whose diodes and
+# bridges come after the tree was balanced and may not raise the skew
+$(LAYOUT_DIR)/route_skew_%.rpt: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route_rc/slow.spef flow/clock_skew.tcl
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SKEW_DB=$(LAYOUT_DIR)/5_route.odb \
+	  SPEF_DIR=$(LAYOUT_DIR)/5_route_rc $(PNR) flow/clock_skew.tcl > $@.log 2>&1 || { grep -E '^skew|^  |FAIL' $@.log; exit 1; }
+	@grep -E '^skew' $@.log > $@
+
+.PHONY: eco-skew-check
+eco-skew-check: $(foreach run,$(SKEW_RUNS),$(LAYOUT_DIR)/route_skew_$(run).rpt $(LAYOUT_DIR)/skew_$(run).rpt) flow/compare_skew.py
+	python3 flow/compare_skew.py $(foreach run,$(SKEW_RUNS),$(LAYOUT_DIR)/route_skew_$(run).rpt $(LAYOUT_DIR)/skew_$(run).rpt) \
+	  | tee $(LAYOUT_DIR)/eco_skew.rpt
+
 $(LAYOUT_DIR)/clock_segments.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_rc/slow.spef flow/clock_segments.tcl
 	@SEGMENTS_DB=$(LAYOUT_DIR)/final.odb SPEF_DIR=$(LAYOUT_DIR)/final_rc LAYOUT_DIR=$(LAYOUT_DIR) \
 	  $(PNR) flow/clock_segments.tcl > $@.log 2>&1 || { grep -E '^segments|FAIL' $@.log; exit 1; }
@@ -196,7 +208,7 @@ CLOCK_BUDGET := python3 flow/clock_budget.py \
   --cells $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --pads $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   --core-width 2351.04 --core-height 2347.38 --ribs 7 --taps-per-rib 7 --tap-cell sg13g2_buf_8 --leaf-cell sg13g2_buf_4 \
-  --leaf-levels 5
+  --leaf-levels 5 --tap-sinks 192 --tap-span 600 --delay-step 0.125
 
 .PHONY: doc-clock-budget clock-budget-check
 doc-clock-budget:
