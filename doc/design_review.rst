@@ -255,8 +255,38 @@ A1   ``load_slew10348/A`` read 237 against 200 on   high     Each routed ECO rou
      0.70 of the limit. The SRAMs and pads are               to three rounds (plan, section 5.8).
      abstracts to the router.
 
-A2   The README said only that the stricter      low      The README and the deck's make include say     README, section 3.
+A2   The README said only that the stricter         low      The README and the deck's make include say     README, section 3.
      antenna deck counts no driver's diffusion as            that the deck counts a driver's or a diode's
      a diode; it counts a driver or diode from the           diffusion only from the layer whose metal
      layer whose metal joins it to the gate.                 joins it to the gate.
+==== ============================================== ======== ============================================== ======================================
+
+6 Release 2.6 findings
+======================
+
+Release 2.6's ECO rounds took the skew over flops and macro clock pins past
+the figure listed before (C1), the clock budget modelled another clock
+than the plan's (C2), and the integration notes described release 2.4
+(C3). Each finding below has its failing case, the fix, and the run that
+shows it (run 25 is release 2.7).
+
+==== ============================================== ======== ============================================== ======================================
+No.  Failing case                                   Severity Fix, or reason for none                        Test or run
+==== ============================================== ======== ============================================== ======================================
+C1   The own skew check read 0.387 ns at the slow   medium   The ECO rounds cure clock gates past 0.70 of   ``make eco-skew-check`` on release
+     corner on release 2.6 against 0.384 ns on its           their limit with metal bridges first, which    2.6's layout: 0.387 against 0.384 ns
+     routed layout before the ECO rounds: a diode            add no load, and give a diode only where the   in three modes (fails). Run 25: 0.381
+     on the gate net of the latest flop                      bridges leave one past the share; the final    against 0.384 ns in every mode (passes).
+     (``_01040_``) after the tree was balanced.              skew may not exceed the routed one's (plan,
+                                                             section 5.8).
+
+C2   The clock budget read 2.221 ns against a       medium   The budget follows the plan's leaf trees:      ``make clock-budget-check`` (CI);
+     measured mean of 1.889 ns: its leaf model put           regions of 192 sinks within 600 um, nets over  run 25: mean 1.889 ns, 0.030 ns off.
+     every cell into eight loads over 60 um and              the share of the region that their sinks
+     gave the slowest way, not the mean.                     cover, and half a delay cell for the balance
+                                                             (plan, section 3.7): 1.919 ns.
+
+C3   The integration notes gave release 2.4's sums, low      The notes describe the release that the        Integration notes, sections 1 to 8.
+     power, timing and currents while the README             README names, with that build's figures.
+     handed off release 2.6.
 ==== ============================================== ======== ============================================== ======================================

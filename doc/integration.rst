@@ -14,15 +14,15 @@ notes give what the package, board and test engineers need beside the
 hand-off views. The functions at the pins are specified in the interface
 description, which is cited by section where the detail is needed.
 
-Every figure below names the layout run that produced it, and section 8
-gives its source. Release 2.4 is run 22, built from commit ``56d71cb`` in
-a clean checkout. It keeps the RTL, die, core and pads of release 2.3,
-places the link domain together beside its clock multiplexer, and changes
-every mask. Its whole sign-off, the project's own checks and the hand-off
-views come from that one build (Occupancy processor: run 22, link domain
-placement (release 2.4)). At the pins it behaves as release 2.3 and as the
-interface description states. The pad table of section 2.1 is run 19's
-and was not taken again; the pads have not moved since.
+These notes describe the release that the README names, release 2.7. It
+is run 25, built from commit ``43e412f`` in a clean checkout with an empty
+build folder, and its sign-off, the project's own checks and the hand-off
+views come from that one build (Occupancy processor: run 25, clock nets
+in the ECO rounds (release 2.7)). Every figure below names the run that
+produced it, and section 8 gives its source. At the pins the chip behaves
+as the interface description states. The pad table of section 2.1 is run
+19's, since the pad table's script stops on the bond pad's supply
+terminal; the pads have not moved since.
 
 1 Views
 =======
@@ -59,16 +59,16 @@ sums of the release's files, and the GDS is the one that its sign-off
 read.
 
 ====================== ====================================================================
-File                   SHA-256, run 22
+File                   SHA-256, run 25
 ====================== ====================================================================
-``occupancy_chip.gds`` ``9b08c2abb92a42fe45bca2f24bf4ee309791bd4528b5530e0ed41b4dcb43207a``
-``occupancy_chip.v``   ``73a6e02daebaae4f39dfaf6620d0884f077b44060bb6cf1157dd74dd122287be``
+``occupancy_chip.gds`` ``42ca7ceffb9e81ac97ec310cdd7e8eb55d2749d49f3bae5efee654f682791b9c``
+``occupancy_chip.v``   ``14f33da0a3721d88b3eae79c1dd235230c8b4e29510d22595dea2b8e2f4f5e18``
 ====================== ====================================================================
 
 The 44 pins are the 40 signal pins and one pin for each supply net, which
 has six bond pads. The core's north-east corner holds a 300 x 300 um
 keep-out, from (2,444.16, 2,440.50) to (2,744.16, 2,740.50) um, in which
-the GDS of run 22 has no shape below TopMetal1 (own check).
+the GDS of run 25 has no shape below TopMetal1 (own check).
 
 1.2 Corners and modes
 ---------------------
@@ -97,8 +97,8 @@ bist      0             0           1           9.708 ns (103 MHz)        memory
 ========= ============= =========== =========== ========================= ==============================
 
 Each SPEF file is the final layout's extraction with the kit's nominal
-rules. Its nets equal those of sign-off's own extraction in runs 14 to 16
-and 19, and only header lines differ. Sign-off scales the capacitance by
+rules. It was compared with sign-off's own extraction in runs 14 to 16 and
+19, where only header lines differed, and not on run 25. Sign-off scales the capacitance by
 1.12 at the slow corner and 0.88 at the fast one, and the files carry that
 scaling in their ``*C_UNIT`` line (1.12 PF, 1.0 PF and 0.88 PF), so a
 reader must honour the unit of the header.
@@ -131,10 +131,10 @@ pads return the same current as the VDD pads.
 =================================== =============== ============== =================== ========
 Case                                Core power      Rail current   Each pad, estimate  Run
 =================================== =============== ============== =================== ========
-power virus, sign-off               57.73 mW        48.1 mA        8.02 mA             run 22
-power virus, own maps               49.54 mW        41.3 mA        6.88 mA             run 22
-sustained workload, own maps        27.35 mW        22.8 mA        3.80 mA             run 22
-memory BIST, own maps               38.70 mW        32.3 mA        5.38 mA             run 22
+power virus, sign-off               59.73 mW        49.8 mA        8.30 mA             run 25
+power virus, own maps               51.55 mW        43.0 mA        7.16 mA             run 25
+sustained workload, own maps        29.13 mW        24.3 mA        4.05 mA             run 25
+memory BIST, own maps               38.69 mW        32.2 mA        5.37 mA             run 25
 =================================== =============== ============== =================== ========
 
 The sharing is not equal in the layout. Sign-off's IR analysis of the virus
@@ -147,18 +147,18 @@ differ.
 ==== ================= ====== ====== ================ ========
 Pad  Instance          Net    Edge   Virus share      Run
 ==== ================= ====== ====== ================ ========
-2    ``u_pad_vdd_s0``  VDD    south  7.3 mA           run 19
-17   ``u_pad_vdd_s1``  VDD    south  10.9 mA          run 19
-34   ``u_pad_vdd_e0``  VDD    east   11.0 mA          run 19
-37   ``u_pad_vdd_e1``  VDD    east   8.1 mA           run 19
-44   ``u_pad_vdd_w1``  VDD    west   8.4 mA           run 19
-63   ``u_pad_vdd_w0``  VDD    west   7.8 mA           run 19
-3    ``u_pad_vss_s0``  VSS    south  5.9 mA           run 19
-20   ``u_pad_vss_s1``  VSS    south  9.5 mA           run 19
-35   ``u_pad_vss_e0``  VSS    east   11.1 mA          run 19
-38   ``u_pad_vss_e1``  VSS    east   10.2 mA          run 19
-43   ``u_pad_vss_w1``  VSS    west   7.2 mA           run 19
-62   ``u_pad_vss_w0``  VSS    west   9.6 mA           run 19
+2    ``u_pad_vdd_s0``  VDD    south  6.15 mA          run 25
+17   ``u_pad_vdd_s1``  VDD    south  9.59 mA          run 25
+34   ``u_pad_vdd_e0``  VDD    east   10.32 mA         run 25
+37   ``u_pad_vdd_e1``  VDD    east   7.56 mA          run 25
+44   ``u_pad_vdd_w1``  VDD    west   7.58 mA          run 25
+63   ``u_pad_vdd_w0``  VDD    west   7.02 mA          run 25
+3    ``u_pad_vss_s0``  VSS    south  5.06 mA          run 25
+20   ``u_pad_vss_s1``  VSS    south  8.59 mA          run 25
+35   ``u_pad_vss_e0``  VSS    east   10.32 mA         run 25
+38   ``u_pad_vss_e1``  VSS    east   9.42 mA          run 25
+43   ``u_pad_vss_w1``  VSS    west   6.49 mA          run 25
+62   ``u_pad_vss_w0``  VSS    west   8.34 mA          run 25
 ==== ================= ====== ====== ================ ========
 
 No report gives the IOVDD and IOVSS currents. Sign-off does not analyse
@@ -203,7 +203,7 @@ analysis in every mode, so they are never timed and must be static while
 3.2 Slack at the interfaces
 ---------------------------
 
-The table gives the worst slack of each interface in ns, run 22, from
+The table gives the worst slack of each interface in ns, run 25, from
 ``make interface-timing``. In func and bist the scan outputs are held low
 and carry no path. Setup includes recovery at the reset pins and hold
 includes removal. For every interface setup is worst at the slow corner and
@@ -215,26 +215,27 @@ pin is held.
 Interface          Pins                       func     func     bist     bist     shift    shift
                                               setup    hold     setup    hold     setup    hold
 ================== ========================== ======== ======== ======== ======== ======== ========
-link inputs        ``link_data, link_valid``  +1.573   +0.626   +1.573   +0.626   +20.785  +0.304
-link reset         ``link_rst_n``             +1.541   --       +1.541   --       +18.595  +0.424
-core reset         ``core_rst_n``             +3.913   --       +3.913   --       +15.615  +0.463
-report outputs     ``out_data, out_valid``    +12.962  +8.382   +12.962  +8.382   +16.557  +2.106
-output clock       ``out_clk``                --       --       --       --       +14.688  +2.604
-scan inputs        ``scan_in``                +4.268   --       +4.268   --       +20.218  +0.148
-scan enable        ``scan_en``                --       --       --       --       +15.192  +0.291
-scan outputs       ``scan_out``               --       --       --       --       +14.319  +2.059
-BIST flags         ``bist_done, bist_fail``   +2.974   --       +2.974   --       +14.969  +2.326
+link inputs        ``link_data, link_valid``  +1.698   +0.484   +1.698   +0.484   +20.650  +0.257
+link reset         ``link_rst_n``             +1.996   --       +1.996   --       +19.392  +0.196
+core reset         ``core_rst_n``             +5.309   --       +5.309   --       +15.970  +0.319
+report outputs     ``out_data, out_valid``    +10.989  +9.047   +10.989  +9.047   +16.841  +1.941
+output clock       ``out_clk``                --       --       --       --       +17.196  +1.993
+scan inputs        ``scan_in``                +5.227   --       +5.227   --       +20.962  +0.242
+scan enable        ``scan_en``                --       --       --       --       +12.841  +0.357
+scan outputs       ``scan_out``               --       --       --       --       +14.472  +2.060
+BIST flags         ``bist_done, bist_fail``   +3.797   --       +3.797   --       +15.819  +2.373
 ================== ========================== ======== ======== ======== ======== ======== ========
 
-The smallest setup slack at an interface in func and bist, +1.541 ns, is
-the bound from ``link_rst_n`` to the link reset synchronizer's first
-stage, and the link inputs follow at +1.573 ns (``link_valid``). Both
-paths carry delay cells for scan shift, where the link domain runs on
-``core_clk`` and the pins are tester inputs with a 0.0 ns minimum against
-the tree's insertion delay (shift hold +0.304 ns at the link inputs). The
-board must therefore keep ``link_rst_n`` within the link budget like the
-other link inputs. The report outputs carry no hold cells since the
-port's hold relation follows its launch phase (section 4.1). In func
+The smallest setup slack at an interface in func and bist, +1.698 ns, is
+the path from ``link_valid`` to the link receiver's capture flop, and the
+bound from ``link_rst_n`` to the link reset synchronizer follows at +1.996
+ns. Both paths carry delay cells for scan shift, where the link domain
+runs on ``core_clk`` and the pins are tester inputs with a 0.0 ns minimum
+against the tree's insertion delay (shift hold +0.257 ns at the link
+inputs and +0.196 ns at ``link_rst_n``). The board must therefore keep
+``link_rst_n`` within the link budget like the other link inputs. The
+report outputs carry no hold cells since the port's hold relation follows
+its launch phase (section 4.1). In func
 ``out_clk`` is the clock of the report outputs and not a timed endpoint.
 
 4 Clocks, output port and resets
@@ -255,23 +256,23 @@ BIST mode takes the same relation. The testbench asserts the phase in func,
 and the port phase run (``make port-phase``) in the BIST.
 
 The window at the pins follows from the worst report-output paths of
-run 22 in func, with the derates of the constraints and without the clock
+run 25 in func, with the derates of the constraints and without the clock
 uncertainty.
 
 =================================================== ============ =========== ========
 Figure                                              Value        Corner      Run
 =================================================== ============ =========== ========
-``core_clk`` pin to ``out_clk`` pin, early          8.05 ns      slow        run 22
-``core_clk`` pin to ``out_data[6]`` pin, late       7.09 ns      slow        run 22
-``core_clk`` pin to ``out_clk`` pin, late           3.48 ns      fast        run 22
-``core_clk`` pin to ``out_data[5]`` pin, early      2.14 ns      fast        run 22
-setup before the capturing ``out_clk`` edge         30.09 ns     slow        run 22
-hold after the capturing ``out_clk`` edge           8.36 ns      fast        run 22
+``core_clk`` pin to ``out_clk`` pin, early          5.79 ns      slow        run 25
+``core_clk`` pin to ``out_data[5]`` pin, late       6.80 ns      slow        run 25
+``core_clk`` pin to ``out_clk`` pin, late           2.65 ns      fast        run 25
+``core_clk`` pin to ``out_valid`` pin, early        1.97 ns      fast        run 25
+setup before the capturing ``out_clk`` edge         28.11 ns     slow        run 25
+hold after the capturing ``out_clk`` edge           9.03 ns      fast        run 25
 =================================================== ============ =========== ========
 
-The outputs change at the latest 9.708 + 7.09 - 8.05 = 8.74 ns after a
-rising ``out_clk``, which leaves 38.832 - 8.74 ns of setup before the next
-one. They change at the earliest 9.708 + 2.14 - 3.48 ns after a rising
+The outputs change at the latest 9.708 + 6.80 - 5.79 = 10.72 ns after a
+rising ``out_clk``, which leaves 38.832 - 10.72 ns of setup before the next
+one. They change at the earliest 9.708 + 1.97 - 2.65 ns after a rising
 ``out_clk``, and that is the hold after the edge that captured the previous
 byte. Board skew between ``out_clk`` and the data lines comes off both
 margins.
@@ -317,19 +318,18 @@ it reports points (Interface description, section 3.2).
 --------
 
 Every flop of the final netlist is a scan flop on one of four chains of
-equal length within one flop. The scan flush check of run 22 shifted a
+equal length within one flop. The scan flush check of run 25 shifted a
 pattern through the final netlist and found the lengths below, with all
-6,805 flops of the design on the chains, the link reset flag of release
-1.2 among them, and no flop left without scan. The 100 spare flops are
+6,805 flops of the design on the chains and no flop left without scan. The 102 spare flops are
 scan cells as well but take no chain (section 5.3).
 
 ====== ================ ================= ================ ========
 Chain  Input            Output            Flops            Run
 ====== ================ ================= ================ ========
-0      ``scan_in[0]``   ``scan_out[0]``   1,702            run 22
-1      ``scan_in[1]``   ``scan_out[1]``   1,701            run 22
-2      ``scan_in[2]``   ``scan_out[2]``   1,701            run 22
-3      ``scan_in[3]``   ``scan_out[3]``   1,701            run 22
+0      ``scan_in[0]``   ``scan_out[0]``   1,702            run 25
+1      ``scan_in[1]``   ``scan_out[1]``   1,701            run 25
+2      ``scan_in[2]``   ``scan_out[2]``   1,701            run 25
+3      ``scan_in[3]``   ``scan_out[3]``   1,701            run 25
 ====== ================ ================= ================ ========
 
 The pins take the levels below in scan.
@@ -362,8 +362,7 @@ The ``scan_out`` pins follow the chains only while ``scan_mode`` is high.
 In func and bist they are held low, so a board may leave them unconnected
 or tie them to a shared net (Interface description, section 1.2). Each
 chain reaches its pad through an AND gate with ``scan_mode``
-(``scan_out_gate_0`` to ``_3``). In release 1.1 they carried the chains'
-last flops in every mode.
+(``scan_out_gate_0`` to ``_3``).
 
 5.2 Memory BIST
 ---------------
@@ -383,7 +382,7 @@ exit    ``bist_en`` falls after ``bist_done``                the chip restarts w
 ======= ==================================================== =========================================================
 
 The test takes 51,240 core cycles in the RTL testbench and in the
-gate-level run of run 22's final netlist, which is 497.4 us at 9.708 ns.
+gate-level run of run 25's final netlist, which is 497.4 us at 9.708 ns.
 The flags are timed as asynchronous outputs, so the tester should read
 them as levels once ``bist_done`` is high. They keep their levels after
 ``bist_en`` falls until ``core_clk`` runs again (Interface description,
@@ -392,12 +391,12 @@ section 6.2). After BIST the memories hold the test's last pattern.
 5.3 Spare cells
 ---------------
 
-The netlist and the GDS of run 22 hold 50 groups of spare cells for
-metal-only changes (plan, section 5.5), 950 cells and 13,971 um2 in all. Their
+The netlist and the GDS of run 25 hold 51 groups of spare cells for
+metal-only changes (plan, section 5.5), 969 cells and 14,250 um2 in all. Their
 instances are named ``spare_*``, for example ``spare_0_sdfrbpq_1_1``, and
 each group holds two flops, thirteen gates and buffers and four tie cells.
 Every input of a spare is tied low and every output is left open, so no
-spare drives a net of the design. The 100 spare flops are held in reset
+spare drives a net of the design. The 102 spare flops are held in reset
 with their scan enable and scan input low. They take no place in a scan
 chain, so the chains of section 5.1 and any test patterns stay as they
 are. They hang on the clock tree like any other register, 2 of them in
@@ -421,46 +420,51 @@ limit is 1.6% of the supply, 19.2 mV on each 1.2 V rail.
 ====================== ===================== ========== ========== ========= ================ ================ ========
 Case                   Window (ns)           Total      Memories   Pads      VDD drop         VSS drop         Run
 ====================== ===================== ========== ========== ========= ================ ================ ========
-virus, sign-off        86,157 to 110,898     59.60 mW   26.91 mW   1.87 mW   3.57 mV, 0.30%   2.44 mV, 0.20%   run 22
-virus, own maps        86,170 to 110,911     51.41 mW   26.93 mW   1.87 mW   7.97 mV, 0.66%   4.79 mV, 0.40%   run 22
-workload, own maps     1,547,305 to          29.22 mW   9.94 mW    1.87 mW   6.88 mV, 0.57%   4.79 mV, 0.40%   run 22
+virus, sign-off        86,157 to 110,898     59.73 mW   26.91 mW   1.87 mW   2.92 mV, 0.24%   2.28 mV, 0.19%   run 25
+virus, own maps        86,170 to 110,911     51.55 mW   26.93 mW   1.87 mW   4.93 mV, 0.41%   4.11 mV, 0.34%   run 25
+workload, own maps     1,547,305 to          29.13 mW   9.94 mW    1.87 mW   4.05 mV, 0.34%   3.89 mV, 0.32%   run 25
                        1,572,046
-BIST, own maps         137,135 to 162,376    38.73 mW   24.82 mW   0.03 mW   7.03 mV, 0.59%   5.14 mV, 0.43%   run 22
-virus scaled, own maps 86,170 to 110,911     59.60 mW   31.22 mW   2.17 mW   9.24 mV, 0.77%   5.56 mV, 0.46%   run 22
+BIST, own maps         137,135 to 162,376    38.69 mW   24.82 mW   0.03 mW   5.22 mV, 0.44%   4.79 mV, 0.40%   run 25
+virus scaled, own maps 86,170 to 110,911     59.73 mW   31.20 mW   2.16 mW   5.71 mV, 0.48%   4.76 mV, 0.40%   run 25
 ====================== ===================== ========== ========== ========= ================ ================ ========
 
-The virus draws more than the workload and has the worst drop of the own
-maps in the three windows, 7.97 mV on VDD. The scaled virus reaches 0.77%
-of the supply on VDD, below the limit. The worst pins of the scaled virus
-lie at rib cells of the clock's top level, ``clock_top_rib_5`` on VDD and
-``clock_top_rib_3`` on VSS, which stand together on the spine.
+The virus draws more than the workload and the BIST, and the BIST has the
+worst drop of the own maps in the three windows, 5.22 mV on VDD at a flop
+of the memory BIST (``bist_read``). The scaled virus reaches 0.48% of the
+supply on VDD, below the limit. Its worst pins are clock cells: on VDD the
+first leaf cell behind the divider's stage-4 clock gate
+(``clkbuf_0__01019_``, at 1740.0, 1795.1 um), and on VSS the rib cell
+``clock_top_rib_2`` on the spine.
 
 7 Known limitations
 ===================
 
 The open points of the chip's status bear on integration as follows.
 
-- The whole sign-off of run 22 passed, and so did every own check of the
-  release build. The skew over flops and macro clock pins reads 0.586 ns
-  in every mode at the slow corner against the specification's 0.7 ns.
-  Scan shift no longer stands out, as it did in release 2.3 (1.502 ns).
-- The kit's stricter antenna deck, which counts only a diode as an antenna
-  driver, read no marker in any of its 31 rules on the GDS of releases 2.0
-  (run 18), 2.1 (run 19), 2.2 (run 20) and 2.3 (run 21). On the GDS of
-  run 22 it had not finished when these notes were written.
+- The whole sign-off of run 25 passed, and so did every own check of the
+  release build. The skew over flops and macro clock pins reads
+  0.381 ns in every mode at the slow corner, against the
+  specification's 0.7 ns and above the plan's own goal of 0.35 ns.
+- The kit's stricter antenna deck, which counts a driver's or a diode's
+  diffusion only from the layer whose metal joins it to the gate, runs on
+  the GDS of run 25 and had not finished when these notes were last
+  changed.
+- Sign-off's antenna check reads the SRAMs and the pad cells as abstracts,
+  so it sees neither their own metal nor their gates. The layout gives
+  their pins antenna diodes by the rules of the plan, section 5.8, and
+  the project's diode check holds run 25 to them.
 - A link reset counts one packet in ``packet_errors`` where it loses
   several: a packet behind the packet in flight, or a second packet in the
   last link cycles before the fall (Interface description, section 6.1).
-- Hold is met against the input budgets at the pins, with 504 hold cells
-  in run 22 (922 in run 21, 893 in run 20, 1,240 in run 19, 857 in run 18, 879 in run 16,
-  1,352 in run 15, 4,583 in run 10). Sign-off covers only link inputs that
-  change at or after their ``link_clk`` edge at the pins, the 0.0 ns
-  minimum of section 3.1.
+- Hold is met against the input budgets at the pins, with 472
+  hold cells in run 25. Sign-off covers only link inputs that change at or
+  after their ``link_clk`` edge at the pins, the 0.0 ns minimum of
+  section 3.1.
 - Sign-off leaves out the pad cells' own current in the IR analysis and
   does not analyse IOVDD and IOVSS. It checks no antenna rule at the inputs
   of the bond pads and the output pads, whose LEF has no gate area. Its
-  DRC does not count 860 markers where a bond pad meets its I/O cell, both
-  of which it treats as black boxes.
+  DRC treats a bond pad and its I/O cell as black boxes, so it does not
+  judge the shapes where the two meet.
 - No scan test patterns exist, and the testbench does not exercise scan
   mode. The chains were checked by the flush of section 5.1 alone, and
   capture was timed but never simulated.
@@ -475,24 +479,24 @@ and rebuilding the pad table with ``make pad-table PAD_TABLE_RUN="run N"``.
 =============================== =========================================================================== ========
 Figures                         Read from                                                                   Run
 =============================== =========================================================================== ========
-views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 22
-sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 22
+views and their sums            build/handoff/MANIFEST.txt and build/handoff/logs                           run 25
+sums of the GDS and netlist     build/layout/final.gds and final.v                                          run 25
 pad table (section 2.1)         build/layout/final.def through flow/pad_table.py                            run 19
-keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 22
-sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 22
+keep-out                        flow/check_keepout.py on the final DEF and GDS                              run 25
+sign-off verdict, virus power   build/signoff/occupancy_chip/report.json, its power and ir                  run 25
 and IR drop                     folders
-share of each supply pad        branch currents next to each feed point in VDD.current.csv and
-                                VSS.current.csv of that ir folder                                           run 19
-own power maps                  the power summary in doc/ir, from build/power                               run 22
-slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 22
+share of each supply pad        branch currents into each feed point in VDD.current.csv and
+                                VSS.current.csv of that ir folder                                           run 25
+own power maps                  the power summary in doc/ir, from build/power                               run 25
+slack at the interfaces         build/layout/interface_timing.rpt (``make interface-timing``): worst path   run 25
 and output window               from or to each interface's pins in OpenROAD, one session a mode and
                                 corner, on the final DEF and sign-off's parasitics, with propagated
                                 clocks, on-chip variation and recovery checks as in sign-off
-hold cells                      build/layout/final.v, instances named ``hold``                              run 22
-spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 22
-scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 22
-outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 22
-BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 22
+hold cells                      build/layout/final.v, instances named ``hold``                              run 25
+spare cells                     build/layout/spare_cells.log, and final.v, instances named ``spare_``       run 25
+scan chains                     build/gate/scan-flush.log (``make scan-flush``)                             run 25
+outputs after reset             build/gate/reset-x.log (``make reset-x``)                                   run 25
+BIST cycles                     sign-off's bench figure and build/gate/bist-gate.log                        run 25
 =============================== =========================================================================== ========
 
 Where a class of the layout flow's final timing report holds a single

@@ -40,6 +40,7 @@ Run  Stage reached            Commit     WNS      TNS      Hold WNS   Overflow D
 22   link domain together 2.4 56d71cb    +0.928   0        +0.067 f   0        0         757,721
 23   gates at registers, 2.5  8ad82f8    +0.899   0        +0.053 f   0        0         750,924
 24   antenna diodes, 2.6      623e3b8    +0.899   0        +0.061 f   0        0         758,064
+25   clock nets in ECO, 2.7   43e412f    +0.886   0        +0.061 f   0        0         758,027
 ==== ======================== ========== ======== ======== ========== ======== ========= =============
 
 Slack marked e is synthesis's own estimate of the layout. Run 5 is the
@@ -72,6 +73,8 @@ three modes in their own sessions: func +1.29 ns, shift +15.50 ns and bist
 - Occupancy processor: run 21, link receiver mends (release 2.3)
 - Occupancy processor: run 22, link domain placement (release 2.4)
 - Occupancy processor: run 23, gates at their registers (release 2.5)
+- Occupancy processor: run 24, antenna diodes (release 2.6)
+- Occupancy processor: run 25, clock nets in the ECO rounds (release 2.7)
 
 Run 16's area includes 14,530 um2 of spare cells, and its trials are
 listed in its own record. Run 17 is run 16's layout rebuilt and patched in
@@ -92,7 +95,14 @@ with the link domain in one region, with the area of the final layout and
 record. Run 23 lays out the same RTL with the clock gates at their
 registers and the output pads' registers beside the pads, with the area of
 the final layout and 14,250 um2 of spare cells; its four trial layouts are
-listed in its own record. Run 7 built the working tree
+listed in its own record. Run 24 lays out the same RTL with antenna
+diodes at the SRAM and pad inputs and at gates past 0.70 of their limit,
+with the area of the final layout and 14,250 um2 of spare cells; its
+five trial layouts are listed in its own record. Run 25
+keeps run 24's routed layout and cures clock nets with metal bridges
+before diodes in the ECO rounds, with the area of the final layout and
+14,250 um2 of spare cells; its four trial layouts are listed in its own
+record. Run 7 built the working tree
 of run 8 with 194 um channels and was not committed. Runs 7 and 8 also buffer the far SRAM inputs in the ECO stage.
 Runs 11 to 15 are timed by the flow on sign-off's extraction, which
 reads the same slack as the sign-off command (section 1 of their record);
