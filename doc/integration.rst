@@ -446,9 +446,8 @@ The open points of the chip's status bear on integration as follows.
   0.381 ns in every mode at the slow corner, against the
   specification's 0.7 ns and above the plan's own goal of 0.35 ns.
 - The kit's stricter antenna deck, which counts a driver's or a diode's
-  diffusion only from the layer whose metal joins it to the gate, runs on
-  the GDS of run 25 and had not finished when these notes were last
-  changed.
+  diffusion only from the layer whose metal joins it to the gate, reads 0
+  markers in all 31 rules on the GDS of run 25.
 - Sign-off's antenna check reads the SRAMs and the pad cells as abstracts,
   so it sees neither their own metal nor their gates. The layout gives
   their pins antenna diodes by the rules of the plan, section 5.8, and

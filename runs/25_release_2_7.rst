@@ -161,9 +161,14 @@ the link inputs at +1.698 ns and the report outputs at +10.989 ns of setup
 and +9.047 ns of hold in func; the receiver's window at the pins leaves
 28.11 ns of setup and 9.03 ns of hold.
 
-The kit's stricter antenna deck runs on a copy of the release GDS
+The kit's stricter antenna deck ran on a copy of the release GDS
 (``42ca7cef...``), started as soon as the GDS existed, on six threads
-beside the release run; it had not finished at this commit.
+beside the release run: 0 markers in all 31 rules in 2 h 6 min::
+
+    Ant.b_TopMetal1        0
+    Ant.e_TopMetal1        0
+    total               0
+    ANTENNA STRICT PASSED
 
 6 Figures
 =========
@@ -209,7 +214,7 @@ core utilization                     52.33%            52.33%            51.84% 
 final cell area                      758,027 um2       758,064 um2       750,924 um2       own check
 logic cells                          27,177            27,177            27,177            sign-off
 DRC, LVS                             0, clean          0, clean          0, clean          sign-off
-stricter antenna deck                running           0 markers         0 markers         own run
+stricter antenna deck                0 markers         0 markers         0 markers         own run
 ==================================== ================= ================= ================= =============
 
 Release 2.6's and 2.5's skew, budget and diode figures come from their
@@ -232,7 +237,7 @@ GDS                             91 s
 sign-off command                about 3,470 s (DRC the longest, 3,469 s)
 own checks                      about 560 s
 ``make signoff`` in all         4,618 s, exit 0
-stricter antenna deck           running
+stricter antenna deck           2 h 6 min on six threads
 =============================== ===========
 
 8 Open
